@@ -1,0 +1,199 @@
+Hsinchu-REG design review
+=========================
+
+The plan went through two reviews before design work: the architecture
+review (findings R1 to R19) and the second review of the plan (findings S1
+to S6). Each finding was shown with a failing case. This table keeps the
+case, its severity, the fix now in the specification, and the test or run
+that covers it. Testbench runs are named as ``+test=NAME`` of the
+top-level testbench. A run that is still failing is listed in
+``tb/pending``, and "planned" marks a run that does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - After one start, a pulse on ``hresetn`` alone clears the fabric toggle
+       and the core sees a start. A pulse on ``rst_n`` alone gives a start
+       after release, and a result is lost or repeated with a false ``irq``.
+     - Serious
+     - Each reset crosses into the other domain, and a side ignores the
+       toggles while the other is in reset.
+     - ``reset_core``, ``reset_fabric``, ``sweep_start``, ``sweep_result``,
+       ``reset_random``, unit test ``reg_csr_tb``
+   * - R2
+     - Configuration behind a closed clock gate keeps its old value, or X
+       after power-up, through ``hresetn``.
+     - Serious
+     - Every gate's enable is ORed with its domain's reset, and the reset
+       length counts the gate's latch.
+     - ``reset_random`` (reset values after a non-default configuration),
+       four-state reset simulation planned
+   * - R3
+     - Row H - 1 is completed only by row H, so the last pass stalls for
+       ever and other passes pair rows of two frames.
+     - Serious
+     - Rows 0 and H - 1 use one-sided differences and complete on their
+       own last beat.
+     - Every testbench run ends its last pass with no input following,
+       ``test_gradients_at_edges``, unit test ``tb_frontend``
+   * - R4
+     - A diagonal sum passes 2^31 at an RMS Jacobian of 84, so a pivot
+       flips sign in the 32-bit file.
+     - Serious
+     - Common normalization of all 27 sums into the file, with saturation
+       and a flag as backstop.
+     - ``contrast``, unit test ``reg_solver_tb``
+   * - R5
+     - A striped frame gives a small positive pivot, the update throws the
+       pose hundreds of pixels away, and every later pass has zero weight.
+     - Serious
+     - Pivot threshold relative to its own diagonal, which skips and flags
+       the update, and a clamp on every update.
+     - ``texture``, ``test_singular_frames_skipped``, unit test
+       ``reg_solver_tb``
+   * - R6
+     - A Q10.6 step drifts up to 5 pixels at the end of a row, and a roll
+       under 0.45 degrees vanishes.
+     - Serious
+     - Row start and step carry 18 fractional bits, cut to Q10.6 only for
+       the footprint.
+     - Unit test ``warp_tb``, coefficient beats in every testbench run
+   * - R7
+     - An always-valid feeder overwrites the band rows that the lanes still
+       need, so the weights depend on the feeder's timing.
+     - Serious
+     - ``mov_ready`` falls beyond K rows ahead, a fixed footprint window,
+       and running row counts.
+     - ``stalls`` (always-valid against stalled feeder),
+       ``test_window_rule_counts_outside``, unit test ``tb_frontend``
+   * - R8
+     - The core of 259 x 172 um cannot hold two macros with a gap (176 um),
+       and one lane gives 165 um.
+     - Serious
+     - Columns of two abutting macros (168 um), which needs at least
+       8,600 um2 of cells.
+     - Floorplan check script, trial placement planned
+   * - R9
+     - Beats sent during the last pass carry the previous pose, and a held
+       ``coef_ready`` stalls the last pass.
+     - Moderate
+     - A separate coefficient sweep after the last solve, behind a FIFO.
+     - ``stalls`` (long ``coef_ready`` backpressure), unit test ``warp_tb``
+   * - R10
+     - A configuration write 2.5 ns after ``START`` lands in the core's
+       sampling window.
+     - Moderate
+     - Fabric-side shadow copied in the ``START`` edge and held until
+       acknowledged.
+     - ``config_race``, unit test ``reg_csr_tb``
+   * - R11
+     - Registered ready and valid stay high into the first reset edge, so
+       the feeder counts a beat that is lost.
+     - Moderate
+     - Ready, valid and ``hreadyout`` are gated by the raw reset.
+     - ``reset_core``, ``reset_fabric``, ``reset_random``
+   * - R12
+     - Five bubbles a row leave eight iterations in a subframe.
+     - Moderate
+     - The row-warp unit computes the next row's warp while the current
+       row steps, the band's capture flops serve as its window so a row
+       change needs no prefetch, and ``row_cycles`` is held to 324 at two
+       lanes.
+     - ``workload`` (``FIGURE row_cycles``)
+   * - R13
+     - Hold buffers at the 1,794 macro inputs and on shift paths were not
+       counted, so two lanes come to about 93,000 placed cells.
+     - Moderate
+     - Estimate updated, macro clock pins on the register tree, a cell
+       strip along every pin edge.
+     - Cell count at first synthesis and placement, planned
+   * - R14
+     - The fourth moving column faces the solver slot, which had no band
+       logic.
+     - Moderate
+     - The solver slot holds that column's interface and window, and only
+       selected pixels cross.
+     - Trial placement read paths, planned
+   * - R15
+     - With ``scan_en`` held at 1 the flow leaves shift hold untimed, which
+       sign-off times.
+     - Moderate
+     - The flow leaves ``scan_en`` and ``test_mode`` free, and only the
+       sign-off modes set them.
+     - Sign-off shift mode hold at FF, planned
+   * - R16
+     - ``(-512) * (-512)`` does not fit 19 bits.
+     - Minor
+     - Products are 20 bits.
+     - ``contrast``, unit test ``lane_tb``
+   * - R17
+     - Three lanes do not divide 640.
+     - Minor
+     - A row takes ``ceil(W / LANES)`` cycles.
+     - Cycle table of ``model/hsinchu.py``
+   * - R18
+     - A zero fraction at the frame edge asks for a neighbour outside the
+       frame and drops the last column and row.
+     - Minor
+     - A zero fraction needs no +1 neighbour.
+     - ``texture`` (identity case), ``test_window_rule_counts_outside``
+   * - R19
+     - A comparable design needed about 30% SLVT against the 28% limit.
+     - Minor
+     - SLVT only on failing paths, measured at every placement.
+     - Vt mix script on each placed database, planned
+   * - S1
+     - On a low-texture frame with a large residual, the right-hand side
+       exceeds the largest diagonal, so a shift taken from the diagonal
+       alone saturates b.
+     - Serious
+     - The shift is taken from all 27 sums.
+     - ``contrast``, ``test_normalization_from_right_hand_side``, unit test
+       ``reg_solver_tb``
+   * - S2
+     - A start written just before a core reset ends is reloaded as already
+       seen, so ``BUSY`` stays high with no run. A result toggled during a
+       fabric reset is lost the same way.
+     - Serious
+     - After either reset both sides' toggles and last-seen copies return
+       to zero. An unacknowledged start is cancelled and flagged, and an
+       unacknowledged result is sent again.
+     - ``reset_core``, ``reset_fabric``, ``sweep_start``, ``sweep_result``,
+       unit test ``reg_csr_tb``
+   * - S3
+     - When the feeder pauses after reference row 0, the lanes read row 0
+       before its gy is written.
+     - Serious
+     - Row 0 is released only after row 1 has arrived and row 0's gy is
+       written.
+     - Unit test ``tb_frontend`` (pause after row 0), ``stalls``
+   * - S4
+     - The first AHB transfer after ``hresetn`` rises is sampled while the
+       synchronized reset is still low, so it is lost.
+     - Moderate
+     - The address phase is kept during the release delay, and wait states
+       are inserted in its data phase until the fabric side is out of
+       reset.
+     - ``reset_fabric``, ``reset_random``, unit test ``reg_csr_tb``
+   * - S5
+     - Toggles and reset indications both cross in two stages, so a toggle
+       changed by a reset can arrive before the other side knows of the
+       reset.
+     - Moderate
+     - Toggles cross in four stages, two more than the reset indications.
+     - ``sweep_start``, ``sweep_result``, unit test ``reg_csr_tb``
+   * - S6
+     - After a core reset in mid-pass, the input unit restarts inside a
+       frame that the feeder is still sending, and every later row is
+       misplaced.
+     - Moderate
+     - The feeder restarts both streams at a subframe's first pass, and the
+       input unit discards beats until a beat with bit 60.
+     - ``reset_core``, ``reset_random``
