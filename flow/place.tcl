@@ -1,0 +1,34 @@
+# Placement
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scan.tcl
+set place_density 0.60
+
+# Place once to give the scan chains an order
+global_placement -density $place_density
+stitch_scan_chains $results/scan_chains.txt
+
+# Place again with timing, starting from the first placement
+global_placement -timing_driven -skip_initial_place -density $place_density
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement
+
+# Report placement timing at SS
+estimate_parasitics -placement
+report_design_area
+report_vt_mix
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 20 -format end > $results/place_worst_paths.rpt
+report_checks -path_delay max -digits 1 -fields {slew cap fanout} > $results/place_worst_path.rpt
+
+# Estimate congestion with a global route of the placement
+global_route -congestion_report_file $results/place_congestion.rpt -allow_congestion -verbose
+
+save_stage 3_place

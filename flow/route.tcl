@@ -1,0 +1,57 @@
+# Routing
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# Route globally; the M7 obstructions hold the reserved tracks
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $results/congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair on global-route parasitics and route the changes
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $results/congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_design_area
+report_vt_mix
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+# Route in detail, and save before extraction, which drops the router's patches
+detailed_route -output_drc $results/route_drc.rpt -droute_end_iter 64 -verbose 1
+save_stage 5_route
+
+# Extract the routed wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/5_route.spef
+read_spef $results/5_route.spef
+report_worst_slack -min -digits 1
+
+# Repair the hold misses that only extraction shows, mostly at SRAM inputs, and route the changes
+global_route -start_incremental
+repair_timing -hold -hold_margin 3
+detailed_placement
+check_placement
+global_route -end_incremental
+detailed_route -output_drc $results/route_drc.rpt -droute_end_iter 64 -verbose 1
+save_stage 5_route
+
+# Report timing on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/5_route.spef
+read_spef $results/5_route.spef
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -group_path_count 20 -format end > $results/route_worst_paths.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $results/route_worst_hold.rpt

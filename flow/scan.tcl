@@ -1,0 +1,266 @@
+# Scan replacement and stitching
+
+# Replace each plain flop by its scan twin of the same drive
+proc swap_scan_flops {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set swapped 0
+  set kept {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^DFF([HL])QNx([1-3])_(ASAP7_75t_[A-Z]+)$} $master -> edge drive suffix]} {
+      if {[regexp {^(DFF|ASYNC|DHL|DLL)} $master]} {
+        dict incr kept $master
+      }
+      continue
+    }
+    set scan_master [$db findMaster SDF${edge}x${drive}_$suffix]
+    set name [$inst getName]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [[$iterm getMTerm] getName] $net
+      }
+    }
+
+    # Rebuild the instance because the scan master has more pins
+    set location [$inst getLocation]
+    set status [$inst getPlacementStatus]
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $nets {
+      [$scan_inst findITerm $pin] connect $net
+    }
+    if {$status ne "NONE" && $status ne "UNPLACED"} {
+      $scan_inst setLocation {*}$location
+      $scan_inst setPlacementStatus $status
+    }
+    incr swapped
+  }
+  puts "scan: replaced $swapped flops by scan flops"
+  dict for {master count} $kept {
+    puts "scan: kept $count $master without a scan twin"
+  }
+}
+
+# Find the clock port behind a clock pin
+proc clock_source {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set iterm [$inst findITerm A]
+    } else {
+      error "scan: clock of [[$iterm getInst] getName] passes $master [$inst getName]"
+    }
+  }
+  error "scan: clock trace too deep"
+}
+
+# Collect the flops that feed a pin through at most four gates
+proc fanin_flops {iterm} {
+  set flops {}
+  set frontier [list $iterm]
+  for {set depth 0} {$depth < 4 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach input $frontier {
+      set net [$input getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach candidate [$net getITerms] {
+        if {![$candidate isOutputSignal]} {
+          continue
+        }
+        set inst [$candidate getInst]
+        if {[regexp {^(SDF|DFF|ASYNC)} [[$inst getMaster] getName]]} {
+          lappend flops $inst
+        } elseif {![[$inst getMaster] isBlock]} {
+          foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal]} {
+              lappend next $pin
+            }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $flops
+}
+
+# Order flops up the west half and down the east half of their area
+proc route_order {flops} {
+  set by_x [lsort -real -index 1 $flops]
+  set half [expr {[llength $by_x] / 2}]
+  set up [lsort -real -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
+  set down [lsort -real -decreasing -index 2 [lrange $by_x $half end]]
+  return [concat $up $down]
+}
+
+# Stitch chains by location: chain 0 on hclk, the others share clk
+proc stitch_scan_chains {report_file} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set core_chains 7
+
+  # Sort scan flops by clock domain
+  set domain [dict create clk {} hclk {}]
+  set flop_domain [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set source [clock_source [$inst findITerm CLK]]
+    if {![dict exists $domain $source]} {
+      error "scan: [$inst getName] is clocked from '$source'"
+    }
+    set box [$inst getBBox]
+    dict lappend domain $source [list $inst [$box xCenter] [$box yCenter]]
+    dict set flop_domain $inst $source
+  }
+
+  # Mark first synchronizer stages, whose data comes from the other domain
+  set first_stage [dict create]
+  dict for {inst source} $flop_domain {
+    foreach driver [fanin_flops [$inst findITerm D]] {
+      if {[dict exists $flop_domain $driver] && [dict get $flop_domain $driver] ne $source} {
+        dict set first_stage $inst 1
+      }
+    }
+  }
+  puts "scan: [dict size $first_stage] first synchronizer stages found"
+
+  # Split the core domain into strips of equal count from west to east
+  set chains [list [route_order [dict get $domain hclk]]]
+  set core [lsort -real -index 1 [dict get $domain clk]]
+  set total [llength $core]
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set first [expr {$chain * $total / $core_chains}]
+    set last [expr {($chain + 1) * $total / $core_chains - 1}]
+    lappend chains [route_order [lrange $core $first $last]]
+  }
+
+  # Stitch each chain
+  set scan_en [[$block findBTerm scan_en] getNet]
+  set report [open $report_file w]
+  puts $report "# chain position instance domain inverted"
+  set index 0
+  foreach order $chains {
+    set flops {}
+    foreach entry $order {
+      lappend flops [lindex $entry 0]
+    }
+
+    # Keep a first synchronizer stage off the end of the chain
+    set end [expr {[llength $flops] - 1}]
+    while {$end >= 0 && [dict exists $first_stage [lindex $flops $end]]} {
+      incr end -1
+    }
+    if {$end < 0} {
+      error "scan: chain $index holds only synchronizer stages"
+    }
+    set tail [lindex $flops $end]
+    set flops [concat [lreplace $flops $end $end] [list $tail]]
+
+    # Find the scan input net
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    set previous [$scan_in getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_in\[$index\]"]
+      $scan_in connect $previous
+    }
+
+    # Chain through QN, so each stage holds the inverse of the one before
+    set position 0
+    foreach inst $flops {
+      [$inst findITerm SI] connect $previous
+      [$inst findITerm SE] connect $scan_en
+      set output [$inst findITerm QN]
+      set previous [$output getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_[$inst getName]_qn"]
+        $output connect $previous
+      }
+      puts $report "$index $position [$inst getName] [dict get $flop_domain $inst] [expr {$position % 2}]"
+      incr position
+    }
+
+    # Drive scan_out through an inverter on odd chains, so that no chain inverts end to end
+    set length [llength $flops]
+    set end_cell [$db findMaster [expr {$length % 2 ? "INVx2_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]]
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    set out_net [$scan_out getNet]
+    set driver ""
+    if {$out_net ne "NULL"} {
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+          set driver [$iterm getInst]
+        }
+      }
+    }
+
+    # Reuse the port buffer that synthesis put behind the tie, or make a driver of its own
+    if {$driver ne "" && [llength [$out_net getITerms]] == 1} {
+      set tie_net [[$driver findITerm A] getNet]
+      [$driver findITerm A] disconnect
+      $driver swapMaster $end_cell
+    } else {
+      set tie_net $out_net
+      if {$out_net ne "NULL"} {
+        $scan_out disconnect
+      }
+      set driver [odb::dbInst_create $block $end_cell "scan_out_driver_$index"]
+      set out_net [odb::dbNet_create $block "scan_out_net_$index"]
+      [$driver findITerm Y] connect $out_net
+      $scan_out connect $out_net
+    }
+    [$driver findITerm A] connect $previous
+    set box [$tail getBBox]
+    $driver setLocation [$box xMin] [$box yMin]
+    $driver setPlacementStatus PLACED
+
+    # Remove a tie that now drives nothing
+    if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+      set loads 0
+      set ties {}
+      foreach iterm [$tie_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend ties [$iterm getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        foreach tie $ties {
+          odb::dbInst_destroy $tie
+        }
+        odb::dbNet_destroy $tie_net
+      }
+    }
+    puts "scan: chain $index [dict get $flop_domain $tail] length $length ends on [$tail getName]"
+    incr index
+  }
+  close $report
+}
