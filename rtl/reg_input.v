@@ -5,8 +5,10 @@ module reg_input (
     input  wire         rst_sync_n,
     input  wire         raw_rst_n,
 
+    input  wire         run_start,
     input  wire [9:0]   cfg_width,
     input  wire [8:0]   cfg_height,
+    input  wire [3:0]   cfg_iterations,
 
     input  wire         ref_valid,
     output wire         ref_ready,
@@ -37,26 +39,36 @@ module reg_input (
     integer i;
 
     // Frame geometry
-    reg [6:0] last_beat;
-    reg [8:0] last_row;
+    // The geometry lags the configuration by a cycle. The first beat after a start sits at beat 0 of
+    // row 0, whose tags are the same for every geometry that is not zero.
+    reg [6:0] frame_last_beat;
+    reg [8:0] frame_last_row;
 
     wire [17:0] width_times = cfg_width * 8'd205;
 
     always @(posedge clk) begin
         if (!rst_sync_n) begin
-            last_beat <= 7'd0;
-            last_row <= 9'd0;
+            frame_last_beat <= 7'd127;
+            frame_last_row <= 9'd511;
         end else begin
-            last_beat <= width_times[16:10] - 7'd1;
-            last_row <= cfg_height - 9'd1;
+            frame_last_beat <= width_times[16:10] - 7'd1;
+            frame_last_row <= cfg_height - 9'd1;
         end
     end
+
+    // Take a run of 0 iterations as one
+    wire [4:0] run_frames = (cfg_iterations == 4'd0) ? 5'd1 : {1'b0, cfg_iterations};
 
     // Reference port
 
     reg        ref_sync;
+    reg        ref_open;
+    reg [4:0]  ref_frames_left;
+    reg        ref_frame_done;
     reg [6:0]  ref_port_beat;
     reg [8:0]  ref_port_row;
+    reg [6:0]  ref_last_beat;
+    reg [8:0]  ref_last_row;
     reg        ref_ready_reg;
 
     reg [64:0] ref_fifo [0:1];
@@ -65,53 +77,88 @@ module reg_input (
     reg        ref_write_slot;
 
     // Drop beats ahead of the first frame start
-    wire ref_fire = ref_valid & ref_ready;
+    // The raw reset also holds rst_sync_n low, so the transfer is decoded from the ready flop alone.
+    wire ref_fire = ref_valid & ref_ready_reg;
     wire ref_keep = ref_fire & (ref_sync | ref_data[60]);
     wire ref_pop;
 
     assign ref_ready = ref_ready_reg & raw_rst_n;
 
+    // Place the beat in its frame
+    wire ref_frame_start = (ref_port_beat == 7'd0) & (ref_port_row == 9'd0);
+    wire ref_row_end = ref_port_beat == ref_last_beat;
+    wire ref_frame_end = ref_row_end & (ref_port_row == ref_last_row);
+    wire ref_run_end = ref_frame_end & (ref_frames_left == 5'd1);
+
     // Tag beats with their frame place
     wire [64:0] ref_entry = {
-        ref_port_row == last_row,
+        ref_port_row == ref_last_row,
         ref_port_row == 9'd1,
         ref_port_row == 9'd0,
-        ref_port_beat == last_beat,
+        ref_row_end,
         ref_port_beat == 7'd0,
         ref_data[59:0]
     };
 
     wire [1:0] ref_count_next = ref_count + {1'b0, ref_keep} - {1'b0, ref_pop};
 
+    // Close the port after the run's last beat
+    // The port decodes only flops here, so the stream inputs reach the ready flop through a few gates. A
+    // finished frame leaves the count a cycle later, when the port is at the next frame's first beat,
+    // which never ends a frame.
+    wire [4:0] ref_frames_next = ref_frames_left + (run_start ? run_frames : 5'd0) - {4'd0, ref_frame_done};
+    wire       ref_open_next = run_start | (ref_open & ~(ref_keep & ref_run_end));
+
     always @(posedge clk) begin
         if (!rst_sync_n) begin
             ref_sync <= 1'b0;
+            ref_open <= 1'b0;
+            ref_frames_left <= 5'd0;
+            ref_frame_done <= 1'b0;
             ref_port_beat <= 7'd0;
             ref_port_row <= 9'd0;
+            ref_last_beat <= 7'd127;
+            ref_last_row <= 9'd511;
             ref_count <= 2'd0;
             ref_read_slot <= 1'b0;
             ref_write_slot <= 1'b0;
             ref_ready_reg <= 1'b0;
         end else begin
             ref_count <= ref_count_next;
-            ref_ready_reg <= ref_count_next <= 2'd1;
+            ref_open <= ref_open_next;
+            ref_ready_reg <= (ref_count_next <= 2'd1) & ref_open_next;
             if (ref_keep) begin
                 ref_sync <= 1'b1;
                 ref_write_slot <= ~ref_write_slot;
-                if (ref_port_beat == last_beat) begin
+            end
+
+            // Count the run's frames and place each beat
+            ref_frames_left <= ref_frames_next;
+            ref_frame_done <= ref_keep & ref_frame_end;
+            if (ref_keep) begin
+                if (ref_row_end) begin
                     ref_port_beat <= 7'd0;
-                    ref_port_row <= (ref_port_row == last_row) ? 9'd0 : ref_port_row + 9'd1;
+                    ref_port_row <= (ref_port_row == ref_last_row) ? 9'd0 : ref_port_row + 9'd1;
                 end else begin
                     ref_port_beat <= ref_port_beat + 7'd1;
                 end
+            end
+
+            // Take the geometry between frames
+            // A run can end before its last moving rows arrive, so the next run's start may find a frame
+            // still open, which keeps the geometry it began with.
+            if (ref_frame_start) begin
+                ref_last_beat <= frame_last_beat;
+                ref_last_row <= frame_last_row;
             end
             if (ref_pop)
                 ref_read_slot <= ~ref_read_slot;
         end
     end
 
+    // Write the free slot while ready, so the valid input drives no enables
     always @(posedge clk) begin
-        if (ref_keep)
+        if (ref_ready_reg)
             ref_fifo[ref_write_slot] <= ref_entry;
     end
 
@@ -270,9 +317,15 @@ module reg_input (
     // Moving port
 
     reg        mov_sync;
+    reg        mov_open;
+    reg [4:0]  mov_frames_left;
+    reg        mov_frame_done;
     reg [6:0]  mov_port_beat;
     reg [8:0]  mov_port_row;
+    reg [6:0]  mov_last_beat;
+    reg [8:0]  mov_last_row;
     reg [15:0] mov_port_running;
+    reg        mov_row_pending;
     reg        mov_ready_reg;
 
     reg [61:0] mov_fifo [0:1];
@@ -280,46 +333,77 @@ module reg_input (
     reg        mov_read_slot;
     reg        mov_write_slot;
 
-    wire mov_fire = mov_valid & mov_ready;
+    wire mov_fire = mov_valid & mov_ready_reg;
     wire mov_keep = mov_fire & (mov_sync | mov_data[60]);
     wire mov_pop;
 
     assign mov_ready = mov_ready_reg & raw_rst_n;
 
-    wire [61:0] mov_entry = {mov_port_beat == last_beat, mov_port_beat[0], mov_data[59:0]};
+    // Place the beat in its frame
+    wire        mov_frame_start = (mov_port_beat == 7'd0) & (mov_port_row == 9'd0);
+    wire        mov_row_end = mov_port_beat == mov_last_beat;
+    wire        mov_frame_end = mov_row_end & (mov_port_row == mov_last_row);
+    wire        mov_run_end = mov_frame_end & (mov_frames_left == 5'd1);
+    wire [61:0] mov_entry = {mov_row_end, mov_port_beat[0], mov_data[59:0]};
 
     wire [1:0]  mov_count_next = mov_count + {1'b0, mov_keep} - {1'b0, mov_pop};
-    wire        mov_row_done = mov_keep & (mov_port_beat == last_beat);
-    wire [15:0] mov_running_next = mov_port_running + {15'd0, mov_row_done};
+    wire        mov_row_done = mov_keep & mov_row_end;
     wire        mov_sync_next = mov_sync | mov_keep;
-    wire [15:0] mov_ahead = mov_running_next - mov_row_limit;
+    wire [4:0]  mov_frames_next = mov_frames_left + (run_start ? run_frames : 5'd0) - {4'd0, mov_frame_done};
+    wire        mov_open_next = run_start | (mov_open & ~(mov_keep & mov_run_end));
 
     // Hold rows beyond the band's limit
-    wire mov_row_allowed = ~mov_sync_next | mov_ahead[15] | (mov_ahead == 16'd0);
+    // A finished row reaches the running count a cycle late, and both outcomes of the beat in flight are
+    // compared ahead from flops, so mov_valid only selects one of them. A row has at least two beats, so a
+    // row never ends in the cycle after another.
+    wire [15:0] mov_margin = mov_row_limit - mov_port_running;
+    wire        mov_margin_one = ~mov_margin[15] & (mov_margin != 16'd0);
+    wire        mov_room_same = mov_row_pending ? mov_margin_one : ~mov_margin[15];
+    wire        mov_row_allowed = ~mov_sync_next | (mov_row_done ? mov_margin_one : mov_room_same);
 
     always @(posedge clk) begin
         if (!rst_sync_n) begin
             mov_sync <= 1'b0;
+            mov_open <= 1'b0;
+            mov_frames_left <= 5'd0;
+            mov_frame_done <= 1'b0;
             mov_port_beat <= 7'd0;
             mov_port_row <= 9'd0;
+            mov_last_beat <= 7'd127;
+            mov_last_row <= 9'd511;
             mov_port_running <= 16'd0;
+            mov_row_pending <= 1'b0;
             mov_count <= 2'd0;
             mov_read_slot <= 1'b0;
             mov_write_slot <= 1'b0;
             mov_ready_reg <= 1'b0;
         end else begin
             mov_count <= mov_count_next;
-            mov_ready_reg <= (mov_count_next <= 2'd1) & mov_row_allowed;
+            mov_open <= mov_open_next;
+            mov_ready_reg <= (mov_count_next <= 2'd1) & mov_row_allowed & mov_open_next;
             mov_sync <= mov_sync_next;
-            mov_port_running <= mov_running_next;
-            if (mov_keep) begin
+            mov_row_pending <= mov_row_done;
+            if (mov_row_pending)
+                mov_port_running <= mov_port_running + 16'd1;
+            if (mov_keep)
                 mov_write_slot <= ~mov_write_slot;
-                if (mov_port_beat == last_beat) begin
+
+            // Count the run's frames and place each beat
+            mov_frames_left <= mov_frames_next;
+            mov_frame_done <= mov_keep & mov_frame_end;
+            if (mov_keep) begin
+                if (mov_row_end) begin
                     mov_port_beat <= 7'd0;
-                    mov_port_row <= (mov_port_row == last_row) ? 9'd0 : mov_port_row + 9'd1;
+                    mov_port_row <= (mov_port_row == mov_last_row) ? 9'd0 : mov_port_row + 9'd1;
                 end else begin
                     mov_port_beat <= mov_port_beat + 7'd1;
                 end
+            end
+
+            // Take the geometry between frames
+            if (mov_frame_start) begin
+                mov_last_beat <= frame_last_beat;
+                mov_last_row <= frame_last_row;
             end
             if (mov_pop)
                 mov_read_slot <= ~mov_read_slot;
@@ -327,7 +411,7 @@ module reg_input (
     end
 
     always @(posedge clk) begin
-        if (mov_keep)
+        if (mov_ready_reg)
             mov_fifo[mov_write_slot] <= mov_entry;
     end
 

@@ -44,6 +44,10 @@ for name in identity shift scatter narrow wide fixed sparse; do
 done
 run identity pause 3
 run shift reset 5
+run shift early 9
+run narrow early 3
+run scatter early 4
+run fixed trail 6
 if [ "${1:-}" = "all" ]; then
     run one_lane stall 11 1
     run one_lane valid 1 1

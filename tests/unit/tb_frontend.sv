@@ -82,16 +82,20 @@ module tb_frontend #(
     wire [LANES*10-1:0]  pix_gx;
     wire [LANES*10-1:0]  pix_gy;
 
-    reg [9:0] cfg_width;
-    reg [8:0] cfg_height;
-    reg [4:0] cfg_k;
+    reg [9:0] cfg_width = 10'd0;
+    reg [8:0] cfg_height = 9'd0;
+    reg [4:0] cfg_k = 5'd0;
+    reg [3:0] cfg_iterations = 4'd0;
+    reg       run_start = 1'b0;
 
     reg_input u_input (
         .clk                 (clk),
         .rst_sync_n          (rst_sync_n),
         .raw_rst_n           (raw_rst_n),
+        .run_start           (run_start),
         .cfg_width           (cfg_width),
         .cfg_height          (cfg_height),
+        .cfg_iterations      (cfg_iterations),
         .ref_valid           (ref_valid),
         .ref_ready           (ref_ready),
         .ref_data            (ref_data),
@@ -198,6 +202,15 @@ module tb_frontend #(
     integer push_cycle [0:8191];
     integer latency_min = 1000000;
     integer latency_max = 0;
+    integer passes;
+    integer frame_beats;
+    integer frames_started = 0;
+    integer open_end = 0;
+    integer run_gap = 0;
+    integer run_frames;
+    integer runs = 0;
+    reg     started = 1'b0;
+    reg     trail_started = 1'b0;
     integer row_start = -1;
     integer row_gap_sum = 0;
     integer row_gap_max = 0;
@@ -207,7 +220,74 @@ module tb_frontend #(
         return (mode != "valid") && ($urandom % 4 == 0);
     endfunction
 
+    // Start runs as the core does
+    // Each run carries up to 15 frames, the next starts once both streams have taken the last one, and
+    // the configuration only arrives with the start, so the feeders offer beats well ahead of it. The
+    // early run has one frame a run and starts the next halfway through the frame, as a run that ends
+    // before its last moving rows have arrived would. The trail run holds back the second half of the
+    // last moving frame until the groups are done and a run of one 10 x 2 frame has started, and that
+    // half must still be placed with the case's geometry.
+    wire run_due = (mode == "early" && runs > 0) ?
+                   (ref_index >= open_end - frame_beats / 2) && (mov_index >= open_end - frame_beats / 2) :
+                   (ref_index >= open_end) && (mov_index >= open_end);
+
+    always @(posedge clk) begin
+        run_start <= 1'b0;
+        if (!rst_sync_n) begin
+            frames_started <= 0;
+            open_end <= 0;
+            run_gap = 0;
+            started <= 1'b0;
+            trail_started <= 1'b0;
+            cfg_width <= 10'd0;
+            cfg_height <= 9'd0;
+            cfg_k <= 5'd0;
+            cfg_iterations <= 4'd0;
+        end else if (frames_started < passes && run_due && !run_start) begin
+            if (run_gap < 40 && !(mode == "early" && runs > 0)) begin
+                run_gap = run_gap + 1;
+            end else begin
+                run_gap = 0;
+                run_frames = (passes - frames_started > 15) ? 15 : passes - frames_started;
+                if (mode == "early")
+                    run_frames = 1;
+                cfg_width <= width[9:0];
+                cfg_height <= height[8:0];
+                cfg_k <= lookahead[4:0];
+                cfg_iterations <= run_frames[3:0];
+                run_start <= 1'b1;
+                started <= 1'b1;
+                frames_started <= frames_started + run_frames;
+                open_end <= 2 + (frames_started + run_frames) * frame_beats;
+                runs = runs + 1;
+            end
+        end else if (mode == "trail" && frames_started >= passes && !trail_started && out_index >= group_total) begin
+            cfg_width <= 10'd10;
+            cfg_height <= 9'd2;
+            cfg_iterations <= 4'd1;
+            run_start <= 1'b1;
+            trail_started <= 1'b1;
+            open_end <= open_end + 4;
+            runs = runs + 1;
+        end
+    end
+
+    // Take no beat outside a run
+    always @(posedge clk) begin
+        if (rst_sync_n && ref_valid && ref_ready && ref_index >= open_end) begin
+            if (errors < 10)
+                $display("tb_frontend: ERROR reference beat %0d taken outside a run at cycle %0d", ref_index, cycle);
+            errors = errors + 1;
+        end
+        if (rst_sync_n && mov_valid && mov_ready && mov_index >= open_end) begin
+            if (errors < 10)
+                $display("tb_frontend: ERROR moving beat %0d taken outside a run at cycle %0d", mov_index, cycle);
+            errors = errors + 1;
+        end
+    end
+
     // Reference feeder, held after the first row in the pause run
+    // Both feeders go on offering a frame past the case, which the closed streams must refuse.
     always @(posedge clk) begin
         cycle <= cycle + 1;
         if (!rst_sync_n) begin
@@ -220,7 +300,7 @@ module tb_frontend #(
             if (mode == "pause" && next_ref == 2 + beats_per_row && pause_until == 0)
                 pause_until <= cycle + 400;
             if (!(ref_valid && !ref_ready)) begin
-                ref_valid <= (next_ref < beat_total) && !stall() && !(mode == "pause" && next_ref >= 2 + beats_per_row && (pause_until == 0 || cycle < pause_until));
+                ref_valid <= (next_ref < beat_total + frame_beats) && !stall() && !(mode == "pause" && next_ref >= 2 + beats_per_row && (pause_until == 0 || cycle < pause_until));
                 ref_data <= ref_beats[next_ref];
             end
         end
@@ -243,7 +323,8 @@ module tb_frontend #(
             next_mov = mov_index + ((mov_valid && mov_ready) ? 1 : 0);
             mov_index <= next_mov;
             if (!(mov_valid && !mov_ready)) begin
-                mov_valid <= (next_mov < beat_total) && !stall();
+                mov_valid <= (next_mov < beat_total + frame_beats) && !stall() &&
+                             !(mode == "trail" && !trail_started && next_mov >= beat_total - frame_beats / 2);
                 mov_data <= mov_beats[next_mov];
             end
         end
@@ -265,7 +346,7 @@ module tb_frontend #(
             next_group = group_index + ((grp_valid && grp_ready) ? 1 : 0);
             group_index <= next_group;
             if (!(grp_valid && !grp_ready)) begin
-                grp_valid <= (next_group < group_total) && !stall();
+                grp_valid <= started && (next_group < group_total) && !stall();
                 grp <= groups[next_group];
             end
         end
@@ -353,6 +434,8 @@ module tb_frontend #(
         beat_total = config_words[3];
         group_total = config_words[4];
         beats_per_row = width / 5;
+        frame_beats = height * beats_per_row;
+        passes = (beat_total - 2) / frame_beats;
         if (config_words[5] != LANES) begin
             $display("tb_frontend: ERROR case %s is for %0d lanes, the testbench has %0d", case_name, config_words[5], LANES);
             $fatal(1);
@@ -361,10 +444,7 @@ module tb_frontend #(
             $display("tb_frontend: ERROR case %s not read", case_name);
             $fatal(1);
         end
-        cfg_width = width[9:0];
-        cfg_height = height[8:0];
-        cfg_k = lookahead[4:0];
-        $display("tb_frontend: case %s, mode %s, %0d x %0d, K %0d, %0d lanes, %0d groups", case_name, mode, width, height, lookahead, LANES, group_total);
+        $display("tb_frontend: case %s, mode %s, %0d x %0d, K %0d, %0d lanes, %0d passes, %0d groups", case_name, mode, width, height, lookahead, LANES, passes, group_total);
 
         repeat (6) @(negedge clk);
         raw_rst_n = 1'b1;
@@ -386,7 +466,8 @@ module tb_frontend #(
             $display("tb_frontend: reset at cycle %0d, case restarted", cycle);
         end
 
-        while (out_index < group_total && cycle < 200000)
+        while ((out_index < group_total || frames_started < passes || ref_index < open_end || mov_index < open_end ||
+                (mode == "trail" && !trail_started)) && cycle < 200000)
             @(posedge clk);
         repeat (20) @(posedge clk);
 
@@ -394,6 +475,11 @@ module tb_frontend #(
             $display("tb_frontend: ERROR %0d of %0d groups returned", out_index, group_total);
             errors = errors + 1;
         end
+        if (ref_index != open_end || mov_index != open_end) begin
+            $display("tb_frontend: ERROR streams took %0d and %0d beats, the runs had %0d", ref_index, mov_index, open_end);
+            errors = errors + 1;
+        end
+        $display("tb_frontend: %0d runs started", runs);
         $display("tb_frontend: %0d groups in %0d cycles from the first group", out_index, cycle - first_group_cycle);
         $display("tb_frontend: group latency %0d to %0d cycles", latency_min, latency_max);
         if (row_count > 0)
