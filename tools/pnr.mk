@@ -1,0 +1,25 @@
+# Layout commands
+# Included by the Makefile; flow/layout.mk calls these.
+
+PNR ?= laypnr
+PNR_VERSION = $(PNR) -version
+
+# Run one stage script: $(1) stage name, $(2) input database or empty, $(3) further settings
+# Only the script's own progress lines reach the terminal; the whole log stays in the stage folder.
+define pnr_stage
+@mkdir -p $(LAYOUT_DIR)/logs
+@echo "layout: $(1)"
+$(if $(2),INPUT_ODB=$(abspath $(2))) $(3) $(PNR) -exit flow/$(1).tcl 2>&1 | tee $(LAYOUT_DIR)/logs/$(1).log | \
+    { grep -E '^(floorplan|pdn|scan|cts|vt|saved|worst slack|tns|Design area|\[ERROR|Error)' || true; }
+endef
+
+# Run the floorplan check on one stage's DEF: $(1) DEF, $(2) stage kind
+define pnr_check
+CHECK_DEF=$(abspath $(1)) CHECK_STAGE=$(2) $(PNR) -exit scripts/check_floorplan.tcl 2>&1 | \
+    tee $(LAYOUT_DIR)/logs/check_$(2).log | { grep -E '^(check|Error)' || true; }
+endef
+
+# Run one of the project's own layout checks: $(1) script, $(2) settings, $(3) log file
+define pnr_script
+$(2) $(PNR) -threads 4 -exit $(1) 2>&1 | tee $(3) | { grep -E '^(vt|rf|m7|Error|\[ERROR)' || true; }
+endef
