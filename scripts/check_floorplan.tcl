@@ -39,6 +39,16 @@ if {abs($aspect - 1.5) > 0.015} {
   pass [format "core %.3f x %.3f um, aspect %.3f" $core_width $core_height $aspect]
 }
 
+# Outline area
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+if {[$die xMin] > [$core xMin] || [$die yMin] > [$core yMin] || [$die xMax] < [$core xMax] || [$die yMax] < [$core yMax]} {
+  fail "the core does not lie inside the die"
+} else {
+  pass [format "outline %.3f x %.3f um, die %.1f um2, core %.1f um2" $die_width $die_height \
+    [expr {$die_width * $die_height}] [expr {$core_width * $core_height}]]
+}
+
 # Utilization of netlist cells and macros at the floorplan
 set cell_area 0.0
 set macro_area 0.0
@@ -519,7 +529,7 @@ if {$stage ne "floorplan"} {
 }
 
 if {$failures > 0} {
-  puts "check: $failures failures"
+  puts "check: FAIL $failures failures"
   exit 1
 }
-puts "check: all passed"
+puts "check: PASS every item"

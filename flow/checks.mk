@@ -1,0 +1,73 @@
+# Own checks
+# Included by the Makefile after the layout stages. These measure the targets that sign-off leaves out.
+
+include tools/sim.mk
+
+CHECKS_DIR := $(BUILD_DIR)/checks
+ROUTED_DEF ?= $(BUILD_DIR)/final.def
+ROUTED_NETLIST ?= $(BUILD_DIR)/final.v
+ROUTED_SPEF ?= $(LAYOUT_DIR)/5_route.spef
+SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
+RESET_NETLIST ?= $(SYNTH_NETLIST)
+RF_REPORT := $(BUILD_DIR)/rf_report.txt
+
+KIT_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+KIT_MODELS := $(wildcard $(KIT_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v) $(KIT_MODEL_DIR)/empty.v
+CELL_MODELS := $(CHECKS_DIR)/cells_L.v $(CHECKS_DIR)/cells_SL.v
+
+.PHONY: own-checks vt-mix rf-report m7-reserve scan-shift reset-x reset-x-rtl reset-x-netlist
+
+own-checks: check-floorplan vt-mix rf-report m7-reserve scan-shift reset-x
+
+# Vt mix of the routed design
+vt-mix: $(ROUTED_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	@echo "checks: Vt mix of $<"
+	$(call pnr_script,scripts/vt_mix.tcl,CHECK_DEF=$(abspath $<),$(CHECKS_DIR)/vt_mix.log)
+
+# Register-file report at SS on the routed design
+rf-report: $(ROUTED_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	@echo "checks: register-file report of $<"
+	$(call pnr_script,scripts/rf_report.tcl,CHECK_DEF=$(abspath $<) CHECK_SPEF=$(abspath $(ROUTED_SPEF)) \
+	    CHECK_SDC=$(SIGNOFF_SDC) RF_REPORT=$(RF_REPORT),$(CHECKS_DIR)/rf_report.log)
+
+# M7 reservation in the routed wiring
+m7-reserve: $(ROUTED_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	@echo "checks: M7 reservation in $<"
+	$(call pnr_script,scripts/m7_reserve.tcl,CHECK_DEF=$(abspath $<),$(CHECKS_DIR)/m7_reserve.log)
+
+# Kit cell models under the flavours that the netlists use
+# The kit models only RVT cells, so each flavour gets a renamed copy. The project's clock-gate model
+# replaces the kit's, and the primitives are defined once, in the LVT copy.
+$(CHECKS_DIR)/cells_L.v: $(KIT_MODELS)
+	@mkdir -p $(CHECKS_DIR)
+	awk '/^module ICG/ { skip = 1 } !skip { gsub(/_ASAP7_75t_R/, "_ASAP7_75t_L"); print } /^endmodule/ { skip = 0 }' \
+	    $(KIT_MODELS) > $@
+
+$(CHECKS_DIR)/cells_SL.v: $(KIT_MODELS)
+	@mkdir -p $(CHECKS_DIR)
+	awk '/^module/ { keep = 1 } /^module ICG/ { keep = 0 } keep { gsub(/_ASAP7_75t_R/, "_ASAP7_75t_SL"); print } /^endmodule/ { keep = 0 }' \
+	    $(KIT_MODELS) > $@
+
+# Scan shift through every chain of the routed netlist
+$(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/3_place.odb ;
+
+scan-shift: $(ROUTED_NETLIST) $(SCAN_CHAINS) $(CELL_MODELS)
+	@echo "checks: scan shift through $(ROUTED_NETLIST)"
+	$(call sim_run,$(SIM_NETLIST_OPTIONS) $(CELL_MODELS) $(SIM_MODELS) $(ROUTED_NETLIST) tests/scan/scan_shift_tb.sv,\
+	    scan_shift_tb,+chains=$(SCAN_CHAINS),$(CHECKS_DIR)/scan_shift.log)
+
+# Control outputs after reset, on the RTL and on the synthesized netlist
+reset-x: reset-x-rtl reset-x-netlist
+
+reset-x-rtl:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "checks: reset from unknown state, RTL"
+	$(call sim_run,$(SIM_MODELS) $(RTL_FILES) tests/reset/reset_x_tb.sv,reset_x_tb,,$(CHECKS_DIR)/reset_x_rtl.log)
+
+reset-x-netlist: $(RESET_NETLIST) $(CELL_MODELS)
+	@echo "checks: reset from unknown state, $(RESET_NETLIST)"
+	$(call sim_run,$(SIM_NETLIST_OPTIONS) $(CELL_MODELS) $(SIM_MODELS) $(RESET_NETLIST) tests/reset/reset_x_tb.sv,\
+	    reset_x_tb,,$(CHECKS_DIR)/reset_x_netlist.log)
