@@ -279,7 +279,7 @@ module reg_input (
             // Append the beat's records
             if (ref_pop) begin
                 for (i = 0; i < 12; i = i + 1) begin
-                    if (i >= count_after && i < count_after + new_count) begin
+                    if (i[4:0] >= {1'b0, count_after} && i[4:0] < {1'b0, count_after} + {2'd0, new_count}) begin
                         record_amp[i] <= new_amp[i[2:0] - count_after[2:0]];
                         record_gx[i] <= new_gx[i[2:0] - count_after[2:0]];
                     end

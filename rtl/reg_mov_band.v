@@ -50,6 +50,7 @@ module reg_mov_band #(
     localparam NEEDS = 4 * LANES;
     localparam GROUP_BITS = 9 + 16 + 10 + 13 + 10 + 1 + 34 * LANES;
     localparam OUTPUT_BITS = 34 + 12 * LANES;
+    localparam [31:0] LAST_LANE = LANES - 1;
 
     integer l;
     integer n;
@@ -298,19 +299,19 @@ module reg_mov_band #(
 
     wire [15:0] arrival_gap = plan_top_row - rows_written;
     wire        arrived = ~plan_any | arrival_gap[15];
-    wire        final_step = ~plan_conflict | (sub_lane == LANES - 1);
+    wire        final_step = ~plan_conflict | (sub_lane == LAST_LANE[1:0]);
     wire        launch = plan_valid & arrived & (strip_credit != 4'd0);
 
     always @(*) begin
         for (l = 0; l < LANES; l = l + 1)
-            lane_mask[l] = ~plan_conflict | (sub_lane == l);
+            lane_mask[l] = ~plan_conflict | (sub_lane == l[1:0]);
         for (n = 0; n < NEEDS; n = n + 1)
             step_active[n] = plan_active[n] & lane_mask[n / 4];
         for (k = 0; k < 8; k = k + 1) begin
             macro_needed[k] = 1'b0;
             macro_address[k] = 8'd0;
             for (n = NEEDS - 1; n >= 0; n = n - 1) begin
-                if (step_active[n] && plan_macro[3*n +: 3] == k) begin
+                if (step_active[n] && plan_macro[3*n +: 3] == k[2:0]) begin
                     macro_needed[k] = 1'b1;
                     macro_address[k] = plan_address[8*n +: 8];
                 end
@@ -373,7 +374,7 @@ module reg_mov_band #(
                 if (read_enable[k]) begin
                     tag_valid[k] <= 1'b1;
                     tag_address[k] <= macro_address[k];
-                end else if (write_launch && write_macro == k && tag_address[k] == write_address) begin
+                end else if (write_launch && write_macro == k[2:0] && tag_address[k] == write_address) begin
                     tag_valid[k] <= 1'b0;
                 end
             end
@@ -410,8 +411,8 @@ module reg_mov_band #(
             request_write <= 8'd0;
         end else begin
             for (k = 0; k < 8; k = k + 1) begin
-                request_enable[k] <= read_enable[k] | (write_launch & (write_macro == k));
-                request_write[k] <= write_launch & (write_macro == k);
+                request_enable[k] <= read_enable[k] | (write_launch & (write_macro == k[2:0]));
+                request_write[k] <= write_launch & (write_macro == k[2:0]);
             end
         end
     end
@@ -420,7 +421,7 @@ module reg_mov_band #(
         for (k = 0; k < 8; k = k + 1) begin
             if (read_enable[k])
                 request_address[k] <= macro_address[k];
-            else if (write_launch && write_macro == k)
+            else if (write_launch && write_macro == k[2:0])
                 request_address[k] <= write_address;
         end
         if (write_launch)

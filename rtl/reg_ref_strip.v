@@ -252,9 +252,9 @@ module reg_ref_strip #(
         for (k = 0; k < 5; k = k + 1) begin
             lane_read[k] = 1'b0;
             lane_address[k] = decode_address_low;
-            if (read_low && decode_macro_low == k)
+            if (read_low && decode_macro_low == k[2:0])
                 lane_read[k] = 1'b1;
-            if (read_high && decode_macro_high == k) begin
+            if (read_high && decode_macro_high == k[2:0]) begin
                 lane_read[k] = 1'b1;
                 lane_address[k] = decode_address_high;
             end
@@ -308,10 +308,10 @@ module reg_ref_strip #(
     // A fill read of the word the lanes read in the same cycle shares their access
     always @(*) begin
         for (k = 0; k < 5; k = k + 1) begin
-            fill_read[k] = (read_two_up & (place_two_up[10:8] == k)) | (read_one_up & (place_one_up[10:8] == k));
+            fill_read[k] = (read_two_up & (place_two_up[10:8] == k[2:0])) | (read_one_up & (place_one_up[10:8] == k[2:0]));
             fill_clash[k] = lane_read_held[k] &
-                            ((read_two_up & (place_two_up[10:8] == k) & (place_two_up[7:0] != lane_address_held[k])) |
-                             (read_one_up & (place_one_up[10:8] == k) & (place_one_up[7:0] != lane_address_held[k])));
+                            ((read_two_up & (place_two_up[10:8] == k[2:0]) & (place_two_up[7:0] != lane_address_held[k])) |
+                             (read_one_up & (place_one_up[10:8] == k[2:0]) & (place_one_up[7:0] != lane_address_held[k])));
         end
     end
 
@@ -423,7 +423,7 @@ module reg_ref_strip #(
     wire write_new = store_valid & ~stored_new & ~taken[store_place_new[10:8]];
     always @(*) begin
         for (k = 0; k < 5; k = k + 1)
-            writing[k] = (write_above & (store_place_above[10:8] == k)) | (write_new & (store_place_new[10:8] == k));
+            writing[k] = (write_above & (store_place_above[10:8] == k[2:0])) | (write_new & (store_place_new[10:8] == k[2:0]));
     end
 
     wire store_pop = store_valid & (store_first_row | stored_above | write_above) & (stored_new | write_new);
@@ -492,9 +492,9 @@ module reg_ref_strip #(
             request_write <= 5'd0;
         end else begin
             for (k = 0; k < 5; k = k + 1) begin
-                request_write[k] <= (write_above & (store_place_above[10:8] == k)) | (write_new & (store_place_new[10:8] == k));
+                request_write[k] <= (write_above & (store_place_above[10:8] == k[2:0])) | (write_new & (store_place_new[10:8] == k[2:0]));
                 request_enable[k] <= lane_read_held[k] | (fill_launch & fill_read[k]) |
-                                     (write_above & (store_place_above[10:8] == k)) | (write_new & (store_place_new[10:8] == k));
+                                     (write_above & (store_place_above[10:8] == k[2:0])) | (write_new & (store_place_new[10:8] == k[2:0]));
             end
         end
     end
@@ -503,17 +503,27 @@ module reg_ref_strip #(
         for (k = 0; k < 5; k = k + 1) begin
             if (lane_read_held[k]) begin
                 request_address[k] <= lane_address_held[k];
-            end else if (fill_launch && read_two_up && place_two_up[10:8] == k) begin
+            end else if (fill_launch && read_two_up && place_two_up[10:8] == k[2:0]) begin
                 request_address[k] <= place_two_up[7:0];
-            end else if (fill_launch && read_one_up && place_one_up[10:8] == k) begin
+            end else if (fill_launch && read_one_up && place_one_up[10:8] == k[2:0]) begin
                 request_address[k] <= place_one_up[7:0];
-            end else if (write_above && store_place_above[10:8] == k) begin
+            end else if (write_above && store_place_above[10:8] == k[2:0]) begin
                 request_address[k] <= store_place_above[7:0];
-                request_data[k] <= store_data_above;
-            end else if (write_new && store_place_new[10:8] == k) begin
+            end else if (write_new && store_place_new[10:8] == k[2:0]) begin
                 request_address[k] <= store_place_new[7:0];
-                request_data[k] <= store_data_new;
             end
+        end
+    end
+
+    // Load the write data
+    // A write takes a macro only where no lane read holds it, and the fill never launches into a macro
+    // being written, so the data loads on the write alone and does not wait for the fill's decision.
+    always @(posedge clk) begin
+        for (k = 0; k < 5; k = k + 1) begin
+            if (write_above && store_place_above[10:8] == k[2:0])
+                request_data[k] <= store_data_above;
+            else if (write_new && store_place_new[10:8] == k[2:0])
+                request_data[k] <= store_data_new;
         end
     end
 
@@ -568,6 +578,13 @@ module reg_ref_strip #(
     );
 
     // Track the lane words
+    // The store compares are made for every candidate place, and the lane launch only picks one, so
+    // the launch decision does not run through an 11-bit compare.
+    wire low_written = (write_above & (low_place_decoded == store_place_above)) | (write_new & (low_place_decoded == store_place_new));
+    wire high_written = (write_above & (high_place_decoded == store_place_above)) | (write_new & (high_place_decoded == store_place_new));
+    wire recent_written = (write_above & (cache_place[0] == store_place_above)) | (write_new & (cache_place[0] == store_place_new));
+    wire older_written = (write_above & (cache_place[1] == store_place_above)) | (write_new & (cache_place[1] == store_place_new));
+
     reg [1:0]  cache_valid_next;
     reg [10:0] cache_place_next [0:1];
     reg [1:0]  cache_written;
@@ -585,9 +602,8 @@ module reg_ref_strip #(
             cache_place_next[0] = read_low ? low_place_decoded : high_place_decoded;
             cache_place_next[1] = cache_place[0];
         end
-        for (j = 0; j < 2; j = j + 1)
-            cache_written[j] = (write_above && cache_place_next[j] == store_place_above) ||
-                               (write_new && cache_place_next[j] == store_place_new);
+        cache_written[0] = (read_low & ~read_high) ? low_written : read_high ? high_written : recent_written;
+        cache_written[1] = (read_low & read_high) ? low_written : (read_low | read_high) ? recent_written : older_written;
     end
 
     always @(posedge clk) begin
@@ -604,7 +620,7 @@ module reg_ref_strip #(
 
     localparam LANE_BITS = 11 + 4 * LANES;
 
-    reg [LANE_BITS-1:0] lane_carry [0:3];
+    reg [LANE_BITS-1:0] lane_carry [0:2];
 
     always @(posedge clk) begin
         if (!rst_sync_n)
@@ -618,26 +634,79 @@ module reg_ref_strip #(
                           decode_record, decode_lane_high, decode_lane_valid, decode_two, decode_macro_high, decode_macro_low};
         lane_carry[1] <= lane_carry[0];
         lane_carry[2] <= lane_carry[1];
-        lane_carry[3] <= lane_carry[2];
     end
 
-    wire [LANE_BITS-1:0] lane_done = lane_carry[3];
-    wire [2:0]           done_macro_low = lane_done[2:0];
-    wire [2:0]           done_macro_high = lane_done[5:3];
-    wire [LANES-1:0]     done_lane_valid = lane_done[7 +: LANES];
-    wire [LANES-1:0]     done_lane_high = lane_done[7+LANES +: LANES];
-    wire [LANES*2-1:0]   done_record = lane_done[7+2*LANES +: 2*LANES];
+    wire [LANE_BITS-1:0] lane_ahead = lane_carry[2];
+    wire [2:0]           ahead_macro_low = lane_ahead[2:0];
+    wire [2:0]           ahead_macro_high = lane_ahead[5:3];
+    wire [LANES-1:0]     ahead_lane_valid = lane_ahead[7 +: LANES];
+    wire [LANES-1:0]     ahead_lane_high = lane_ahead[7+LANES +: LANES];
+    wire [LANES*2-1:0]   ahead_record = lane_ahead[7+2*LANES +: 2*LANES];
+    wire                 ahead_read_low = lane_ahead[7+4*LANES];
+    wire                 ahead_low_older = lane_ahead[8+4*LANES];
+    wire                 ahead_read_high = lane_ahead[9+4*LANES];
+    wire                 ahead_high_older = lane_ahead[10+4*LANES];
 
-    wire                 done_read_low = lane_done[7+4*LANES];
-    wire                 done_low_older = lane_done[8+4*LANES];
-    wire                 done_read_high = lane_done[9+4*LANES];
-    wire                 done_high_older = lane_done[10+4*LANES];
+    // Decode the word and record selects a cycle ahead
+    // Sources 0 to 4 are the macros' capture flops and 5 and 6 the held words. Registering the one-hot
+    // selects leaves the read data only an AND-OR tree to the output queue, which missed the clock when
+    // the macro numbers were decoded in the same cycle.
+    reg [6:0]          low_pick_next;
+    reg [6:0]          high_pick_next;
+    reg [6:0]          source_pick;
+    reg [LANES*28-1:0] record_pick_next;
+
+    always @(*) begin
+        for (k = 0; k < 5; k = k + 1) begin
+            low_pick_next[k] = ahead_read_low & (ahead_macro_low == k[2:0]);
+            high_pick_next[k] = ahead_read_high & (ahead_macro_high == k[2:0]);
+        end
+        low_pick_next[6:5] = ahead_read_low ? 2'b00 : {ahead_low_older, ~ahead_low_older};
+        high_pick_next[6:5] = ahead_read_high ? 2'b00 : {ahead_high_older, ~ahead_high_older};
+        for (l = 0; l < LANES; l = l + 1) begin
+            source_pick = ahead_lane_high[l] ? high_pick_next : low_pick_next;
+            for (k = 0; k < 7; k = k + 1)
+                for (j = 0; j < 4; j = j + 1)
+                    record_pick_next[28*l + 4*k + j] = ahead_lane_valid[l] & source_pick[k] & (ahead_record[2*l +: 2] == j[1:0]);
+        end
+    end
+
+    reg                done_read_low;
+    reg                done_read_high;
+    reg [6:0]          low_pick;
+    reg [6:0]          high_pick;
+    reg [LANES*28-1:0] record_pick;
+
+    always @(posedge clk) begin
+        done_read_low <= ahead_read_low;
+        done_read_high <= ahead_read_high;
+        low_pick <= low_pick_next;
+        high_pick <= high_pick_next;
+        record_pick <= record_pick_next;
+    end
 
     // Hold the last two words
-    reg [127:0] held [0:1];
+    reg  [127:0] held [0:1];
+    wire [895:0] word_sources = {held[1], held[0], read_data[4], read_data[3], read_data[2], read_data[1], read_data[0]};
 
-    wire [127:0] low_word = done_read_low ? read_data[done_macro_low] : held[done_low_older];
-    wire [127:0] high_word = done_read_high ? read_data[done_macro_high] : held[done_high_older];
+    reg [127:0]        low_word;
+    reg [127:0]        high_word;
+    reg [LANES*32-1:0] lane_records;
+
+    // Select the words and records
+    always @(*) begin
+        low_word = 128'd0;
+        high_word = 128'd0;
+        lane_records = {LANES*32{1'b0}};
+        for (k = 0; k < 7; k = k + 1) begin
+            low_word = low_word | ({128{low_pick[k]}} & word_sources[128*k +: 128]);
+            high_word = high_word | ({128{high_pick[k]}} & word_sources[128*k +: 128]);
+            for (l = 0; l < LANES; l = l + 1)
+                for (j = 0; j < 4; j = j + 1)
+                    lane_records[32*l +: 32] = lane_records[32*l +: 32] |
+                                               ({32{record_pick[28*l + 4*k + j]}} & word_sources[128*k + 32*j +: 32]);
+        end
+    end
 
     always @(posedge clk) begin
         if (carry_valid[3]) begin
@@ -651,23 +720,13 @@ module reg_ref_strip #(
         end
     end
 
-    reg [LANES*32-1:0] lane_records;
-    reg [127:0]        lane_word;
-
-    always @(*) begin
-        for (l = 0; l < LANES; l = l + 1) begin
-            lane_word = done_lane_high[l] ? high_word : low_word;
-            lane_records[32*l +: 32] = done_lane_valid[l] ? lane_word[32*done_record[2*l +: 2] +: 32] : 32'd0;
-        end
-    end
-
     reg [LANES*32-1:0] out_queue [0:OUT_DEPTH-1];
     reg [2:0]          out_read;
     reg [2:0]          out_write;
 
     always @(posedge clk) begin
         if (!rst_sync_n) begin
-            out_count <= 3'd0;
+            out_count <= 4'd0;
             out_read <= 3'd0;
             out_write <= 3'd0;
             strip_launched <= 1'b0;
