@@ -62,6 +62,7 @@
       "+test=config_race",
       "+test=texture",
       "+test=contrast",
+      "+test=clamp",
       "+test=reset_core +seed=1",
       "+test=reset_fabric +seed=1",
       "+test=sweep_start +seed=1",

@@ -8,6 +8,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import hsinchu  # noqa: E402
+import solver  # noqa: E402
 import synth_frames  # noqa: E402
 
 OUTPUT = os.path.join(ROOT, "tests", "cases", "bench")
@@ -51,6 +52,18 @@ CASES = [
      synth_frames.pose_registers(sx=0.7, sy=-0.5), False),
     ("short", "textured", 20, 4,
      dict(iterations=1), synth_frames.pose_registers(sx=0.5), False),
+    ("clamp_edge_rx", "textured", 40, 12,
+     dict(iterations=1, clamp_edge=0), synth_frames.pose_registers(rx=-0.6, ry=-0.6), False),
+    ("clamp_edge_ry", "textured", 40, 12,
+     dict(iterations=1, clamp_edge=1), synth_frames.pose_registers(rx=-0.6, ry=-0.6), False),
+    ("clamp_edge_rz", "textured", 40, 12,
+     dict(iterations=1, clamp_edge=2), synth_frames.pose_registers(rz=-0.004, sx=0.3), False),
+    ("clamp_edge_sx", "textured", 40, 12,
+     dict(iterations=1, clamp_edge=3), synth_frames.pose_registers(sx=-0.9, sy=-0.6, ph=2.0), False),
+    ("clamp_edge_sy", "textured", 40, 12,
+     dict(iterations=1, clamp_edge=4), synth_frames.pose_registers(sx=-0.9, sy=-0.6, ph=2.0), False),
+    ("clamp_edge_ph", "textured", 40, 12,
+     dict(iterations=1, clamp_edge=5), synth_frames.pose_registers(sx=0.5, sy=-0.3, ph=-6.0), False),
 ]
 
 
@@ -74,16 +87,35 @@ def write_hex(name, suffix, values, digits):
             handle.write("%0*x\n" % (digits, value))
 
 
+# Set the lower clamp limit of one pose entry one LSB above its first update, so that only an exact
+# compare clamps it. The update should be below -4096 with bit 12 clear, so that a compare that loses
+# that bit lets it through.
+def edge_clamp(cfg, reference, moving, index):
+    probe = hsinchu.effective_cfg(dict(cfg, clamp_shift=0x7FFF_FFFF, clamp_roll=0x7FFF_FFFF))
+    sums, _ = hsinchu.pass_sums(probe, probe["pose_init"], reference, moving)
+    words, _, _ = solver.normalize(sums)
+    raw = solver.solve(words, probe["pivot_shift"], probe["clamp_shift"], probe["clamp_roll"])["raw"]
+    update = raw[index]
+    if update >= -0x1000 or update & 0x1000:
+        raise RuntimeError("update %d of the first pass is %d, which does not suit a clamp edge" % (index, update))
+    return "clamp_roll" if index == 2 else "clamp_shift", -update - 1
+
+
 def generate(case):
     name, kind, width, height, settings, truth, same = case
     cfg = dict(settings, width=width, height=height)
     reference, moving = synth_frames.pair(kind, width, height, truth, seed=len(name))
     if same:
         moving = reference.copy()
+    if "clamp_edge" in cfg:
+        key, limit = edge_clamp(cfg, reference, moving, cfg.pop("clamp_edge"))
+        cfg[key] = limit
 
     # a run of N iterations takes the same pair N times
     passes = hsinchu.effective_cfg(cfg)["iterations"]
     result = hsinchu.run(cfg, [reference] * passes, [moving] * passes)
+    if "clamp_edge" in settings and not result["clamped_per_iter"][0]:
+        raise RuntimeError("%s: the clamp edge did not clamp the first update" % name)
 
     config = hsinchu.config_registers(cfg)
     registers = result["registers"]

@@ -13,6 +13,7 @@ RUNS=(
   "+test=config_race"
   "+test=texture"
   "+test=contrast"
+  "+test=clamp"
   "+test=reset_core +seed=1"
   "+test=reset_fabric +seed=1"
   "+test=sweep_start +seed=1"
