@@ -360,7 +360,12 @@ module reg_lane (
             reg               carry;
             reg        [19:0] high;
             wire       [19:0] term = weighted_6[20*k +: 20];
-            wire       [20:0] low_sum = {1'b0, low} + {1'b0, term};
+            // The low half's adder selects its upper ten bits by the carry of its lower ten, so that its
+            // longest path is a 10-bit adder and a multiplexer
+            wire       [10:0] low_bottom = {1'b0, low[9:0]} + {1'b0, term[9:0]};
+            wire       [10:0] low_top_0 = {1'b0, low[19:10]} + {1'b0, term[19:10]};
+            wire       [10:0] low_top_1 = {1'b0, low[19:10]} + {1'b0, term[19:10]} + 11'd1;
+            wire       [20:0] low_sum = {low_bottom[10] ? low_top_1 : low_top_0, low_bottom[9:0]};
             wire       [19:0] high_term = {20{negative_6[k]}};
 
             reg_clock_gate u_gate (
