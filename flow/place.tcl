@@ -11,6 +11,9 @@ stitch_scan_chains $results/scan_chains.txt
 # Place again with timing, starting from the first placement
 global_placement -timing_driven -skip_initial_place -density $place_density
 
+# Buffer the ports, so that no port drives or loads the logic directly
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

@@ -43,6 +43,11 @@ detailed_placement
 check_placement
 global_route -end_incremental
 detailed_route -output_drc $results/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Fill the rows, so that every n-well runs on to a tap
+# Fillers carry only the rails, so they go in after routing. Decaps would add metal beside the wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement
 save_stage 5_route
 
 # Report timing on extracted wires
