@@ -57,16 +57,25 @@ module reg_ref_strip #(
     endfunction
 
     // Locate a split word
+    // The phase is looked up rather than added and reduced, because the lane decode and the fill read it
+    // late in their cycles. Remainders 5 to 7 never occur and keep the values of the sum.
     function [10:0] place;
         input [15:0] row;
         input [4:0]  group;
         input [2:0]  remainder;
-        reg   [3:0]  phase;
+        reg   [11:0] phases;
         begin
-            phase = {1'b0, remainder} + {2'd0, row[1:0]};
-            if (phase >= 4'd5)
-                phase = phase - 4'd5;
-            place = {phase[2:0], row[2:0], group};
+            case (remainder)
+                3'd0: phases = {3'd3, 3'd2, 3'd1, 3'd0};
+                3'd1: phases = {3'd4, 3'd3, 3'd2, 3'd1};
+                3'd2: phases = {3'd0, 3'd4, 3'd3, 3'd2};
+                3'd3: phases = {3'd1, 3'd0, 3'd4, 3'd3};
+                3'd4: phases = {3'd2, 3'd1, 3'd0, 3'd4};
+                3'd5: phases = {3'd3, 3'd2, 3'd1, 3'd0};
+                3'd6: phases = {3'd4, 3'd3, 3'd2, 3'd1};
+                default: phases = {3'd5, 3'd4, 3'd3, 3'd2};
+            endcase
+            place = {phases[3*row[1:0] +: 3], row[2:0], group};
         end
     endfunction
 
@@ -122,7 +131,9 @@ module reg_ref_strip #(
 
     // Group queue
 
-    reg [41:0] queue [0:3];
+    localparam QUEUE_BITS = 34 + 4 * LANES;
+
+    reg [QUEUE_BITS-1:0] queue [0:3];
     reg [2:0]  queue_count;
     reg [1:0]  queue_read;
     reg [1:0]  queue_write;
@@ -148,19 +159,49 @@ module reg_ref_strip #(
         end
     end
 
-    // Split the start and next words
+    // Split the start and next words and decode the lanes
+    // The lanes are decoded as the group enters the queue, so the decode stage only places the words.
+    // cfg_width changes only at a run's start, when the queue is empty.
     wire [10:0] low_split = locate(16'd0, grp_x0[9:2]);
     wire [10:0] next_split = locate(16'd0, grp_x0[9:2] + 8'd1);
 
-    always @(posedge clk) begin
-        if (queue_push)
-            queue[queue_write] <= {next_split[10:8], next_split[4:0], low_split[10:8], low_split[4:0], grp_x0, grp_row};
+    reg [9:0]         lane_column [0:LANES-1];
+    reg [9:0]         last_column;
+    reg [LANES-1:0]   lane_valid;
+    reg [LANES-1:0]   lane_high;
+    reg [LANES*2-1:0] lane_record;
+
+    always @(*) begin
+        last_column = grp_x0;
+        for (l = 0; l < LANES; l = l + 1) begin
+            lane_column[l] = grp_x0 + l[9:0];
+            lane_valid[l] = lane_column[l] < cfg_width;
+            lane_high[l] = lane_column[l][9:2] != grp_x0[9:2];
+            lane_record[2*l +: 2] = lane_column[l][1:0];
+            if (lane_valid[l])
+                last_column = lane_column[l];
+        end
     end
 
-    wire [41:0] head = queue[queue_read];
-    wire        head_valid = queue_count != 3'd0;
-    wire [15:0] head_row = head[15:0];
-    wire [9:0]  head_x0 = head[25:16];
+    wire group_two = last_column[9:2] != grp_x0[9:2];
+    wire group_next_valid = grp_x0[9:2] != 8'd159;
+
+    always @(posedge clk) begin
+        if (queue_push)
+            queue[queue_write] <= {lane_record, lane_high, lane_valid, group_next_valid, group_two,
+                                   next_split[10:8], next_split[4:0], low_split[10:8], low_split[4:0], grp_row};
+    end
+
+    wire [QUEUE_BITS-1:0] head = queue[queue_read];
+    wire                  head_valid = queue_count != 3'd0;
+    wire [15:0]           head_row = head[15:0];
+    wire [10:0]           head_low_place = place(head_row, head[20:16], head[23:21]);
+    wire [10:0]           head_high_place = place(head_row, head[28:24], head[31:29]);
+    wire                  head_two = head[32];
+    wire                  head_next_valid = head[33];
+    wire [LANES-1:0]      head_lane_valid = head[34 +: LANES];
+    wire [LANES-1:0]      head_lane_high = head[34+LANES +: LANES];
+    wire [LANES*2-1:0]    head_record = head[34+2*LANES +: 2*LANES];
 
     // Decode the group's words
 
@@ -178,22 +219,6 @@ module reg_ref_strip #(
 
     wire decode_free;
 
-    reg [9:0]  lane_column [0:LANES-1];
-    reg [9:0]  last_column;
-    reg [10:0] low_place;
-    reg [10:0] high_place;
-
-    always @(*) begin
-        last_column = head_x0;
-        for (l = 0; l < LANES; l = l + 1) begin
-            lane_column[l] = head_x0 + l[9:0];
-            if (lane_column[l] < cfg_width)
-                last_column = lane_column[l];
-        end
-        low_place = place(head_row, head[30:26], head[33:31]);
-        high_place = place(head_row, head[38:34], head[41:39]);
-    end
-
     always @(posedge clk) begin
         if (!rst_sync_n)
             decode_valid <= 1'b0;
@@ -204,17 +229,15 @@ module reg_ref_strip #(
     always @(posedge clk) begin
         if (decode_free) begin
             decode_row <= head_row;
-            decode_macro_low <= low_place[10:8];
-            decode_address_low <= low_place[7:0];
-            decode_macro_high <= high_place[10:8];
-            decode_address_high <= high_place[7:0];
-            decode_two <= last_column[9:2] != head_x0[9:2];
-            decode_next_valid <= head_x0[9:2] != 8'd159;
-            for (l = 0; l < LANES; l = l + 1) begin
-                decode_lane_valid[l] <= lane_column[l] < cfg_width;
-                decode_lane_high[l] <= lane_column[l][9:2] != head_x0[9:2];
-                decode_record[2*l +: 2] <= lane_column[l][1:0];
-            end
+            decode_macro_low <= head_low_place[10:8];
+            decode_address_low <= head_low_place[7:0];
+            decode_macro_high <= head_high_place[10:8];
+            decode_address_high <= head_high_place[7:0];
+            decode_two <= head_two;
+            decode_next_valid <= head_next_valid;
+            decode_lane_valid <= head_lane_valid;
+            decode_lane_high <= head_lane_high;
+            decode_record <= head_record;
         end
     end
 
