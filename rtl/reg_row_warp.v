@@ -280,20 +280,64 @@ module reg_row_warp #(
             5'd15: begin
                 operand_a <= roll_step;
                 operand_b <= {4'd0, job_half_width};
-                sum_u <= $signed({{6{pose_sx[31]}}, pose_sx, 2'b00}) + product_scaled;
-            end
-            5'd16: begin
-                sum_v <= $signed({13'd0, job_y, 18'd0}) + $signed({{6{pose_sy[31]}}, pose_sy, 2'b00}) - product_scaled;
-            end
-            5'd17: begin
-                sum_u <= sum_u - product_low;
-            end
-            5'd18: begin
-                sum_v <= sum_v - product_low;
             end
             default: begin
             end
         endcase
+    end
+
+    // Decode the sum steps a cycle ahead
+    // Steps 11 to 19 follow each other without a stall, so each flag is the step before it registered.
+    reg sum_seed_step;
+    reg u_scaled_step;
+    reg v_scaled_step;
+    reg u_low_step;
+    reg v_low_step;
+
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            sum_seed_step <= 1'b0;
+            u_scaled_step <= 1'b0;
+            v_scaled_step <= 1'b0;
+            u_low_step <= 1'b0;
+            v_low_step <= 1'b0;
+        end else begin
+            sum_seed_step <= job_busy & (job_step == 5'd13);
+            u_scaled_step <= sum_seed_step;
+            v_scaled_step <= u_scaled_step;
+            u_low_step <= v_scaled_step;
+            v_low_step <= u_low_step;
+        end
+    end
+
+    // Seed the sums with the shifts, then add one product a step
+    // A subtraction adds the inverted product and a carry in, which enters as the low bit of a wider add.
+    // Each sum is added in halves, with the upper half formed for both carries.
+    wire signed [39:0] u_seed = $signed({{6{pose_sx[31]}}, pose_sx, 2'b00});
+    wire signed [39:0] v_seed = $signed({13'd0, job_y, 18'd0}) + $signed({{6{pose_sy[31]}}, pose_sy, 2'b00});
+    wire        [39:0] u_addend = u_scaled_step ? product_scaled : ~product_low;
+    wire        [39:0] v_addend = v_scaled_step ? ~product_scaled : ~product_low;
+
+    wire        [21:0] u_low = {1'b0, sum_u[19:0], 1'b1} + {1'b0, u_addend[19:0], ~u_scaled_step};
+    wire        [19:0] u_high_carry_0 = sum_u[39:20] + u_addend[39:20];
+    wire        [19:0] u_high_carry_1 = sum_u[39:20] + u_addend[39:20] + 20'd1;
+    wire        [39:0] u_next = {u_low[21] ? u_high_carry_1 : u_high_carry_0, u_low[20:1]};
+
+    wire        [21:0] v_low = {1'b0, sum_v[19:0], 1'b1} + {1'b0, v_addend[19:0], 1'b1};
+    wire        [19:0] v_high_carry_0 = sum_v[39:20] + v_addend[39:20];
+    wire        [19:0] v_high_carry_1 = sum_v[39:20] + v_addend[39:20] + 20'd1;
+    wire        [39:0] v_next = {v_low[21] ? v_high_carry_1 : v_high_carry_0, v_low[20:1]};
+
+    always @(posedge clk) begin
+        if (sum_seed_step) begin
+            sum_u <= u_seed;
+            sum_v <= v_seed;
+        end else begin
+            if (u_scaled_step || u_low_step)
+                sum_u <= u_next;
+            if (v_scaled_step || v_low_step)
+                sum_v <= v_next;
+        end
     end
 
     // Hold the next row for the stepper
