@@ -360,13 +360,24 @@ module reg_lane (
             reg               carry;
             reg        [19:0] high;
             wire       [19:0] term = weighted_6[20*k +: 20];
-            // The low half's adder selects its upper ten bits by the carry of its lower ten, so that its
-            // longest path is a 10-bit adder and a multiplexer
-            wire       [10:0] low_bottom = {1'b0, low[9:0]} + {1'b0, term[9:0]};
-            wire       [10:0] low_top_0 = {1'b0, low[19:10]} + {1'b0, term[19:10]};
-            wire       [10:0] low_top_1 = {1'b0, low[19:10]} + {1'b0, term[19:10]} + 11'd1;
-            wire       [20:0] low_sum = {low_bottom[10] ? low_top_1 : low_top_0, low_bottom[9:0]};
-            wire       [19:0] high_term = {20{negative_6[k]}};
+            // The low half is added in 5-bit blocks. Each upper block is formed for both carries in and
+            // picked by the carry of the block below, so that the longest path is a 5-bit adder and three
+            // multiplexers.
+            wire       [5:0]  block_0 = {1'b0, low[4:0]} + {1'b0, term[4:0]};
+            wire       [5:0]  block_1_carry_0 = {1'b0, low[9:5]} + {1'b0, term[9:5]};
+            wire       [5:0]  block_1_carry_1 = {1'b0, low[9:5]} + {1'b0, term[9:5]} + 6'd1;
+            wire       [5:0]  block_2_carry_0 = {1'b0, low[14:10]} + {1'b0, term[14:10]};
+            wire       [5:0]  block_2_carry_1 = {1'b0, low[14:10]} + {1'b0, term[14:10]} + 6'd1;
+            wire       [5:0]  block_3_carry_0 = {1'b0, low[19:15]} + {1'b0, term[19:15]};
+            wire       [5:0]  block_3_carry_1 = {1'b0, low[19:15]} + {1'b0, term[19:15]} + 6'd1;
+            wire       [5:0]  block_1 = block_0[5] ? block_1_carry_1 : block_1_carry_0;
+            wire       [5:0]  block_2 = block_1[5] ? block_2_carry_1 : block_2_carry_0;
+            wire       [5:0]  block_3 = block_2[5] ? block_3_carry_1 : block_3_carry_0;
+            wire       [20:0] low_sum = {block_3, block_2[4:0], block_1[4:0], block_0[4:0]};
+            // The high half only counts: up by the carry, down by the sign of the term
+            wire       [19:0] high_up = high + 20'd1;
+            wire       [19:0] high_down = high - 20'd1;
+            wire       [19:0] high_sum = (carry == negative_6[k]) ? high : (carry ? high_up : high_down);
 
             reg_clock_gate u_gate (
                 .clk_in  (clk),
@@ -384,7 +395,7 @@ module reg_lane (
                 end else begin
                     low <= low_sum[19:0];
                     carry <= low_sum[20];
-                    high <= high + high_term + {19'd0, carry};
+                    high <= high_sum;
                 end
             end
 
