@@ -20,7 +20,9 @@ module reg_coef_out (
     reg [127:0] out_data;
 
     wire push = beat_valid & (count != 3'd4);
-    wire out_take = !out_valid | (raw_rst_n & coef_ready);
+    // The raw reset also holds rst_sync_n low, which clears out_valid and the count, so the accept needs
+    // only coef_ready and the port alone is gated by the raw reset.
+    wire out_take = !out_valid | coef_ready;
     wire pop = (count != 3'd0) & out_take;
 
     assign beat_ready = (count != 3'd4);
