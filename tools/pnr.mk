@@ -23,3 +23,8 @@ endef
 define pnr_script
 $(2) $(PNR) -threads 4 -exit $(1) 2>&1 | tee $(3) | { grep -E '^(vt|rf|m7|Error|\[ERROR)' || true; }
 endef
+
+# Write hand-off views from the routed database: $(1) script, $(2) settings, $(3) log file
+define pnr_views
+$(2) $(PNR) -threads 4 -exit $(1) 2>&1 | tee $(3) | { grep -E '^(views|worst slack|Error|\[ERROR)' || true; }
+endef
