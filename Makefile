@@ -105,6 +105,14 @@ signoff-layout: $(BUILD_DIR)/final.def
 	@echo "signoff: macros, grid and routing on the routed design"
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing -j $(SIGNOFF_JOBS) --out build/signoff/layout
 
+# Complete sign-off from the RTL: layout to GDS, hand-off views, the sign-off command and the own checks
+# Failures here are the next work; signoff/pending lists what is known to miss.
+signoff: route gds views own-checks
+	@echo "signoff: every check on the routed design"
+	signoff run $(SIGNOFF_CONFIG) -j 3 --out build/signoff/full
+
+.PHONY: signoff signoff-function signoff-early signoff-layout ci
+
 # Continuous integration
 ci: model unit bench signoff-function route check-floorplan own-checks signoff-early signoff-layout
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_NETLIST)

@@ -7,7 +7,7 @@ export RESULTS_DIR := $(abspath $(LAYOUT_DIR))
 LAYOUT_SETTINGS = $$($(PNR_VERSION)) PLATFORM_DIR=$(PLATFORM_DIR)
 LAYOUT_SDC_FILES := $(FLOW_SDC) $(SIGNOFF_SDC)
 
-.PHONY: floorplan place cts route layout-picture check-floorplan
+.PHONY: floorplan place cts route layout-picture runs-picture check-floorplan
 
 floorplan: $(LAYOUT_DIR)/2_pdn.odb
 place: $(LAYOUT_DIR)/3_place.odb $(BUILD_DIR)/placed.def
@@ -71,3 +71,66 @@ $(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/3_place.odb scripts/layout_picture.tcl
 check-floorplan: $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/3_place.odb
 	$(call pnr_check,$(LAYOUT_DIR)/1_floorplan.def,floorplan)
 	$(call pnr_check,$(LAYOUT_DIR)/3_place.def,place)
+
+# GDS of the routed design
+# The kit ships no layout for the SRAM, so its cell stays empty and sign-off takes it as a black box drawn
+# by its LEF pins.
+PYTHON_EXE ?= python3
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+GDS_LIBRARIES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+.PHONY: gds views
+gds: $(BUILD_DIR)/final.gds
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def scripts/gds_merge.py
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@echo "layout: GDS of $<"
+	$(PYTHON_EXE) scripts/gds_merge.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LIBRARIES)) --empty fakeram_256x128 \
+	    --out $@ 2>&1 | tee $(LAYOUT_DIR)/logs/gds.log | { grep -E '^gds' || true; }
+
+# Hand-off views
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
+VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
+    $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
+VIEW_SETTINGS = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(abspath $(VIEWS_DIR)) DESIGN_TOP=$(DESIGN) \
+    INPUT_ODB=$(abspath $(LAYOUT_DIR)/5_route.odb)
+
+views: $(VIEW_FILES)
+
+# Flow constraints without port drivers, for the timing models
+# A driving cell on the clock port would be counted into every arc of a model.
+MODEL_SDC_DIR := $(LAYOUT_DIR)/model_sdc
+
+$(MODEL_SDC_DIR)/flow.sdc: $(FLOW_SDC) $(SIGNOFF_SDC)
+	@mkdir -p $(MODEL_SDC_DIR)
+	grep -v '^[[:space:]]*set_driving_cell' $(SIGNOFF_SDC) > $(MODEL_SDC_DIR)/$(notdir $(SIGNOFF_SDC))
+	cp $(FLOW_SDC) $@
+
+# Timing model and parasitics of one corner, each in a session of its own
+$(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(LAYOUT_DIR)/5_route.odb $(MODEL_SDC_DIR)/flow.sdc flow/views.tcl
+	@mkdir -p $(VIEWS_DIR) $(LAYOUT_DIR)/logs
+	@echo "views: $* corner"
+	$(call pnr_views,flow/views.tcl,$(VIEW_SETTINGS) VIEW_CORNER=$* VIEW_SDC=$(abspath $(MODEL_SDC_DIR)/flow.sdc),\
+	    $(LAYOUT_DIR)/logs/views_$*.log)
+
+# Sign-off constraints of one mode, as resolved on the slow corner's parasitics
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(LAYOUT_DIR)/5_route.odb $(VIEWS_DIR)/$(DESIGN)_ss.spef $(SIGNOFF_SDC) flow/views_sdc.tcl
+	@mkdir -p $(VIEWS_DIR) $(LAYOUT_DIR)/logs
+	@echo "views: $* constraints"
+	$(call pnr_views,flow/views_sdc.tcl,$(VIEW_SETTINGS) SIGNOFF_MODE=$* VIEW_SDC=$(abspath $(SIGNOFF_SDC)) \
+	    INPUT_SPEF=$(abspath $(VIEWS_DIR)/$(DESIGN)_ss.spef),$(LAYOUT_DIR)/logs/views_$*.log)
+
+# Abstract and netlist
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(LAYOUT_DIR)/5_route.odb flow/abstract.tcl
+	@mkdir -p $(VIEWS_DIR) $(LAYOUT_DIR)/logs
+	@echo "views: abstract and netlist"
+	$(call pnr_views,flow/abstract.tcl,$(VIEW_SETTINGS),$(LAYOUT_DIR)/logs/views_abstract.log)
+
+# Small copy of the picture for the README and the run records
+runs-picture: $(LAYOUT_DIR)/layout.png
+	convert $< -resize 800x -colors 64 runs/$(DESIGN)_placed.png
