@@ -440,16 +440,47 @@ module reg_ref_strip #(
     wire [127:0] store_data_new = store_head[127:0];
 
     wire store_valid = store_count != 3'd0;
-    wire [7:0] taken = {3'd0, lane_read_held};
 
-    wire write_above = store_valid & ~store_first_row & ~stored_above & ~taken[store_place_above[10:8]];
-    wire write_new = store_valid & ~stored_new & ~taken[store_place_new[10:8]];
+    // Hold the head's pending writes as one-hot macro selects
+    // The write data loads straight from these flops. Choosing the macro numbers through the read pointer
+    // and decoding them in the same cycle missed the clock. The numbers are 0 to 4, so every pending
+    // write has exactly one select bit, and it waits only while a lane read holds its macro.
+    reg  [4:0] above_pending;
+    reg  [4:0] new_pending;
+    wire [4:0] above_write = above_pending & ~lane_read_held;
+    wire [4:0] new_write = new_pending & ~lane_read_held;
+    wire       write_above = |above_write;
+    wire       write_new = |new_write;
+
     always @(*) begin
         for (k = 0; k < 5; k = k + 1)
-            writing[k] = (write_above & (store_place_above[10:8] == k[2:0])) | (write_new & (store_place_new[10:8] == k[2:0]));
+            writing[k] = above_write[k] | new_write[k];
     end
 
     wire store_pop = store_valid & (store_first_row | stored_above | write_above) & (stored_new | write_new);
+
+    // Find the next head and its pending writes
+    // A word stored in this cycle becomes the head at once when the queue would else be empty.
+    wire [1:0] head_index = store_pop ? store_read + 2'd1 : store_read;
+    wire       head_incoming = fill_valid[2] & (store_write == head_index);
+    wire [2:0] store_count_next = store_count + {2'd0, fill_valid[2]} - {2'd0, store_pop};
+    wire       head_first_row = head_incoming ? done_first_row : store[head_index][279];
+    wire [2:0] head_macro_above = head_incoming ? done_place_one_up[10:8] : store[head_index][277:275];
+    wire [2:0] head_macro_new = head_incoming ? done_place_new[10:8] : store[head_index][266:264];
+    wire       head_stored_above = ~store_pop & (stored_above | write_above);
+    wire       head_stored_new = ~store_pop & (stored_new | write_new);
+
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            above_pending <= 5'd0;
+            new_pending <= 5'd0;
+        end else begin
+            for (k = 0; k < 5; k = k + 1) begin
+                above_pending[k] <= (store_count_next != 3'd0) & ~head_first_row & ~head_stored_above & (head_macro_above == k[2:0]);
+                new_pending[k] <= (store_count_next != 3'd0) & ~head_stored_new & (head_macro_new == k[2:0]);
+            end
+        end
+    end
 
     always @(posedge clk) begin
         if (!rst_sync_n) begin
@@ -459,7 +490,7 @@ module reg_ref_strip #(
             stored_above <= 1'b0;
             stored_new <= 1'b0;
         end else begin
-            store_count <= store_count + {2'd0, fill_valid[2]} - {2'd0, store_pop};
+            store_count <= store_count_next;
             if (fill_valid[2])
                 store_write <= store_write + 2'd1;
             if (store_pop) begin
@@ -515,9 +546,8 @@ module reg_ref_strip #(
             request_write <= 5'd0;
         end else begin
             for (k = 0; k < 5; k = k + 1) begin
-                request_write[k] <= (write_above & (store_place_above[10:8] == k[2:0])) | (write_new & (store_place_new[10:8] == k[2:0]));
-                request_enable[k] <= lane_read_held[k] | (fill_launch & fill_read[k]) |
-                                     (write_above & (store_place_above[10:8] == k[2:0])) | (write_new & (store_place_new[10:8] == k[2:0]));
+                request_write[k] <= writing[k];
+                request_enable[k] <= lane_read_held[k] | (fill_launch & fill_read[k]) | writing[k];
             end
         end
     end
@@ -530,22 +560,22 @@ module reg_ref_strip #(
                 request_address[k] <= place_two_up[7:0];
             end else if (fill_launch && read_one_up && place_one_up[10:8] == k[2:0]) begin
                 request_address[k] <= place_one_up[7:0];
-            end else if (write_above && store_place_above[10:8] == k[2:0]) begin
+            end else if (above_write[k]) begin
                 request_address[k] <= store_place_above[7:0];
-            end else if (write_new && store_place_new[10:8] == k[2:0]) begin
+            end else if (new_write[k]) begin
                 request_address[k] <= store_place_new[7:0];
             end
         end
     end
 
     // Load the write data
-    // A write takes a macro only where no lane read holds it, and the fill never launches into a macro
-    // being written, so the data loads on the write alone and does not wait for the fill's decision.
+    // The data loads for a pending write even where a lane read holds the macro. The macro ignores it
+    // then, because no write is requested, so the select does not wait for the lane reads.
     always @(posedge clk) begin
         for (k = 0; k < 5; k = k + 1) begin
-            if (write_above && store_place_above[10:8] == k[2:0])
+            if (above_pending[k])
                 request_data[k] <= store_data_above;
-            else if (write_new && store_place_new[10:8] == k[2:0])
+            else if (new_pending[k])
                 request_data[k] <= store_data_new;
         end
     end
