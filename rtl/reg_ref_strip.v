@@ -371,7 +371,6 @@ module reg_ref_strip #(
     wire [FILL_BITS-1:0] fill_done = fill_carry[2];
     wire [47:0]  done_amp = fill_done[47:0];
     wire [39:0]  done_gx = fill_done[87:48];
-    wire [2:0]   done_macro_two_up = fill_done[90:88];
     wire [10:0]  done_place_one_up = fill_done[101:91];
     wire [10:0]  done_place_new = fill_done[112:102];
     wire         done_last_row = fill_done[113];
@@ -397,8 +396,28 @@ module reg_ref_strip #(
         end
     endfunction
 
-    wire [127:0] word_one_up = read_data[done_place_one_up[10:8]];
-    wire [127:0] word_two_up = read_data[done_macro_two_up];
+    // Decode the source macros a cycle ahead
+    reg [4:0] one_up_pick;
+    reg [4:0] two_up_pick;
+
+    always @(posedge clk) begin
+        for (k = 0; k < 5; k = k + 1) begin
+            one_up_pick[k] <= fill_carry[1][101:99] == k[2:0];
+            two_up_pick[k] <= fill_carry[1][90:88] == k[2:0];
+        end
+    end
+
+    reg [127:0] word_one_up;
+    reg [127:0] word_two_up;
+
+    always @(*) begin
+        word_one_up = 128'd0;
+        word_two_up = 128'd0;
+        for (k = 0; k < 5; k = k + 1) begin
+            word_one_up = word_one_up | ({128{one_up_pick[k]}} & read_data[k]);
+            word_two_up = word_two_up | ({128{two_up_pick[k]}} & read_data[k]);
+        end
+    end
 
     reg [127:0] finished_word;
     reg [127:0] finished_new;
