@@ -424,7 +424,12 @@ module reg_mov_band #(
             else if (write_launch && write_macro == k[2:0])
                 request_address[k] <= write_address;
         end
-        if (write_launch)
+    end
+
+    // Load the head word whenever one waits
+    // The macros take the data only with a write request, so the load does not wait for the read decision.
+    always @(posedge clk) begin
+        if (write_count != 2'd0)
             request_data <= {8'd0, write_head[119:0]};
     end
 
