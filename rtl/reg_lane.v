@@ -56,6 +56,7 @@ module reg_lane (
     reg        [5:0]  fv_0;
     reg               inside_0;
     reg        [9:0]  x_0;
+    reg signed [10:0] xc_0;
     reg signed [12:0] t_0;
     reg signed [9:0]  yc_0;
 
@@ -81,19 +82,20 @@ module reg_lane (
         fv_0 <= pix_fv;
         inside_0 <= pix_inside;
         x_0 <= pix_x;
+        xc_0 <= $signed({1'b0, pix_x}) - $signed({2'b00, cfg_width[9:1]});
         t_0 <= pix_t;
         yc_0 <= pix_yc;
     end
 
     // Blend across columns and scale the gradients (stage 1)
-    // The roll entry's second product is formed here, so stage 2 holds one multiplier ahead of its subtraction.
+    // Both products of the roll entry are formed here, so stage 2 holds only their subtraction.
     wire        [6:0]  fu_rest_0 = 7'd64 - {1'b0, fu_0};
     wire        [17:0] top_0 = p00_0 * fu_rest_0 + p10_0 * fu_0;
     wire        [17:0] bottom_0 = p01_0 * fu_rest_0 + p11_0 * fu_0;
     wire signed [22:0] gy_t_0 = gy_0 * t_0;
     wire signed [22:0] gx_t_0 = gx_0 * t_0;
     wire signed [19:0] gx_yc_0 = gx_0 * yc_0;
-    wire signed [10:0] xc_0 = $signed({1'b0, x_0}) - $signed({2'b00, cfg_width[9:1]});
+    wire signed [20:0] gy_xc_0 = gy_0 * xc_0;
     wire               in_row_0 = x_0 < cfg_width;
 
     reg               valid_1;
@@ -106,7 +108,7 @@ module reg_lane (
     reg        [11:0] ir_1;
     reg signed [22:0] gy_t_1;
     reg signed [22:0] gx_t_1;
-    reg signed [10:0] xc_1;
+    reg signed [20:0] gy_xc_1;
     reg signed [9:0]  gx_1;
     reg signed [9:0]  gy_1;
     reg signed [19:0] gx_yc_1;
@@ -131,7 +133,7 @@ module reg_lane (
         ir_1 <= ir_0;
         gy_t_1 <= gy_t_0;
         gx_t_1 <= gx_t_0;
-        xc_1 <= xc_0;
+        gy_xc_1 <= gy_xc_0;
         gx_1 <= gx_0;
         gy_1 <= gy_0;
         gx_yc_1 <= gx_yc_0;
@@ -154,7 +156,7 @@ module reg_lane (
     wire signed [22:0] j1_sum_1 = gx_t_1 + 23'sd2048;
     wire signed [22:0] j0_shift_1 = j0_sum_1 >>> 12;
     wire signed [22:0] j1_shift_1 = j1_sum_1 >>> 12;
-    wire signed [21:0] cross_1 = gy_1 * xc_1 - $signed({{2{gx_yc_1[19]}}, gx_yc_1});
+    wire signed [21:0] cross_1 = $signed({gy_xc_1[20], gy_xc_1}) - $signed({{2{gx_yc_1[19]}}, gx_yc_1});
 
     reg               valid_2;
     reg               last_2;
