@@ -470,6 +470,12 @@ module reg_row_warp #(
             reg        [16:0] out_u;
             reg        [16:0] out_v;
 
+            // Add the row step in halves, with the upper half formed for both carries
+            wire       [20:0] step_low = {1'b0, step_v[19:0]} + {1'b0, step_increment_v[19:0]};
+            wire       [19:0] step_high_carry_0 = step_v[39:20] + step_increment_v[39:20];
+            wire       [19:0] step_high_carry_1 = step_v[39:20] + step_increment_v[39:20] + 20'd1;
+            wire       [39:0] v_stepped = {step_low[20] ? step_high_carry_1 : step_high_carry_0, step_low[19:0]};
+
             always @(posedge clk) begin
                 if (pass_done) begin
                     next_u <= sum_u + (lane << 18);
@@ -483,7 +489,7 @@ module reg_row_warp #(
                     step_v <= next_v;
                 end else if (step_advance) begin
                     step_u <= step_u + U_STEP;
-                    step_v <= step_v + step_increment_v;
+                    step_v <= v_stepped;
                 end
             end
 
