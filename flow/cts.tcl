@@ -46,6 +46,13 @@ foreach entry $macro_clocks {
   $pin connect $leaf
   puts [format "cts: %s clk on %s beside %s (%.1f um)" [[$pin getInst] getName] [$leaf getName] \
     [$best getName] [expr {$best_distance / 1000.0}]]
+
+  # Drive the macro's clock pin through a buffer of its own
+  # The pin loads 25 fF, and two of them on one leaf took its registers' clock slew past the limit.
+  set macro_name [[$pin getInst] getName]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $macro_name/clk] \
+    -location [list [expr {$pin_x / 1000.0}] [expr {$pin_y / 1000.0}]] \
+    -buffer_name macro_clock_buffer -net_name macro_clock
 }
 
 # Read the constraints again with the tree built

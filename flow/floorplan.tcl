@@ -210,6 +210,8 @@ puts [format "floorplan: fence of %d register file cells (%.1f um2) at %.3f %.3f
   [llength $rf_cells] $rf_area $fence_x $fence_y $fence_width $fence_height]
 
 # Reserve a third of the M7 tracks for the frame buses, 56 tracks in every 168 across the block
+# Each reserved track gets an obstruction of one wire's width, as the top's bus wire will be. A band-wide
+# obstruction counts as wide metal, whose spacing rule the block's wires beside it would break.
 set m7 [[ord::get_db_tech] findLayer M7]
 set tracks [[$block findTrackGrid $m7] getGridX]
 set band_period 168
@@ -219,10 +221,10 @@ set die_top [expr {round($die_height * $dbu)}]
 set reserved 0
 for {set first 56} {$first < [llength $tracks]} {incr first $band_period} {
   set last [expr {min($first + $band_tracks, [llength $tracks]) - 1}]
-  set obstruction [odb::dbObstruction_create $block $m7 \
-    [expr {[lindex $tracks $first] - $half_width}] 0 [expr {[lindex $tracks $last] + $half_width}] $die_top]
-  $obstruction setEffectiveWidth [$m7 getWidth]
-  incr reserved [expr {$last - $first + 1}]
+  foreach track [lrange $tracks $first $last] {
+    odb::dbObstruction_create $block $m7 [expr {$track - $half_width}] 0 [expr {$track + $half_width}] $die_top
+    incr reserved
+  }
 }
 puts [format "floorplan: M7 tracks reserved %d of %d (%.1f%%)" $reserved [llength $tracks] \
   [expr {100.0 * $reserved / [llength $tracks]}]]

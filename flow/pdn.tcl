@@ -12,14 +12,23 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Put the M7 pair midway between two reserved bands
-set bands {}
+# Join the reserved tracks' obstructions into bands first, each band being a run of neighbouring tracks.
+set m7_track_pitch [[[ord::get_db_tech] findLayer M7] getPitch]
+set pieces {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   if {[[$box getTechLayer] getName] eq "M7"} {
-    lappend bands [list [$box xMin] [$box xMax]]
+    lappend pieces [list [$box xMin] [$box xMax]]
   }
 }
-set bands [lsort -integer -index 0 $bands]
+set bands {}
+foreach piece [lsort -integer -index 0 $pieces] {
+  if {[llength $bands] > 0 && [lindex $piece 0] - [lindex $bands end 1] < $m7_track_pitch} {
+    lset bands end 1 [lindex $piece 1]
+  } else {
+    lappend bands $piece
+  }
+}
 if {[llength $bands] < 2} {
   error "pdn: the M7 reservation is missing"
 }

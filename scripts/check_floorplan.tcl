@@ -325,7 +325,7 @@ foreach band [concat $bands [list [list [$die xMax] [$die xMax]]]] {
 if {abs($share - 100.0 / 3) > 1.0 || [um $widest] > 0.1 * [um [$die dx]]} {
   fail [format "M7 reservation %.1f%% of %d tracks, widest open stretch %.1f um" $share [llength $tracks] [um $widest]]
 } else {
-  pass [format "M7 reservation %.1f%% of %d tracks in %d bands, widest open stretch %.1f um" \
+  pass [format "M7 reservation %.1f%% of %d tracks under %d obstructions, widest open stretch %.1f um" \
     $share [llength $tracks] [llength $bands] [um $widest]]
 }
 

@@ -57,7 +57,7 @@ foreach track $tracks {
   }
 }
 set reserved [dict size $in_band]
-puts [format "m7: %d bands hold %d of %d tracks (%.1f%%)" [llength $bands] $reserved [llength $tracks] \
+puts [format "m7: %d obstructions hold %d of %d tracks (%.1f%%)" [llength $bands] $reserved [llength $tracks] \
   [expr {100.0 * $reserved / [llength $tracks]}]]
 if {3 * $reserved < [llength $tracks]} {
   fail "the bands hold less than a third of the M7 tracks"
