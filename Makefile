@@ -102,8 +102,8 @@ signoff-early: $(BUILD_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/placed.def -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 signoff-layout: $(BUILD_DIR)/final.def
-	@echo "signoff: macros, grid and routing on the routed design"
-	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing -j $(SIGNOFF_JOBS) --out build/signoff/layout
+	@echo "signoff: macros, grid, routing and slack on the routed design"
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack -j $(SIGNOFF_JOBS) --out build/signoff/layout
 
 # Complete sign-off from the RTL: layout to GDS, hand-off views, the sign-off command and the own checks
 # Failures here are the next work; signoff/pending lists what is known to miss.
