@@ -24,16 +24,22 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size a 3:2 core at 63% utilization, on whole rows and sites
+# Use the core outline fixed at RTL freeze
+# It is the 3:2 core, on whole rows and sites, that the frozen RTL's scan netlist fills to 63%:
+# (cells 18,118.2 + macros 18,258.2 um2) / 0.63 = 57,740.3 um2, so 294.300 x 196.290 um.
 set utilization 0.63
-set aspect 1.5
+set core_width 294.300
+set core_height 196.290
+
+# Report the outline that this netlist alone would give, to show how far it has moved since freeze
 set site_width 0.054
 set row_height 0.270
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_target * $aspect) / $site_width) * $site_width}]
-set core_height [expr {round(sqrt($core_target / $aspect) / $row_height) * $row_height}]
-puts [format "floorplan: core area = (cells %.1f + macros %.1f) / %.2f = %.1f um2" \
+puts [format "floorplan: core area = (cells %.1f + macros %.1f) / %.2f = %.1f um2 for this netlist" \
   $cell_area $macro_area $utilization $core_target]
+puts [format "floorplan: outline for this netlist %.3f x %.3f um" \
+  [expr {round(sqrt($core_target * 1.5) / $site_width) * $site_width}] \
+  [expr {round(sqrt($core_target / 1.5) / $row_height) * $row_height}]]
 puts [format "floorplan: core %.3f x %.3f um (aspect %.3f), utilization %.2f%%" \
   $core_width $core_height [expr {$core_width / $core_height}] \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
