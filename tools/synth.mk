@@ -12,6 +12,15 @@ SYNTH_LIBS = $(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib*) \
              $(wildcard $(LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_*.lib*) \
              $(LIB_DIR)/fakeram_256x128.lib
 
+# Layout swaps cells to SLVT, so the equivalence check reads both flavours at SS
+EQUIV_LIBS = $(filter-out %fakeram_256x128.lib,$(SYNTH_LIBS)) \
+             $(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_*.lib*) \
+             $(wildcard $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_*.lib*) \
+             $(wildcard $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_*.lib*) \
+             $(wildcard $(LIB_DIR)/asap7sc7p5t_AO_SLVT_SS_nldm_*.lib*) \
+             $(wildcard $(LIB_DIR)/asap7sc7p5t_OA_SLVT_SS_nldm_*.lib*) \
+             $(LIB_DIR)/fakeram_256x128.lib
+
 SYNTH_VERSION = $(GATESYN) --version
 SYNTH_TOOL_INPUTS = tools/synth.tcl
 
@@ -30,7 +39,7 @@ endef
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with
 # its inputs one level below. The scan outputs come off both designs, and scan_en is held at 0. Where the
 # reference holds unknown or undriven values, an unknown of the RTL may match either value in the netlist.
-EQUIV_DIR = $(realpath $(dir $(BUILD_DIR)))/$(DESIGN)/equiv
+EQUIV_DIR = $(realpath $(BUILD_DIR))/equiv
 define EQUIV_COMMAND
 rm -rf $(EQUIV_DIR)
 mkdir -p $(EQUIV_DIR)/in
@@ -41,7 +50,7 @@ cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 golden_x=free; \
 if grep -E '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/ref.findings; then golden_x=dont_care; fi; \
 echo "equiv: golden_x $$golden_x"; \
-sed -e "s|@LIBERTY@|$(foreach lib,$(SYNTH_LIBS),'$(lib)',)|; s|,\]|]|; s|@THREADS@|$(SYNTH_THREADS)|; s|@GOLDEN_X@|$$golden_x|" \
+sed -e "s|@LIBERTY@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|; s|,\]|]|; s|@THREADS@|$(SYNTH_THREADS)|; s|@GOLDEN_X@|$$golden_x|" \
     tools/eqcheck/$(DESIGN).yaml.in > $(EQUIV_DIR)/job.yaml
 cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.out
 endef
