@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
+keep_port_buffers
 
 # Take the macro clock pins off the nets, so the tree builder makes no separate macro tree
 set macro_clocks {}

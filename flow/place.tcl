@@ -14,6 +14,28 @@ global_placement -timing_driven -skip_initial_place -density $place_density
 # Buffer the ports, so that no port drives or loads the logic directly
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
+# Buffer each read input that was left out, and keep every port buffer through the later repairs
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk hclk}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  set first_master [[[lindex $iterms 0] getInst] getMaster]
+  if {[llength $iterms] == 1 && [string match BUF* [$first_master getName]]} {
+    continue
+  }
+  if {[$bterm getIoType] ne "INPUT"} {
+    error "place: output [$bterm getName] has no buffer"
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -buffer_name port_buffer -net_name port_net
+  puts "place: buffered input [$bterm getName]"
+}
+puts "place: [keep_port_buffers] port buffers kept"
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

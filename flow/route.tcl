@@ -1,6 +1,7 @@
 # Routing
 
 source [file join [file dirname [info script]] setup.tcl]
+keep_port_buffers
 
 # Route globally; the M7 obstructions hold the reserved tracks
 set_global_routing_layer_adjustment M2-M7 0.25

@@ -78,6 +78,30 @@ foreach pattern $dont_use_patterns {
 }
 set_dont_use $dont_use_cells
 
+# Keep each port's buffer and the net between them
+# Repair would otherwise buffer a port's net again or merge its buffer into logic, and every switching port
+# needs a buffer of its own.
+proc keep_port_buffers {} {
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk hclk}} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      $net setDoNotTouch 1
+      incr kept
+    }
+  }
+  return $kept
+}
+
 # Report the share of SLVT cells, which the specification caps at 28%
 proc report_vt_mix {} {
   set counts [dict create L 0 SL 0]
@@ -92,9 +116,18 @@ proc report_vt_mix {} {
 }
 
 # Save a stage as database, DEF and netlist
+# The netlist leaves out fill and tap cells, which have no function and no timing view.
 proc save_stage {name} {
+  set physical_only {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        lappend physical_only [$master getName]
+      }
+    }
+  }
   write_db $::results/$name.odb
   write_def $::results/$name.def
-  write_verilog $::results/$name.v
+  write_verilog -remove_cells $physical_only $::results/$name.v
   puts "saved $::results/$name.odb, $name.def and $name.v"
 }
