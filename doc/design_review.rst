@@ -6,8 +6,9 @@ review (findings R1 to R19) and the second review of the plan (findings S1
 to S6). Each finding was shown with a failing case. This table keeps the
 case, its severity, the fix now in the specification, and the test or run
 that covers it. Testbench runs are named as ``+test=NAME`` of the
-top-level testbench. A run that is still failing is listed in
-``tb/pending``, and "planned" marks a run that does not exist yet.
+top-level testbench, and layout runs by the names in the run table
+(``runs/README.rst``). A run that is still failing is listed in
+``tb/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +35,8 @@ top-level testbench. A run that is still failing is listed in
      - Every gate's enable is ORed with its domain's reset, and the reset
        length counts the gate's latch.
      - ``reset_random`` (reset values after a non-default configuration),
-       four-state reset simulation planned
+       four-state reset simulation ``make reset-x`` on the RTL and the
+       synthesized netlist (no control output unknown after reset)
    * - R3
      - Row H - 1 is completed only by row H, so the last pass stalls for
        ever and other passes pair rows of two frames.
@@ -77,9 +79,10 @@ top-level testbench. A run that is still failing is listed in
      - The core of 259 x 172 um cannot hold two macros with a gap (176 um),
        and one lane gives 165 um.
      - Serious
-     - Columns of two abutting macros (168 um), which needs at least
-       8,600 um2 of cells.
-     - Floorplan check script, trial placement planned
+     - Columns of two macros stacked 0.096 um apart (168.1 um), which
+       needs at least 8,600 um2 of cells.
+     - ``make check-floorplan`` in CI, and every layout run from
+       ``route-1`` on (core 196.29 um tall at freeze)
    * - R9
      - Beats sent during the last pass carry the previous pose, and a held
        ``coef_ready`` stalls the last pass.
@@ -113,21 +116,26 @@ top-level testbench. A run that is still failing is listed in
      - Moderate
      - Estimate updated, macro clock pins on the register tree, a cell
        strip along every pin edge.
-     - Cell count at first synthesis and placement, planned
+     - Cell counts in ``runs/trial_synthesis.rst`` and the run table.
+       The routed design holds about 138,000 standard cells, so the
+       estimate was still low (open item in the README)
    * - R14
      - The fourth moving column faces the solver slot, which had no band
        logic.
      - Moderate
      - The solver slot holds that column's interface and window, and only
        selected pixels cross.
-     - Trial placement read paths, planned
+     - Placed paths of ``route-4`` to ``route-8``
+       (``runs/placed_timing.rst``). After the RTL fixes no moving-band
+       path is among the 20 worst placed endpoints
    * - R15
      - With ``scan_en`` held at 1 the flow leaves shift hold untimed, which
        sign-off times.
      - Moderate
      - The flow leaves ``scan_en`` and ``test_mode`` free, and only the
        sign-off modes set them.
-     - Sign-off shift mode hold at FF, planned
+     - Sign-off ``slack`` in mode ``shift`` at FF, run ``signoff-2``
+       (+8.6 ps worst hold)
    * - R16
      - ``(-512) * (-512)`` does not fit 19 bits.
      - Minor
@@ -148,7 +156,8 @@ top-level testbench. A run that is still failing is listed in
      - A comparable design needed about 30% SLVT against the 28% limit.
      - Minor
      - SLVT only on failing paths, measured at every placement.
-     - Vt mix script on each placed database, planned
+     - ``make vt-mix`` on every routed design in CI (12.9% SLVT in
+       ``route-8``), and the share at each stage in the stage logs
    * - S1
      - On a low-texture frame with a large residual, the right-hand side
        exceeds the largest diagonal, so a shift taken from the diagonal

@@ -689,15 +689,33 @@ A macro is 16.72 x 84 um (1,404.5 um2), so ``Am`` is 18,258 um2 for
 thirteen. At the planned ``Ac`` of 9,800 um2 the core is 44,540 um2,
 about 258.5 x 172.3 um. The die adds a fixed margin on every side.
 
+The outline was fixed at RTL freeze from the scan netlist of the frozen
+RTL, whose cells came to 18,118.2 um2, about 1.85 times the plan's
+estimate, because the design holds about 21,800 flops:
+
+============================ ==========================================
+Item                         Value at freeze
+============================ ==========================================
+Core area                    (18,118.2 + 18,258.2) / 0.63 = 57,740.3 um2
+Core                         294.300 x 196.290 um (whole sites and rows)
+Margin                       2.16 um on every side (8 rows, 45 M4 tracks)
+Die                          298.620 x 200.610 um, 59,906.2 um2
+============================ ==========================================
+
+The margin puts the pins of a macro flush with the core's edge on M4
+tracks.
+
 Thirteen macros side by side would take 217 um of the width, so they
-stand in columns of two abutting macros (168 um), six full columns and
-one single macro, seven columns and 117 um of the width. The M4 supply
-stripes of two abutting macros are 0.19 um apart, so they do not short. A
-column needs a core at least 168.5 um tall, which takes a core of
-42,590 um2 and so at least 8,570 um2 of cells. Two or three lanes reach
-that, and one lane would need another arrangement. At
-9,800 um2 the column leaves 4.3 um of height, too short for a cell row,
-and rows under 14 um at a column's end keep no cells. Every macro's pins
+stand in columns of two macros (168.1 um), six full columns and one
+single macro, seven columns and 117 um of the width. The upper macro of a
+column sits two M4 tracks (0.096 um) above the lower one. Abutted, the
+upper macro's first read-data pin would lie closer to the lower macro's
+wide obstruction than the M4 spacing table allows. A column needs a core
+at least 168.5 um tall, which takes a core of 42,590 um2 and so at least
+8,570 um2 of cells. Two or three lanes reach that, and one lane would need
+another arrangement. The columns stand flush with the core's south edge,
+because rows under 14 um at a column's end get no tap cells. At the frozen
+outline the 28.2 um above each column hold full cell rows. Every macro's pins
 lie on one long edge, and each macro is turned (R0, MY, MX or R180) so that
 its pins face the slot that reads it. A strip of cells along each pin edge
 holds the macro's interface registers and hold buffers.

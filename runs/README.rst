@@ -1,0 +1,123 @@
+Hsinchu-REG runs
+================
+
+Every layout run that decided something is listed here, with its record
+below the table. The flow's figures are at the slow corner (SS, 0.63 V,
+100 C) with 5% OCV and 22 ps setup uncertainty, from the layout tool's own
+timer; hold is at FF. Placed slack is taken before any timing repair,
+routed slack on extracted wires after the last repair. Figures through
+the SRAM macros rest on their typical-only view and are estimates.
+Overflow is the first global route's count of gcell edges over capacity.
+Area is the standard-cell area after routing, without fill, and the core
+is given beside it. Sign-off runs are the complete ``make signoff``
+command on the routed design of the run named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS placed / routed (ps)
+     - TNS placed / routed (ps)
+     - Hold routed (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``trial-synthesis``
+     - before ``f947bd2``
+     - synthesis, LANES 1 to 3
+     - see record
+     -
+     -
+     -
+     -
+     - 12,366 / 15,803 / 19,571
+   * - ``route-1``
+     - ``81404e4``
+     - detailed route
+     - -39.9 / -32.8
+     - -1,514 / -12,708
+     - +9.2
+     - 415
+     - 0
+     - core 57,001
+   * - ``route-2``
+     - ``e7027a6``
+     - placement (stopped)
+     - -48.5 / -
+     - -1,896 / -
+     - -
+     - -
+     - -
+     - -
+   * - ``route-3``
+     - ``ce9b97f``
+     - detailed route
+     - -48.5 / +22.5
+     - -1,896 / 0
+     - +9.6
+     - not kept
+     - 0
+     - 38,171, core 57,013
+   * - ``route-4``, ``signoff-1``
+     - ``a5b3da6``
+     - detailed route, GDS, sign-off
+     - -134.3 / +19.6
+     - -22,073 / 0
+     - +9.0
+     - 206
+     - 0
+     - 38,097, core 57,023
+   * - ``route-5``
+     - ``a5b3da6`` and the flow of ``9f5af6b``
+     - detailed route
+     - -136.9 / +31.9
+     - -24,003 / 0
+     - +9.2
+     - 198
+     - 0
+     - 37,989, core 57,023
+   * - ``route-6``
+     - ``b21f5fc``
+     - detailed route, views
+     - -64.3 / +21.8
+     - -9,037 / 0
+     - +9.4
+     - 315
+     - 0
+     - 38,181, core 56,992
+   * - ``route-7``
+     - ``67fe2fb``
+     - detailed route
+     - -17.9 / +16.5
+     - -436 / 0
+     - +8.6
+     - 230
+     - 0
+     - 38,459, core 57,768
+   * - ``route-8``, ``signoff-2``
+     - ``cb738ef``
+     - detailed route, GDS, sign-off
+     - -17.9 / +16.0
+     - -436 / 0
+     - +8.6
+     - 223
+     - 0
+     - 38,485, core 57,768
+
+The routed design of ``route-8`` holds 138,381 standard cells without
+fill and taps (12.9% SLVT), from a scan netlist of 113,989 cells.
+``route-8`` is also what CI rebuilds from ``4db6ee2`` on, where the core
+outline is fixed.
+
+Records
+-------
+
+- ``trial_synthesis.rst``: cell counts for one, two and three lanes, and the choice of two.
+- ``first_route.rst``: ``route-1`` and ``route-3``, the first full netlist through detailed routing, and
+  the constraint on ``scan_en`` that followed.
+- ``placed_timing.rst``: ``route-3`` to ``route-8``, the long paths at placement and the RTL changes
+  that brought the placed worst slack from -134 ps to -17.9 ps.
+- ``first_signoff.rst``: ``signoff-1`` and ``signoff-2``, the complete sign-off runs, what failed and
+  the fixes between them.
