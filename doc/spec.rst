@@ -468,6 +468,13 @@ pose, and the row-warp unit computes the first row of the next pass. The
 feeder streams the frames back to back, so the first rows of the next
 pass are already in the strips when the solve ends.
 
+The input unit opens both streams when the core takes a start and adds the
+run's ``ITERATIONS`` frames to a count for each stream. It counts a frame
+done at the beat that ends its last row and closes the stream after the
+last frame of the run, so a stream accepts no beat between runs or after a
+core reset until the next start. A start that the core takes while beats of
+the previous run are still due adds its frames to the count.
+
 The iteration turnaround runs from the cycle in which the last pixel group
 of one pass enters lane stage 0 to the cycle in which the first group of
 the next pass does. The specification limits it to 360 cycles. The table
