@@ -71,3 +71,14 @@ reset-x-netlist: $(RESET_NETLIST) $(CELL_MODELS)
 	@echo "checks: reset from unknown state, $(RESET_NETLIST)"
 	$(call sim_run,$(SIM_NETLIST_OPTIONS) $(CELL_MODELS) $(SIM_MODELS) $(RESET_NETLIST) tests/reset/reset_x_tb.sv,\
 	    reset_x_tb,,$(CHECKS_DIR)/reset_x_netlist.log)
+
+# Each own check on a bad input of its own, outside CI
+# A check passes here only by failing with the line that names its fault.
+FAULTS_DIR := $(BUILD_DIR)/faults
+
+.PHONY: own-check-faults
+own-check-faults:
+	@echo "faults: own checks on bad inputs in $(FAULTS_DIR)"
+	FAULTS_DIR=$(FAULTS_DIR) ROUTED_DEF=$(ROUTED_DEF) PLACED_DEF=$(LAYOUT_DIR)/3_place.def \
+	    FLOORPLAN_DEF=$(LAYOUT_DIR)/1_floorplan.def ROUTED_NETLIST=$(ROUTED_NETLIST) ROUTED_SPEF=$(ROUTED_SPEF) \
+	    SCAN_CHAINS=$(SCAN_CHAINS) tests/own_check_faults.sh
