@@ -121,3 +121,5 @@ Records
   that brought the placed worst slack from -134 ps to -17.9 ps.
 - ``first_signoff.rst``: ``signoff-1`` and ``signoff-2``, the complete sign-off runs, what failed and
   the fixes between them.
+- ``own_checks.rst``: ``faults-1``, each own check failing on a bad input of its own, and what the
+  checks leave open.
