@@ -106,10 +106,23 @@ command on the routed design of the run named.
      - 0
      - 38,485, core 57,768
 
+   * - ``route-9``, ``signoff-3``
+     - ``4ce8171``
+     - detailed route, GDS, views, sign-off (PASS)
+     - -18.1 / +13.4
+     - -428 / 0
+     - +9.3
+     - 220
+     - 0
+     - 38,546, core 57,768
+
 The routed design of ``route-8`` holds 138,381 standard cells without
 fill and taps (12.9% SLVT), from a scan netlist of 113,989 cells.
-``route-8`` is also what CI rebuilds from ``4db6ee2`` on, where the core
-outline is fixed.
+``route-9`` holds 139,837 (12.7% SLVT). It is what CI and ``make
+signoff`` rebuild from ``4ce8171`` on, and ``signoff-3`` gave SIGNOFF PASS
+on it. ``runs/signoff.csv`` holds the main figures of ``signoff-3``,
+written by the sign-off command's ``--record`` option, against which later
+complete runs are compared.
 
 Records
 -------
@@ -119,7 +132,7 @@ Records
   the constraint on ``scan_en`` that followed.
 - ``placed_timing.rst``: ``route-3`` to ``route-8``, the long paths at placement and the RTL changes
   that brought the placed worst slack from -134 ps to -17.9 ps.
-- ``first_signoff.rst``: ``signoff-1`` and ``signoff-2``, the complete sign-off runs, what failed and
-  the fixes between them.
+- ``first_signoff.rst``: ``signoff-1`` to ``signoff-3``, the complete sign-off runs, what failed, the
+  fixes between them, and the passing run.
 - ``own_checks.rst``: ``faults-1``, each own check failing on a bad input of its own, and what the
   checks leave open.

@@ -86,18 +86,50 @@ input that ``buffer_ports`` left out gets a buffer of its own (``rst_n``
 in ``route-9``). ``record`` needs one run with ``--record`` and the file
 it writes, which the next complete run makes.
 
+signoff-3
+---------
+
+``signoff-3`` judged ``route-9`` (commit ``4ce8171``, the frozen RTL with
+the port buffers kept) and ran in 77 minutes, with ``--record``::
+
+    PASS  electrical   13 of 13 items passed, 1707 s
+    PASS  slack        42 of 42 items passed, 1712 s
+    PASS  ir           2 of 2 items passed, 1950 s
+    PASS  routing      6 of 6 items passed, 3229 s
+    PASS  clocks       16 of 16 items passed, 3809 s
+    PASS  drc          3 of 3 items passed, 4365 s
+    PASS  mutants      2 of 2 items passed, 4616 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: synth_cells=1.1398e+05 die_area_um2=59906 core_area_um2=57768 cell_area_um2=20127
+             wire_length_um=1.0918e+06 power_mw=148.93 period_ns=0.741 setup_slack_ns=0.019709
+             hold_slack_ns=0.009271 subframe_iterations=9.1274
+    SIGNOFF PASS hsinchu_reg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The checks that did not apply: ``frozen`` (no ECO yet), ``antenna`` (the
+kit has no antenna rules), ``rebuilt`` (no committed views), ``levels``
+(one level), ``faults`` (no project fault listed) and ``record`` (this run
+wrote the figures). Mutants caught enough in both groups, and the
+survivors it printed (a solver accumulator's top bit, the reduction's
+running flag at its last step, a lane clock gate's test enable, and three
+in control logic) stand as the next tests to write. The project's own
+checks also passed on ``route-9`` (``make own-checks``): Vt mix 12.69%,
+register-file flops over 1.99% of the core with every port met, M7
+reservation clear, all eight chains shifted, no control output unknown
+after reset.
+
 Figures before and after
 ------------------------
 
-==================== ============= =============
-Figure               signoff-1     signoff-2
-==================== ============= =============
-Failed checks        6 of 23       2 of 29
-Setup slack, func SS +24.4 ps      +21.8 ps
-Hold slack, FF       +8.6 ps       +8.5 ps
-Clock pin slew, TT   82 ps         within 60 ps
-Router M7 markers    546           0
-==================== ============= =============
+==================== ============= ============= =============
+Figure               signoff-1     signoff-2     signoff-3
+==================== ============= ============= =============
+Failed checks        6 of 23       2 of 29       0 of 28
+Setup slack          +24.4 ps      +21.8 ps      +19.7 ps
+Hold slack           +8.6 ps       +8.5 ps       +9.3 ps
+Clock pin slew, TT   82 ps         within 60 ps  within 60 ps
+Router M7 markers    546           0             0
+Power (estimate)     not reported  148.6 mW      148.9 mW
+==================== ============= ============= =============
 
-Not checked: the DRC deck ran on a fifth of the die's windows in each run,
-as the command draws them.
+Not checked: the DRC deck ran on 126 of the die's 630 windows in each run,
+as the command draws them, so the other windows were not run.
