@@ -10,33 +10,35 @@ band and the reference strip.
 
 ![Placed layout](runs/hsinchu_reg_placed.png)
 
-The block is not signed off yet. The table and the list of open items below say where it stands.
+The complete sign-off run `signoff-3` gave SIGNOFF PASS on the routed design of `route-9` (commit
+`4ce8171`, RTL frozen at `67fe2fb`), and the project's own checks passed on it. The open items below say
+what that leaves.
 
 ## Targets and results
 
-Figures are from the runs named in the last column (see `runs/README.rst`); `signoff-2` is the complete
-sign-off command on the routed design of `route-8` (commit `cb738ef`, the frozen RTL). Timing is
+Figures are from the runs named in the last column (see `runs/README.rst`); `signoff-3` is the complete
+sign-off command on the routed design of `route-9` (commit `4ce8171`, the frozen RTL). Timing is
 sign-off's, on extracted parasitics. Figures through the SRAMs rest on their typical-only timing view and
 the 3 mW taken for each, so they are estimates.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 1.35 GHz (741 ps) at SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty | setup slack +21.8 ps (estimate) | `signoff-2` |
-| Hold at FF, 8 ps uncertainty | +8.5 ps | `signoff-2` |
-| Fabric clock 400 MHz, 75 ps setup uncertainty | met, in the same check | `signoff-2` |
-| Scan shift at 100 MHz | setup and hold met at SS, TT and FF | `signoff-2` |
-| Port budgets: streams 300 ps, coefficients 330 ps, AHB-Lite 1.25 ns | met (`sdc`, `constrained`, `clocks`) | `signoff-2` |
-| Outline 3:2 at 63% starting utilization, fixed at RTL freeze | core 294.300 x 196.290 um (1.499), 62.97%; die 298.620 x 200.610 um, 59,906.2 um2 | `route-8`, commit `4db6ee2` |
-| Edges: streams west, coefficients east, AHB-Lite north | met (`make check-floorplan`) | `route-8` |
-| Signal on M1 to M7, a third of M7 reserved, M8 and M9 for power | 1,568 of 4,666 M7 tracks reserved, none used (`make m7-reserve`) | `route-8` |
-| SLVT at most 28% of cells | 12.9% (`make vt-mix`) | `route-8` |
-| Static IR drop at most 3% per rail, each SRAM at 3 mW | 1.10% VDD, 1.24% VSS (estimate) | `signoff-2` |
+| Core clock 1.35 GHz (741 ps) at SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty | setup slack +19.7 ps (estimate) | `signoff-3` |
+| Hold at FF, 8 ps uncertainty | +9.3 ps | `signoff-3` |
+| Fabric clock 400 MHz, 75 ps setup uncertainty | met, in the same check | `signoff-3` |
+| Scan shift at 100 MHz | setup and hold met at SS, TT and FF | `signoff-3` |
+| Port budgets: streams 300 ps, coefficients 330 ps, AHB-Lite 1.25 ns | met (`sdc`, `constrained`, `clocks`) | `signoff-3` |
+| Outline 3:2 at 63% starting utilization, fixed at RTL freeze | core 294.300 x 196.290 um (1.499), 62.97%; die 298.620 x 200.610 um, 59,906.2 um2 | frozen at `4db6ee2`, `route-9` |
+| Edges: streams west, coefficients east, AHB-Lite north | met (`make check-floorplan`) | `route-9` |
+| Signal on M1 to M7, a third of M7 reserved, M8 and M9 for power | 1,568 of 4,666 M7 tracks reserved, none used (`make m7-reserve`) | `route-9` |
+| SLVT at most 28% of cells | 12.7% (`make vt-mix`) | `route-9` |
+| Static IR drop at most 3% per rail, each SRAM at 3 mW | 1.26% VDD, 1.53% VSS (estimate) | `signoff-3` |
 | Iteration turnaround at most 360 cycles | 222 cycles (`FIGURE turnaround_cycles`) | testbench `workload` |
 | Nine iterations a subframe with two lanes | 9.13 (320 cycles a row) | testbench `workload` |
-| Register file flops under 15% of the core | 1.99% | `make rf-report`, `route-8` |
-| Worst slack of each register-file port | reads +174.9 to +221.5 ps, writes +70.3 to +252.0 ps at SS | `make rf-report`, `route-8` |
-| About 85,000 placed cells | 138,381 standard cells after routing (113,989 synthesized) | `route-8` |
-| Placed worst slack within about 5% of the period before repair | -17.9 ps | `route-7`, `route-8` |
+| Register file flops under 15% of the core | 1.99% | `make rf-report`, `route-9` |
+| Worst slack of each register-file port | reads +180.1 to +235.2 ps, writes +59.7 to +248.7 ps at SS; hold +56.6 ps or more | `make rf-report`, `route-9` |
+| About 85,000 placed cells | 139,837 standard cells after routing (113,989 synthesized) | `route-9` |
+| Placed worst slack within about 5% of the period before repair | -18.1 ps | `route-9` |
 
 The block is one level, so flat timing across a hierarchy does not apply to it.
 
@@ -82,14 +84,17 @@ Build results go to `build/`, which you can make a link to a larger disk.
 
 ## Open items
 
-- The block is not signed off: `signoff-2` did not give SIGNOFF PASS. Each check that missed is listed in
-  `signoff/pending` with its figure, and `runs/first_signoff.rst` records both complete runs.
-- The design holds about 138,000 placed standard cells against the specification's 85,000. One lane
+- The design holds about 140,000 placed standard cells against the specification's 85,000. One lane
   would come nearer but cannot meet the nine iterations a subframe (`runs/trial_synthesis.rst`).
   The synthesized netlist (113,989 cells) is above the 110,000 cells that the sign-off command is known to
-  fit on this machine at one level; the complete run needed about an hour at three jobs.
+  fit on this machine at one level; the complete run took 77 minutes at three jobs.
+- The DRC deck of the sign-off command runs on 126 of the die's 630 windows in each run, so the other
+  windows were not checked.
+- Mutants passed, but six survivors of `signoff-3` (`runs/first_signoff.rst`) are still to get tests.
+- The scan shift check reads each chain's length from the chain list and no instance names, so a chain
+  list in the wrong order would pass it (`runs/own_checks.rst`).
 - Sign-off judges the crossings from `rst_n` and `hresetn` into the synchronous resets (through the
   synchronizers' asynchronous clear) on their written reason alone, as scheme `other`.
 - The equivalence check compares with `scan_en` at 0 and `scan_out` removed, and with both clocks
   listed it does not judge glitches or crossings.
-- The layout's figures come from its own timer at each stage; only sign-off's are final.
+- No ECO stage exists yet, since the routed design met every check without one.
