@@ -117,7 +117,10 @@ Hand-off views
 =============================== ==================================================
 View                            Content
 =============================== ==================================================
-GDS                             Full layout, SRAM macros merged
+GDS                             Full layout with the cells' own layout. The kit
+                                has no layout of ``fakeram_256x128``, so its
+                                cell is left empty and must be replaced by the
+                                memory's layout at the top
 LEF                             Abstract with pins, M1 to M9 obstructions and the
                                 open M7 tracks
 Liberty at SS, TT and FF        Timing models of the ports, for the corners of the
@@ -132,6 +135,13 @@ Register-file report            Worst slack of each of the file's nine ports and
 
 The SRAMs have only a typical timing view, so every timing figure in the
 Liberty models that involves an SRAM is an estimate.
+
+``make gds views rf-report`` writes these into ``build/hsinchu_reg/``
+(``final.gds``, ``views/`` and ``rf_report.txt``). The outline is
+298.620 x 200.610 um, fixed at RTL freeze, with the core 2.16 um inside it
+on every side. Each corner's timing model is written in a session that has
+loaded that corner alone, from constraints without the port driving cells,
+so that its clock-to-output and hold figures are the corner's own.
 
 Test
 ----
