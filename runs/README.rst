@@ -136,3 +136,5 @@ Records
   fixes between them, and the passing run.
 - ``own_checks.rst``: ``faults-1``, each own check failing on a bad input of its own, and what the
   checks leave open.
+- ``mutant_survivors.rst``: the six mutants that survived ``signoff-3``, why each is equivalent,
+  and the side-by-side comparison that backs it.
