@@ -106,13 +106,14 @@ the port buffers kept) and ran in 77 minutes, with ``--record``::
     SIGNOFF PASS hsinchu_reg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Static IR drop was 1.26% on VDD and 1.53% on VSS, fed over the M9 pins,
-at the power corner with each SRAM at 3 mW. The checks that did not apply: ``frozen`` (no ECO yet), ``antenna`` (the
-kit has no antenna rules), ``rebuilt`` (no committed views), ``levels``
+at the power corner with each SRAM at 3 mW. The checks that did not apply:
+``frozen`` (no ECO yet), ``antenna`` (the kit has no antenna rules), ``rebuilt`` (no committed views), ``levels``
 (one level), ``faults`` (no project fault listed) and ``record`` (this run
 wrote the figures). Mutants caught enough in both groups, and the
 survivors it printed (a solver accumulator's top bit, the reduction's
 running flag at its last step, a lane clock gate's test enable, and three
-in control logic) stand as the next tests to write. The project's own
+in control logic) are each unobservable at the ports, as
+``mutant_survivors.rst`` records. The project's own
 checks also passed on ``route-9`` (``make own-checks``): Vt mix 12.69%,
 register-file flops over 1.99% of the core with every port met, M7
 reservation clear, all eight chains shifted, no control output unknown

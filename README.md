@@ -90,7 +90,7 @@ Build results go to `build/`, which you can make a link to a larger disk.
   fit on this machine at one level; the complete run took 77 minutes at three jobs.
 - The DRC deck of the sign-off command runs on 126 of the die's 630 windows in each run, so the other
   windows were not checked.
-- Mutants passed, but six survivors of `signoff-3` (`runs/first_signoff.rst`) are still to get tests.
+- Mutants passed with six survivors, each argued to be unobservable at the ports, with no port difference in a side-by-side simulation of the twelve runs (`runs/mutant_survivors.rst`). The sign-off command will keep printing them, because its own proof cannot decide them.
 - The scan shift check reads each chain's length from the chain list and no instance names, so a chain
   list in the wrong order would pass it (`runs/own_checks.rst`).
 - Sign-off judges the crossings from `rst_n` and `hresetn` into the synchronous resets (through the
