@@ -11,6 +11,7 @@
     "rtl/reg_mov_band.v",
     "rtl/reg_reduce.v",
     "rtl/reg_ref_strip.v",
+    "rtl/reg_reset_copy.v",
     "rtl/reg_rf.v",
     "rtl/reg_row_warp.v",
     "rtl/reg_solver.v",

@@ -214,10 +214,71 @@ module hsinchu_reg #(
         .result_row_span   (result_row_span)
     );
 
+    // Register the synchronized reset once for each unit
+    // A unit's reset then fans out from a flop placed among its registers, with a whole cycle to reach
+    // them, instead of crossing the die from the synchronizer. The units leave reset one cycle after the
+    // control unit.
+    wire input_reset_n;
+    wire ref_strip_reset_n;
+    wire mov_band_reset_n;
+    wire row_warp_reset_n;
+    wire reduce_reset_n;
+    wire rf_reset_n;
+    wire solver_reset_n;
+    wire coef_out_reset_n;
+
+    reg_reset_copy u_input_reset (
+        .clk         (clk),
+        .reset_in_n  (rst_sync_n),
+        .reset_out_n (input_reset_n)
+    );
+
+    reg_reset_copy u_ref_strip_reset (
+        .clk         (clk),
+        .reset_in_n  (rst_sync_n),
+        .reset_out_n (ref_strip_reset_n)
+    );
+
+    reg_reset_copy u_mov_band_reset (
+        .clk         (clk),
+        .reset_in_n  (rst_sync_n),
+        .reset_out_n (mov_band_reset_n)
+    );
+
+    reg_reset_copy u_row_warp_reset (
+        .clk         (clk),
+        .reset_in_n  (rst_sync_n),
+        .reset_out_n (row_warp_reset_n)
+    );
+
+    reg_reset_copy u_reduce_reset (
+        .clk         (clk),
+        .reset_in_n  (rst_sync_n),
+        .reset_out_n (reduce_reset_n)
+    );
+
+    reg_reset_copy u_rf_reset (
+        .clk         (clk),
+        .reset_in_n  (rst_sync_n),
+        .reset_out_n (rf_reset_n)
+    );
+
+    reg_reset_copy u_solver_reset (
+        .clk         (clk),
+        .reset_in_n  (rst_sync_n),
+        .reset_out_n (solver_reset_n)
+    );
+
+    reg_reset_copy u_coef_out_reset (
+        .clk         (clk),
+        .reset_in_n  (rst_sync_n),
+        .reset_out_n (coef_out_reset_n)
+    );
+
     // Input unit
     reg_input u_input (
         .clk                 (clk),
-        .rst_sync_n          (rst_sync_n),
+        .rst_sync_n          (input_reset_n),
         .raw_rst_n           (rst_n),
         .run_start           (run_start),
         .cfg_width           (cfg_width),
@@ -251,7 +312,7 @@ module hsinchu_reg #(
         .LANES (LANES)
     ) u_ref_strip (
         .clk                 (clk),
-        .rst_sync_n          (rst_sync_n),
+        .rst_sync_n          (ref_strip_reset_n),
         .scan_en             (scan_en),
         .cfg_width           (cfg_width),
         .ref_word_valid      (ref_word_valid),
@@ -280,7 +341,7 @@ module hsinchu_reg #(
         .LANES (LANES)
     ) u_mov_band (
         .clk              (clk),
-        .rst_sync_n       (rst_sync_n),
+        .rst_sync_n       (mov_band_reset_n),
         .scan_en          (scan_en),
         .cfg_width        (cfg_width),
         .cfg_height       (cfg_height),
@@ -323,7 +384,7 @@ module hsinchu_reg #(
         .LANES (LANES)
     ) u_row_warp (
         .clk               (clk),
-        .rst_sync_n        (rst_sync_n),
+        .rst_sync_n        (row_warp_reset_n),
         .scan_en           (scan_en),
         .run_start         (run_start),
         .cfg_width         (cfg_width),
@@ -374,9 +435,17 @@ module hsinchu_reg #(
     genvar lane;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
+            wire lane_reset_n;
+
+            reg_reset_copy u_lane_reset (
+                .clk         (clk),
+                .reset_in_n  (rst_sync_n),
+                .reset_out_n (lane_reset_n)
+            );
+
             reg_lane u_lane (
                 .clk              (clk),
-                .rst_sync_n       (rst_sync_n),
+                .rst_sync_n       (lane_reset_n),
                 .scan_en          (scan_en),
                 .cfg_width        (cfg_width),
                 .cfg_t0           (cfg_t0),
@@ -411,7 +480,7 @@ module hsinchu_reg #(
         .LANES (LANES)
     ) u_reduce (
         .clk           (clk),
-        .rst_sync_n    (rst_sync_n),
+        .rst_sync_n    (reduce_reset_n),
         .scan_en       (scan_en),
         .acc_bus       (lane_acc),
         .acc_valid     (&lane_drained),
@@ -430,7 +499,7 @@ module hsinchu_reg #(
     // Register file
     reg_rf u_rf (
         .clk        (clk),
-        .rst_sync_n (rst_sync_n),
+        .rst_sync_n (rf_reset_n),
         .scan_en    (scan_en),
         .rf_we      (rf_we),
         .rf_waddr0  (rf_waddr0),
@@ -456,7 +525,7 @@ module hsinchu_reg #(
     // Solver, which also passes the reduction's writes to the file
     reg_solver u_solver (
         .clk             (clk),
-        .rst_sync_n      (rst_sync_n),
+        .rst_sync_n      (solver_reset_n),
         .scan_en         (scan_en),
         .solve_start     (solve_start),
         .cfg_pivot_shift (cfg_pivot_shift),
@@ -499,7 +568,7 @@ module hsinchu_reg #(
     // Coefficient output
     reg_coef_out u_coef_out (
         .clk        (clk),
-        .rst_sync_n (rst_sync_n),
+        .rst_sync_n (coef_out_reset_n),
         .raw_rst_n  (rst_n),
         .scan_en    (scan_en),
         .beat_valid (beat_valid),

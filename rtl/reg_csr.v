@@ -98,6 +98,17 @@ module reg_csr (
     assign rst_sync_n    = test_mode ? rst_n : rst_stage_n;
     assign hreset_sync_n = test_mode ? hresetn : hreset_stage_n;
 
+    // Register the synchronized reset for the core side
+    // The core side leaves reset in the same cycle as the units, which take copies of their own, and the
+    // fabric side watches this copy.
+    wire core_reset_n;
+
+    reg_reset_copy u_core_reset (
+        .clk         (clk),
+        .reset_in_n  (rst_sync_n),
+        .reset_out_n (core_reset_n)
+    );
+
     // Watch the core reset
     // This synchronizer has no reset, so a fabric reset alone cannot make the core look reset and cancel a run.
     wire core_active;
@@ -110,7 +121,7 @@ module reg_csr (
     ) u_core_reset_sync (
         .clk      (hclk),
         .reset_n  (1'b1),
-        .data_in  (rst_sync_n),
+        .data_in  (core_reset_n),
         .data_out (core_active)
     );
 
@@ -535,7 +546,7 @@ module reg_csr (
     // Run the core side
     reg_csr_core u_core (
         .clk                (clk),
-        .rst_sync_n         (rst_sync_n),
+        .rst_sync_n         (core_reset_n),
         .scan_en            (scan_en),
         .hreset_sync_n      (hreset_sync_n),
         .start_toggle       (start_toggle),

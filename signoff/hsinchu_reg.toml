@@ -75,8 +75,8 @@ reason = "asserted at once and released through two stages of hclk"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_csr.u_hreset_sync.stage[1]", "u_csr.u_rst_sync.stage[1]"]
-reason = "each domain watches the other's synchronized reset through two stages of its own clock"
+from = ["u_csr.u_hreset_sync.stage[1]", "u_csr.u_core_reset.reset_out_n"]
+reason = "each domain watches the other's synchronized reset through two stages of its own clock; the fabric side watches the core side's registered copy"
 
 [[crossing]]
 scheme = "other"

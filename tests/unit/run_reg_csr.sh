@@ -8,7 +8,7 @@ seed=${SEED:-1}
 mkdir -p "$out"
 
 sources="$root/tests/unit/reg_csr_tb.sv $root/rtl/reg_csr.v $root/rtl/reg_csr_core.v
-    $root/rtl/reg_clock_gate.v $root/sim/ICGx1_ASAP7_75t_L.v"
+    $root/rtl/reg_clock_gate.v $root/rtl/reg_reset_copy.v $root/sim/ICGx1_ASAP7_75t_L.v"
 
 # Build with the synchronizer wrapper, then with the random-delay model
 for variant in plain jitter; do
