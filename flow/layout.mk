@@ -3,16 +3,18 @@
 # netlist, top and SDC. Each stage is redone when the content of its scripts or of the stage before changes.
 
 LAYOUT_DIR := $(BUILD_DIR)/layout
+ROUTED_ODB := $(LAYOUT_DIR)/6_eco.odb
 export RESULTS_DIR := $(abspath $(LAYOUT_DIR))
 LAYOUT_SETTINGS = $$($(PNR_VERSION)) PLATFORM_DIR=$(PLATFORM_DIR)
 LAYOUT_SDC_FILES := $(FLOW_SDC) $(SIGNOFF_SDC)
 
-.PHONY: floorplan place cts route layout-picture runs-picture check-floorplan
+.PHONY: floorplan place cts route eco layout-picture runs-picture check-floorplan
 
 floorplan: $(LAYOUT_DIR)/2_pdn.odb
 place: $(LAYOUT_DIR)/3_place.odb $(BUILD_DIR)/placed.def
 cts: $(LAYOUT_DIR)/4_cts.odb
-route: $(LAYOUT_DIR)/5_route.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v
+route: $(LAYOUT_DIR)/5_route.odb
+eco: $(LAYOUT_DIR)/6_eco.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v
 
 # Floorplan and scan replacement
 $(LAYOUT_DIR)/1_floorplan.stamp: $(DESIGN_NETLIST) FORCE
@@ -53,11 +55,20 @@ $(LAYOUT_DIR)/5_route.stamp: $(LAYOUT_DIR)/4_cts.odb FORCE
 $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/5_route.stamp
 	$(call pnr_stage,route,$(LAYOUT_DIR)/4_cts.odb,CLOCK_TREE_BUILT=1)
 
-$(BUILD_DIR)/final.def: $(LAYOUT_DIR)/5_route.odb
-	cp $(LAYOUT_DIR)/5_route.def $@
+# ECO on the routed database
+# It repairs what the route stage's extraction still shows and routes the changes, or copies the routed
+# design when nothing misses.
+$(LAYOUT_DIR)/6_eco.stamp: $(LAYOUT_DIR)/5_route.odb FORCE
+	@$(STAMP) $@ "$(LAYOUT_SETTINGS)" flow/setup.tcl flow/eco.tcl $<
 
-$(BUILD_DIR)/final.v: $(LAYOUT_DIR)/5_route.odb
-	cp $(LAYOUT_DIR)/5_route.v $@
+$(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_DIR)/6_eco.stamp
+	$(call pnr_stage,eco,$(LAYOUT_DIR)/5_route.odb,CLOCK_TREE_BUILT=1)
+
+$(BUILD_DIR)/final.def: $(LAYOUT_DIR)/6_eco.odb
+	cp $(LAYOUT_DIR)/6_eco.def $@
+
+$(BUILD_DIR)/final.v: $(LAYOUT_DIR)/6_eco.odb
+	cp $(LAYOUT_DIR)/6_eco.v $@
 
 # Picture of the placed design
 layout-picture: $(LAYOUT_DIR)/layout.png
@@ -98,7 +109,7 @@ VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v \
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
     $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
 VIEW_SETTINGS = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(abspath $(VIEWS_DIR)) DESIGN_TOP=$(DESIGN) \
-    INPUT_ODB=$(abspath $(LAYOUT_DIR)/5_route.odb)
+    INPUT_ODB=$(abspath $(ROUTED_ODB))
 
 views: $(VIEW_FILES)
 
@@ -112,21 +123,21 @@ $(MODEL_SDC_DIR)/flow.sdc: $(FLOW_SDC) $(SIGNOFF_SDC)
 	cp $(FLOW_SDC) $@
 
 # Timing model and parasitics of one corner, each in a session of its own
-$(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(LAYOUT_DIR)/5_route.odb $(MODEL_SDC_DIR)/flow.sdc flow/views.tcl
+$(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(ROUTED_ODB) $(MODEL_SDC_DIR)/flow.sdc flow/views.tcl
 	@mkdir -p $(VIEWS_DIR) $(LAYOUT_DIR)/logs
 	@echo "views: $* corner"
 	$(call pnr_views,flow/views.tcl,$(VIEW_SETTINGS) VIEW_CORNER=$* VIEW_SDC=$(abspath $(MODEL_SDC_DIR)/flow.sdc),\
 	    $(LAYOUT_DIR)/logs/views_$*.log)
 
 # Sign-off constraints of one mode, as resolved on the slow corner's parasitics
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(LAYOUT_DIR)/5_route.odb $(VIEWS_DIR)/$(DESIGN)_ss.spef $(SIGNOFF_SDC) flow/views_sdc.tcl
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(ROUTED_ODB) $(VIEWS_DIR)/$(DESIGN)_ss.spef $(SIGNOFF_SDC) flow/views_sdc.tcl
 	@mkdir -p $(VIEWS_DIR) $(LAYOUT_DIR)/logs
 	@echo "views: $* constraints"
 	$(call pnr_views,flow/views_sdc.tcl,$(VIEW_SETTINGS) SIGNOFF_MODE=$* VIEW_SDC=$(abspath $(SIGNOFF_SDC)) \
 	    INPUT_SPEF=$(abspath $(VIEWS_DIR)/$(DESIGN)_ss.spef),$(LAYOUT_DIR)/logs/views_$*.log)
 
 # Abstract and netlist
-$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(LAYOUT_DIR)/5_route.odb flow/abstract.tcl
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(ROUTED_ODB) flow/abstract.tcl
 	@mkdir -p $(VIEWS_DIR) $(LAYOUT_DIR)/logs
 	@echo "views: abstract and netlist"
 	$(call pnr_views,flow/abstract.tcl,$(VIEW_SETTINGS),$(LAYOUT_DIR)/logs/views_abstract.log)

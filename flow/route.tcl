@@ -27,22 +27,7 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
-# Route in detail, and save before extraction, which drops the router's patches
-detailed_route -output_drc $results/route_drc.rpt -droute_end_iter 64 -verbose 1
-save_stage 5_route
-
-# Extract the routed wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/5_route.spef
-read_spef $results/5_route.spef
-report_worst_slack -min -digits 1
-
-# Repair the hold misses that only extraction shows, mostly at SRAM inputs, and route the changes
-global_route -start_incremental
-repair_timing -hold -hold_margin 3
-detailed_placement
-check_placement
-global_route -end_incremental
+# Route in detail
 detailed_route -output_drc $results/route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Fill the rows, so that every n-well runs on to a tap

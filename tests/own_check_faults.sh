@@ -9,7 +9,7 @@ ROUTED_DEF=${ROUTED_DEF:-build/hsinchu_reg/final.def}
 PLACED_DEF=${PLACED_DEF:-build/hsinchu_reg/layout/3_place.def}
 FLOORPLAN_DEF=${FLOORPLAN_DEF:-build/hsinchu_reg/layout/1_floorplan.def}
 ROUTED_NETLIST=${ROUTED_NETLIST:-build/hsinchu_reg/final.v}
-ROUTED_SPEF=${ROUTED_SPEF:-build/hsinchu_reg/layout/5_route.spef}
+ROUTED_SPEF=${ROUTED_SPEF:-build/hsinchu_reg/layout/6_eco.spef}
 SCAN_CHAINS=${SCAN_CHAINS:-build/hsinchu_reg/layout/scan_chains.txt}
 CHECKS=("$@")
 if [ ${#CHECKS[@]} -eq 0 ]; then
