@@ -51,13 +51,20 @@ $(CHECKS_DIR)/cells_SL.v: $(KIT_MODELS)
 	awk '/^module/ { keep = 1 } /^module ICG/ { keep = 0 } keep { gsub(/_ASAP7_75t_R/, "_ASAP7_75t_SL"); print } /^endmodule/ { keep = 0 }' \
 	    $(KIT_MODELS) > $@
 
-# Scan shift through every chain of the routed netlist
+# Scan shift through every chain of the routed netlist, then the chain list held to that netlist
+# The shift runs first, so that a broken chain is seen failing in the simulation and not only in the list check.
 $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/3_place.odb ;
 
-scan-shift: $(ROUTED_NETLIST) $(SCAN_CHAINS) $(CELL_MODELS)
+SCAN_CHECK = python3 scripts/check_scan_chains.py --netlist $(ROUTED_NETLIST) --chains $(SCAN_CHAINS) \
+    $(addprefix --lef ,$(GDS_LEFS)) --top $(DESIGN)
+
+scan-shift: $(ROUTED_NETLIST) $(SCAN_CHAINS) $(CELL_MODELS) scripts/check_scan_chains.py
+	@mkdir -p $(CHECKS_DIR)
 	@echo "checks: scan shift through $(ROUTED_NETLIST)"
 	$(call sim_run,$(SIM_NETLIST_OPTIONS) $(CELL_MODELS) $(SIM_MODELS) $(ROUTED_NETLIST) tests/scan/scan_shift_tb.sv,\
 	    scan_shift_tb,+chains=$(SCAN_CHAINS),$(CHECKS_DIR)/scan_shift.log)
+	@echo "checks: chain list $(SCAN_CHAINS) against $(ROUTED_NETLIST)"
+	$(SCAN_CHECK) 2>&1 | tee $(CHECKS_DIR)/scan_chains.log
 
 # Control outputs after reset, on the RTL and on the synthesized netlist
 reset-x: reset-x-rtl reset-x-netlist
