@@ -66,6 +66,18 @@ scan-shift: $(ROUTED_NETLIST) $(SCAN_CHAINS) $(CELL_MODELS) scripts/check_scan_c
 	@echo "checks: chain list $(SCAN_CHAINS) against $(ROUTED_NETLIST)"
 	$(SCAN_CHECK) 2>&1 | tee $(CHECKS_DIR)/scan_chains.log
 
+# Hand-off chain list for test generation, written only when the list matches the netlist
+SCAN_VIEW := $(VIEWS_DIR)/$(DESIGN)_scan_chains.txt
+SCAN_TEST_MODE := test_mode=1
+
+.PHONY: scan-view
+scan-view: $(SCAN_VIEW)
+
+$(SCAN_VIEW): $(ROUTED_NETLIST) $(SCAN_CHAINS) scripts/check_scan_chains.py
+	@mkdir -p $(VIEWS_DIR) $(CHECKS_DIR)
+	@echo "views: scan chains of $(ROUTED_NETLIST)"
+	$(SCAN_CHECK) --test-mode $(SCAN_TEST_MODE) --view $@ 2>&1 | tee $(CHECKS_DIR)/scan_view.log
+
 # Control outputs after reset, on the RTL and on the synthesized netlist
 reset-x: reset-x-rtl reset-x-netlist
 
