@@ -17,11 +17,13 @@ if [ ${#CHECKS[@]} -eq 0 ]; then
 fi
 
 failures=0
+cases=0
 start=$(date +%s)
 
 # Report a check that could not run
 cannot_run() {
   echo "faults: $1 could not run: $2"
+  cases=$((cases + 1))
   failures=$((failures + 1))
 }
 
@@ -40,6 +42,7 @@ require() {
 judge() {
   local check=$1 pattern=$2 log=$3
   shift 3
+  cases=$((cases + 1))
 
   # Refuse a run that reaches the stages of the design
   local plan
@@ -249,6 +252,44 @@ fault_scan_shift() {
     scan-shift ROUTED_NETLIST="$dir/final.v" SCAN_CHAINS="$dir/scan_chains.txt" CHECKS_DIR="$dir"
 }
 
+# Swap two neighbours of chain 1 in a copy of the chain list
+# The shift simulation reads only the lengths, so this must fail in the list check that follows it.
+fault_scan_chains() {
+  local dir=$FAULTS_DIR/scan_chains
+  mkdir -p "$dir"
+  require "$ROUTED_NETLIST" "$SCAN_CHAINS" || { cannot_run scan-shift "missing routed netlist or chain list"; return; }
+  ln -sf "$(realpath "$ROUTED_NETLIST")" "$dir/final.v"
+  awk '
+    NR == FNR {
+      if ($1 == 1 && $2 == 10)
+        first = $3
+      if ($1 == 1 && $2 == 11)
+        second = $3
+      next
+    }
+    FNR == 1 && (first == "" || second == "") {
+      exit 1
+    }
+    $1 == 1 && $2 == 10 { $3 = second }
+    $1 == 1 && $2 == 11 { $3 = first }
+    { print }' "$SCAN_CHAINS" "$SCAN_CHAINS" > "$dir/scan_chains.txt"
+  if [ $? -ne 0 ]; then
+    cannot_run scan-shift "chain 1 has no positions 10 and 11 in $SCAN_CHAINS"
+    return
+  fi
+  local changed
+  changed=$(diff "$SCAN_CHAINS" "$dir/scan_chains.txt" | grep -c '^>')
+  if [ "$changed" -ne 2 ]; then
+    cannot_run scan-shift "expected 2 changed lines in $dir/scan_chains.txt, found $changed"
+    return
+  fi
+  echo "faults: scan-shift on $dir/scan_chains.txt, entries 10 and 11 of chain 1 swapped"
+  diff "$SCAN_CHAINS" "$dir/scan_chains.txt" | grep '^>' | sed 's/^> /faults:   /'
+
+  judge scan-shift '^scan: FAIL chain 1 position 10: listed ' "$dir/check.log" \
+    scan-shift ROUTED_NETLIST="$dir/final.v" SCAN_CHAINS="$dir/scan_chains.txt" CHECKS_DIR="$dir"
+}
+
 # Remove the reset of the interrupt's enable and status flags
 # irq then follows two flops that hold an unknown value until software writes them.
 fault_reset_x() {
@@ -277,7 +318,7 @@ for check in "${CHECKS[@]}"; do
     rf-report) fault_rf_report ;;
     m7-reserve) fault_m7_reserve ;;
     check-floorplan) fault_check_floorplan ;;
-    scan-shift) fault_scan_shift ;;
+    scan-shift) fault_scan_shift; fault_scan_chains ;;
     reset-x) fault_reset_x ;;
     *) cannot_run "$check" "no bad input for this check" ;;
   esac
@@ -286,7 +327,7 @@ done
 # Report the total
 elapsed=$(( $(date +%s) - start ))
 if [ "$failures" -ne 0 ]; then
-  echo "faults: FAIL $failures of ${#CHECKS[@]} checks passed on a bad input or could not run (${elapsed} s)"
+  echo "faults: FAIL $failures of $cases bad inputs passed their check or could not run (${elapsed} s)"
   exit 1
 fi
-echo "faults: PASS all ${#CHECKS[@]} checks failed on their bad input (${elapsed} s)"
+echo "faults: PASS all $cases bad inputs of ${#CHECKS[@]} checks failed their check (${elapsed} s)"
