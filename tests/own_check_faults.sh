@@ -330,4 +330,4 @@ if [ "$failures" -ne 0 ]; then
   echo "faults: FAIL $failures of $cases bad inputs passed their check or could not run (${elapsed} s)"
   exit 1
 fi
-echo "faults: PASS all $cases bad inputs of ${#CHECKS[@]} checks failed their check (${elapsed} s)"
+echo "faults: PASS all $cases bad inputs failed their check (${elapsed} s)"
