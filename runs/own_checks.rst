@@ -15,6 +15,15 @@ and ended with ``faults: PASS all 6 checks failed on their bad input``.
 Each check was also run on the unchanged inputs, except the scan shift,
 and passed there, so every failure below comes from its bad input.
 
+Run ``faults-2`` was made at commit ``277a3d5`` on the routed design of
+``route-9`` (commit ``4ce8171``), after the scan shift gained its chain list
+check. ``tests/own_check_faults.sh scan-shift`` ran the scan shift on both
+of its bad inputs, took 15 s and ended with ``faults: PASS all 2 bad inputs
+failed their check``. ``make scan-shift`` on the unchanged netlist and list
+passed both halves, the shift simulation and the list check. It was run
+with ``-o build/hsinchu_reg/final.v -o build/hsinchu_reg/layout/scan_chains.txt``,
+so that make took the routed netlist and the list as built.
+
 Runs and lines
 --------------
 
@@ -44,7 +53,14 @@ Runs and lines
    * - ``scan-shift``
      - Routed netlist with the scan inputs of chain 1's flops 10 and 11 swapped
      - ``scan: FAIL 1 of 8 chains``
-     - not run
+     - ``scan: PASS all 8 chains`` (``faults-2``)
+   * - ``scan-shift``
+     - Chain list with the instances of chain 1's entries 10 and 11 swapped
+       (``faults-2``)
+     - ``scan: FAIL chain 1 position 10: listed u_input.ref_fifo[1][25]$_DFFE_PP_,
+       netlist u_input.ref_fifo[0][61]$_DFFE_PP_``
+     - ``scan: PASS all 8 chains match the list, 21851 flops in order, scan_en
+       active at 1``
    * - ``reset-x``
      - RTL copy without the reset of ``irq_enable`` and ``done`` in ``reg_csr.v``
      - ``reset: FAIL control outputs unknown after reset``
@@ -58,17 +74,30 @@ own output and chain 1 loses a stage, so 138 of its 258 checked bits were
 wrong while the other seven chains shifted cleanly. Without the two
 resets, ``irq`` was unknown in 267 of 282 samples after reset.
 
+The scan shift simulation reads only each chain's length and the last
+entry's inversion from ``scan_chains.txt``, and it passed on the swapped
+list (``scan: PASS all 8 chains``). The list check that follows it in
+``make scan-shift`` then failed on chain 1 alone, with the other seven
+chains matching. That check walks every chain of the routed netlist from
+``scan_in[i]``, following each flop's ``QN`` through any buffers and
+inverters to the next flop's ``SI`` and to ``scan_out[i]``. It compares every listed instance, in order, with its
+inversion and clock domain, and fails on the first mismatch of each
+chain, on a listed instance that the netlist lacks, on a netlist chain
+missing from the list, on a flop on no chain, and on a missing or
+unreadable input. The simulation runs first, so that a broken netlist is
+still seen failing there.
+
 Not covered
 -----------
 
-The scan shift reads only each chain's length and the last entry's
-inversion from ``scan_chains.txt``. It compares no instance name with the
-netlist, so a chain list with two entries of one chain swapped would
-pass. This was found by
-reading the testbench and was not run. The floorplan check traces the
-chains in the placed DEF but does not read the list either, so no check
-holds the list's order to the netlist. This is left open, because a fix
-needs a testbench that reads every flop by its listed name.
+The chain list check was also run by hand, outside the fault script, on
+the netlist with swapped scan inputs, on lists without chain 3, with a
+renamed instance, with a changed domain or inversion, with a line of six
+fields, with brackets not escaped, and on a netlist cut short. Each failed
+with a line naming the fault, except the list with brackets not escaped,
+which passed, because the check removes the escape before it compares
+names. The test mode value in the hand-off chain list is taken from the
+make settings and is not traced in the netlist.
 
 Only the RTL half of ``reset-x`` was given a bad input; the netlist half
 would need the bad RTL synthesized. ``check-floorplan`` ran its floorplan
