@@ -151,3 +151,29 @@ chains 1 to 7 in the ``clk`` domain, so you can shift each chain with one
 clock. Shift mode sets ``scan_en`` and ``test_mode`` high and runs both
 clock ports at 100 MHz. Every flop is on a chain except the reset
 synchronizer stages.
+
+``make scan-view`` writes the chain list for test generation to
+``build/hsinchu_reg/views/hsinchu_reg_scan_chains.txt``. It is written only
+when every chain of the routed netlist, walked from its scan input, matches
+the list that placement wrote, flop by flop. Each line starts with its
+record type, and a line that starts with ``#`` is a comment.
+
+=============== ===============================================================
+Record          Fields
+=============== ===============================================================
+``design``      Module name
+``scan_enable`` Scan enable port and its value in shift mode
+``test_mode``   Test mode port and its value in shift mode
+``chain``       Index, scan input port, scan output port, shift clock port,
+                active clock edge, length, and the inversion from the scan
+                input to the scan output
+``flop``        Chain index, position, instance name and inversion
+=============== ===============================================================
+
+Position 0 is the flop next to the scan input. Instance names are those of
+the netlist without the escape, so ``\u_csr.shadow_width[5]$_DFF_P_`` in the
+netlist is listed as ``u_csr.shadow_width[5]$_DFF_P_``. A flop's inversion
+is 1 when it holds the complement of the bit applied at the scan input,
+because the kit's scan flops have only an inverted output. In the routed
+design of run ``route-9`` no chain inverts from its scan input to its scan
+output.
