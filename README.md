@@ -77,7 +77,7 @@ Other targets:
 | `make place`, `make cts`, `make route` | Layout stages in `build/hsinchu_reg/layout/`, each redone only when its inputs change |
 | `make gds` | `build/hsinchu_reg/final.gds` |
 | `make views` | LEF, Liberty at SS, TT and FF, SPEF, SDC by mode and the scan-inserted netlist in `build/hsinchu_reg/views/` |
-| `make own-checks` | Scan shift through every chain, four-state reset, Vt mix, register-file report, M7 reservation |
+| `make own-checks` | Scan shift through every chain and the chain list against the routed netlist, four-state reset, Vt mix, register-file report, M7 reservation |
 | `make signoff` | The whole flow to GDS, the complete `signoff run` and the project's own checks |
 
 Build results go to `build/`, which you can make a link to a larger disk.
@@ -91,8 +91,6 @@ Build results go to `build/`, which you can make a link to a larger disk.
 - The DRC deck of the sign-off command runs on 126 of the die's 630 windows in each run, so the other
   windows were not checked.
 - Mutants passed with six survivors, each argued to be unobservable at the ports, with no port difference in a side-by-side simulation of the twelve runs (`runs/mutant_survivors.rst`). The sign-off command will keep printing them, because its own proof cannot decide them.
-- The scan shift check reads each chain's length from the chain list and no instance names, so a chain
-  list in the wrong order would pass it (`runs/own_checks.rst`).
 - Sign-off judges the crossings from `rst_n` and `hresetn` into the synchronous resets (through the
   synchronizers' asynchronous clear) on their written reason alone, as scheme `other`.
 - The equivalence check compares with `scan_en` at 0 and `scan_out` removed, and with both clocks
