@@ -5,6 +5,7 @@ import argparse
 import os
 import re
 import sys
+import traceback
 
 TOKEN = re.compile(r"\s*(//[^\n]*|/\*.*?\*/|\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|\S)", re.S)
 SIMPLE_NAME = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*\Z")
@@ -549,4 +550,8 @@ if __name__ == "__main__":
         sys.exit(main())
     except (CheckError, OSError) as error:
         say(f"FAIL {error}")
+        sys.exit(1)
+    except Exception as error:
+        traceback.print_exc()
+        say(f"FAIL check stopped on {type(error).__name__}: {error}")
         sys.exit(1)
