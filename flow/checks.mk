@@ -6,7 +6,6 @@ include tools/sim.mk
 CHECKS_DIR := $(BUILD_DIR)/checks
 ROUTED_DEF ?= $(BUILD_DIR)/final.def
 ROUTED_NETLIST ?= $(BUILD_DIR)/final.v
-ROUTED_SPEF ?= $(LAYOUT_DIR)/5_route.spef
 SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
 RESET_NETLIST ?= $(SYNTH_NETLIST)
 RF_REPORT := $(BUILD_DIR)/rf_report.txt

@@ -7,6 +7,12 @@ export RESULTS_DIR := $(abspath $(LAYOUT_DIR))
 LAYOUT_SETTINGS = $$($(PNR_VERSION)) PLATFORM_DIR=$(PLATFORM_DIR)
 LAYOUT_SDC_FILES := $(FLOW_SDC) $(SIGNOFF_SDC)
 
+# Routed database that the final DEF and netlist, the views and the reports read
+# A later stage that changes the routed design points this at its own database. Its DEF, netlist and SPEF
+# must lie beside it under the same name.
+ROUTED_ODB ?= $(LAYOUT_DIR)/5_route.odb
+ROUTED_SPEF ?= $(basename $(ROUTED_ODB)).spef
+
 .PHONY: floorplan place cts route layout-picture runs-picture check-floorplan
 
 floorplan: $(LAYOUT_DIR)/2_pdn.odb
@@ -53,11 +59,11 @@ $(LAYOUT_DIR)/5_route.stamp: $(LAYOUT_DIR)/4_cts.odb FORCE
 $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/5_route.stamp
 	$(call pnr_stage,route,$(LAYOUT_DIR)/4_cts.odb,CLOCK_TREE_BUILT=1)
 
-$(BUILD_DIR)/final.def: $(LAYOUT_DIR)/5_route.odb
-	cp $(LAYOUT_DIR)/5_route.def $@
+$(BUILD_DIR)/final.def: $(ROUTED_ODB)
+	cp $(basename $(ROUTED_ODB)).def $@
 
-$(BUILD_DIR)/final.v: $(LAYOUT_DIR)/5_route.odb
-	cp $(LAYOUT_DIR)/5_route.v $@
+$(BUILD_DIR)/final.v: $(ROUTED_ODB)
+	cp $(basename $(ROUTED_ODB)).v $@
 
 # Picture of the placed design
 layout-picture: $(LAYOUT_DIR)/layout.png
@@ -98,7 +104,7 @@ VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v \
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
     $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
 VIEW_SETTINGS = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(abspath $(VIEWS_DIR)) DESIGN_TOP=$(DESIGN) \
-    INPUT_ODB=$(abspath $(LAYOUT_DIR)/5_route.odb)
+    INPUT_ODB=$(abspath $(ROUTED_ODB))
 
 views: $(VIEW_FILES)
 
@@ -112,21 +118,21 @@ $(MODEL_SDC_DIR)/flow.sdc: $(FLOW_SDC) $(SIGNOFF_SDC)
 	cp $(FLOW_SDC) $@
 
 # Timing model and parasitics of one corner, each in a session of its own
-$(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(LAYOUT_DIR)/5_route.odb $(MODEL_SDC_DIR)/flow.sdc flow/views.tcl
+$(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(ROUTED_ODB) $(MODEL_SDC_DIR)/flow.sdc flow/views.tcl
 	@mkdir -p $(VIEWS_DIR) $(LAYOUT_DIR)/logs
 	@echo "views: $* corner"
 	$(call pnr_views,flow/views.tcl,$(VIEW_SETTINGS) VIEW_CORNER=$* VIEW_SDC=$(abspath $(MODEL_SDC_DIR)/flow.sdc),\
 	    $(LAYOUT_DIR)/logs/views_$*.log)
 
 # Sign-off constraints of one mode, as resolved on the slow corner's parasitics
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(LAYOUT_DIR)/5_route.odb $(VIEWS_DIR)/$(DESIGN)_ss.spef $(SIGNOFF_SDC) flow/views_sdc.tcl
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(ROUTED_ODB) $(VIEWS_DIR)/$(DESIGN)_ss.spef $(SIGNOFF_SDC) flow/views_sdc.tcl
 	@mkdir -p $(VIEWS_DIR) $(LAYOUT_DIR)/logs
 	@echo "views: $* constraints"
 	$(call pnr_views,flow/views_sdc.tcl,$(VIEW_SETTINGS) SIGNOFF_MODE=$* VIEW_SDC=$(abspath $(SIGNOFF_SDC)) \
 	    INPUT_SPEF=$(abspath $(VIEWS_DIR)/$(DESIGN)_ss.spef),$(LAYOUT_DIR)/logs/views_$*.log)
 
 # Abstract and netlist
-$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(LAYOUT_DIR)/5_route.odb flow/abstract.tcl
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(ROUTED_ODB) flow/abstract.tcl
 	@mkdir -p $(VIEWS_DIR) $(LAYOUT_DIR)/logs
 	@echo "views: abstract and netlist"
 	$(call pnr_views,flow/abstract.tcl,$(VIEW_SETTINGS),$(LAYOUT_DIR)/logs/views_abstract.log)
