@@ -24,12 +24,23 @@ vt-mix: $(ROUTED_DEF)
 	@echo "checks: Vt mix of $<"
 	$(call pnr_script,scripts/vt_mix.tcl,CHECK_DEF=$(abspath $<),$(CHECKS_DIR)/vt_mix.log)
 
-# Register-file report at SS on the routed design
-rf-report: $(ROUTED_DEF)
+# Register-file report on the routed design, setup at SS and hold at FF
+# Each corner is loaded in a session of its own, and the two parts are joined into one report. A part from
+# an earlier run is removed first, so a failed session leaves no report behind.
+RF_SETTINGS = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(abspath $(ROUTED_DEF)) CHECK_SPEF=$(abspath $(ROUTED_SPEF)) \
+    CHECK_SDC=$(SIGNOFF_SDC)
+
+rf-report: $(ROUTED_DEF) $(ROUTED_SPEF)
 	@mkdir -p $(CHECKS_DIR)
-	@echo "checks: register-file report of $<"
-	$(call pnr_script,scripts/rf_report.tcl,CHECK_DEF=$(abspath $<) CHECK_SPEF=$(abspath $(ROUTED_SPEF)) \
-	    CHECK_SDC=$(SIGNOFF_SDC) RF_REPORT=$(RF_REPORT),$(CHECKS_DIR)/rf_report.log)
+	@rm -f $(RF_REPORT) $(CHECKS_DIR)/rf_report_ss.txt $(CHECKS_DIR)/rf_report_ff.txt
+	@echo "checks: register-file setup at SS on $<"
+	$(call pnr_script,scripts/rf_report.tcl,$(RF_SETTINGS) RF_CORNER=ss RF_REPORT=$(CHECKS_DIR)/rf_report_ss.txt,\
+	    $(CHECKS_DIR)/rf_report_ss.log)
+	@echo "checks: register-file hold at FF on $<"
+	$(call pnr_script,scripts/rf_report.tcl,$(RF_SETTINGS) RF_CORNER=ff RF_REPORT=$(CHECKS_DIR)/rf_report_ff.txt,\
+	    $(CHECKS_DIR)/rf_report_ff.log)
+	cat $(CHECKS_DIR)/rf_report_ss.txt $(CHECKS_DIR)/rf_report_ff.txt > $(RF_REPORT)
+	@echo "checks: wrote $(RF_REPORT)"
 
 # M7 reservation in the routed wiring
 m7-reserve: $(ROUTED_DEF)

@@ -25,16 +25,28 @@ if {[info exists ::env(CHECK_ODB)]} {
 set block [ord::get_db_block]
 puts "rf: reading [$block getName] from $source"
 
-# Read the slow corner
+# Read this session's corner alone
+# Setup is judged at SS and hold at FF, each in a session of its own, because with several corners loaded a
+# path can mix the corners' delays.
+set corner [string toupper $::env(RF_CORNER)]
+if {$corner eq "SS"} {
+  set kind max
+  set kind_name setup
+} elseif {$corner eq "FF"} {
+  set kind min
+  set kind_name hold
+} else {
+  puts "rf: FAIL unknown corner $corner, expected ss or ff"
+  exit 1
+}
 set lib_dir $platform/lib/NLDM
 foreach vt {LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+  }
 }
 read_liberty $lib_dir/fakeram_256x128.lib
+puts "rf: $kind_name at $corner"
 
 # Read the functional constraints on the built tree
 set ::env(SIGNOFF_MODE) func
@@ -42,16 +54,15 @@ set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 
-# Read the route stage's parasitics, or estimate them from the placement
-if {[info exists ::env(CHECK_SPEF)] && [file exists $::env(CHECK_SPEF)]} {
-  read_spef $::env(CHECK_SPEF)
-  set parasitics "extracted, [file tail $::env(CHECK_SPEF)]"
-} else {
-  source $platform/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics "estimated from placement (no SPEF)"
+# Read the route stage's parasitics
+# The kit's extraction rules have a single corner, so the same SPEF serves SS and FF.
+if {![info exists ::env(CHECK_SPEF)] || ![file exists $::env(CHECK_SPEF)]} {
+  puts "rf: FAIL no extracted parasitics given"
+  exit 1
 }
-puts "rf: parasitics $parasitics"
+read_spef $::env(CHECK_SPEF)
+set parasitics [file tail $::env(CHECK_SPEF)]
+puts "rf: parasitics extracted, $parasitics"
 
 # Find the file's words, gates and the units on each side
 proc cells_of {pattern} {
@@ -92,88 +103,115 @@ proc worst {from to kind} {
   return $best
 }
 
+# Keep the data and enable pins of the ends
+# A flop's scan input is left out, because the paths into it join chain neighbours and move data only in
+# shift mode.
+proc data_pins {cells} {
+  set pins {}
+  foreach pin [get_pins -of_objects $cells] {
+    if {[get_property $pin lib_pin_name] in {D ENA}} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] == 0} {
+    fail "no data pins on [llength $cells] end cells"
+  }
+  return $pins
+}
+
 set rows {}
 for {set port 0} {$port < 6} {incr port} {
   set ends [cells_of "u_solver.[lindex $read_ends $port]\\\[*\\\]*"]
-  lappend rows [list "read $port" $words $ends "[lindex $read_ends $port]"]
+  lappend rows [list "read $port" $words [data_pins $ends]]
 }
 for {set port 0} {$port < 3} {incr port} {
   set starts {}
   foreach pattern [lindex $write_starts $port] {
     set starts [concat $starts [cells_of $pattern]]
   }
-  lappend rows [list "write $port" $starts [concat $words $gates] "words and gates"]
+  lappend rows [list "write $port" $starts [data_pins [concat $words $gates]]]
 }
 
 # Measure each port
 set lines {}
 foreach row $rows {
-  lassign $row name from to target
-  set setup [worst $from $to max]
-  set hold [worst $from $to min]
-  if {$setup eq "" || $hold eq ""} {
-    fail "$name: no path found"
+  lassign $row name from to
+  set worst_path [worst $from $to $kind]
+  if {$worst_path eq ""} {
+    fail "$name: no $kind_name path found"
     continue
   }
-  lappend lines [format "%-8s %10.1f %10.1f   %s -> %s" $name [lindex $setup 0] [lindex $hold 0] \
-    [lindex $setup 1] [lindex $setup 2]]
-  puts [format "rf: %-8s setup %7.1f ps  hold %7.1f ps" $name [lindex $setup 0] [lindex $hold 0]]
-  if {[lindex $setup 0] < 0 || [lindex $hold 0] < 0} {
-    fail "$name: negative slack"
+  lassign $worst_path slack startpoint endpoint
+  lappend lines [format "%-8s %8.1f   %s -> %s" $name $slack $startpoint $endpoint]
+  puts [format "rf: %-8s %s %7.1f ps" $name $kind_name $slack]
+  if {$slack < 0} {
+    fail "$name: negative $kind_name slack"
   }
 }
 
-# Measure the placed box of the word flops against the core
-set core [$block getCoreArea]
-set core_area [expr {[$core dx] / 1000.0 * [$core dy] / 1000.0}]
-set box {}
-foreach inst [$block getInsts] {
-  if {![regexp {^u_rf\.g_word\[\d+\]\.value\[\d+\]} [string map {\\ ""} [$inst getName]]] || ![$inst isPlaced]} {
-    continue
-  }
-  set cell [$inst getBBox]
-  if {$box eq {}} {
-    set box [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
-  } else {
-    lassign $box x0 y0 x1 y1
-    set box [list [expr {min($x0, [$cell xMin])}] [expr {min($y0, [$cell yMin])}] \
-      [expr {max($x1, [$cell xMax])}] [expr {max($y1, [$cell yMax])}]]
-  }
-}
-if {$box eq {}} {
-  fail "no placed word flops"
-  set share 100.0
-  set box {0 0 0 0}
-} else {
-  lassign $box x0 y0 x1 y1
-  set share [expr {100.0 * ($x1 - $x0) / 1000.0 * ($y1 - $y0) / 1000.0 / $core_area}]
-}
-lassign $box x0 y0 x1 y1
-set box_line [format "Flop box: (%.2f, %.2f) to (%.2f, %.2f) um, %.2f%% of the %.0f um2 core (limit %.0f%%)" \
-  [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}] $share $core_area $area_limit]
-puts "rf: $box_line"
-if {$share >= $area_limit} {
-  fail "word flops span [format %.2f $share]% of the core"
-}
-
-# Write the report
+# Write this corner's part of the report
 file mkdir [file dirname $report_file]
 set out [open $report_file w]
-puts $out "Register-file report of [$block getName]"
-puts $out "Layout: $source"
-puts $out "Corner: SS, functional mode, propagated clocks, parasitics $parasitics"
+if {$corner eq "SS"} {
+  puts $out "Register-file report of [$block getName]"
+  puts $out "Layout: $source"
+  puts $out "Functional mode, propagated clocks, extracted parasitics ($parasitics)"
+}
 puts $out ""
-puts $out [format "%-8s %10s %10s   %s" Port "Setup ps" "Hold ps" "Worst setup path"]
+puts $out "Worst $kind_name slack at $corner"
+puts $out [format "%-8s %8s   %s" Port "Slack ps" "Start -> end"]
 foreach line $lines {
   puts $out $line
 }
-puts $out ""
-puts $out $box_line
 close $out
+
+# Measure the placed box of the word flops against the core
+if {$corner eq "SS"} {
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] / 1000.0 * [$core dy] / 1000.0}]
+  set box {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_rf\.g_word\[\d+\]\.value\[\d+\]} [string map {\\ ""} [$inst getName]]] || ![$inst isPlaced]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    if {$box eq {}} {
+      set box [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+    } else {
+      lassign $box x0 y0 x1 y1
+      set box [list [expr {min($x0, [$cell xMin])}] [expr {min($y0, [$cell yMin])}] \
+        [expr {max($x1, [$cell xMax])}] [expr {max($y1, [$cell yMax])}]]
+    }
+  }
+  if {$box eq {}} {
+    fail "no placed word flops"
+    set share 100.0
+    set box {0 0 0 0}
+  } else {
+    lassign $box x0 y0 x1 y1
+    set share [expr {100.0 * ($x1 - $x0) / 1000.0 * ($y1 - $y0) / 1000.0 / $core_area}]
+  }
+  lassign $box x0 y0 x1 y1
+  set box_line [format "Flop box: (%.2f, %.2f) to (%.2f, %.2f) um, %.2f%% of the %.0f um2 core (limit %.0f%%)" \
+    [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}] $share $core_area \
+    $area_limit]
+  puts "rf: $box_line"
+  if {$share >= $area_limit} {
+    fail "word flops span [format %.2f $share]% of the core"
+  }
+  set out [open $report_file a]
+  puts $out ""
+  puts $out $box_line
+  close $out
+}
 puts "rf: wrote $report_file"
 
 if {$failures > 0} {
-  puts "rf: FAIL $failures problems"
+  puts "rf: FAIL $failures problems at $corner"
   exit 1
 }
-puts "rf: PASS nine ports met, flop box under $area_limit%"
+if {$corner eq "SS"} {
+  puts "rf: PASS nine ports met setup at SS, flop box under $area_limit%"
+} else {
+  puts "rf: PASS nine ports met hold at FF"
+}

@@ -13,7 +13,7 @@ ROUTED_SPEF=${ROUTED_SPEF:-build/hsinchu_reg/layout/5_route.spef}
 SCAN_CHAINS=${SCAN_CHAINS:-build/hsinchu_reg/layout/scan_chains.txt}
 CHECKS=("$@")
 if [ ${#CHECKS[@]} -eq 0 ]; then
-  CHECKS=(vt-mix rf-report m7-reserve check-floorplan scan-shift reset-x)
+  CHECKS=(vt-mix rf-report rf-report-hold m7-reserve check-floorplan scan-shift reset-x)
 fi
 
 failures=0
@@ -122,6 +122,23 @@ fault_rf_report() {
 
   judge rf-report '^rf: FAIL word flops span' "$dir/check.log" \
     rf-report ROUTED_DEF="$dir/final.def" ROUTED_SPEF="$ROUTED_SPEF" CHECKS_DIR="$dir" RF_REPORT="$dir/rf_report.txt"
+}
+
+# Add 100 ps of hold uncertainty on clk to the constraints
+# The setup half passes as before, and every port then misses hold at FF. The routed DEF is linked, so make
+# reads it without a rule.
+fault_rf_report_hold() {
+  local dir=$FAULTS_DIR/rf_report_hold
+  mkdir -p "$dir"
+  require "$ROUTED_DEF" "$ROUTED_SPEF" || { cannot_run rf-report-hold "missing routed DEF or SPEF"; return; }
+  ln -sf "$(realpath "$ROUTED_DEF")" "$dir/final.def"
+  cp constraints/hsinchu_reg.sdc "$dir/hsinchu_reg.sdc"
+  echo 'set_clock_uncertainty -hold 100 [get_clocks clk]' >> "$dir/hsinchu_reg.sdc"
+  echo "faults: rf-report-hold on $dir/hsinchu_reg.sdc, hold uncertainty of clk raised to 100 ps"
+
+  judge rf-report-hold '^rf: FAIL (read|write) [0-9]: negative hold slack' "$dir/check.log" \
+    rf-report ROUTED_DEF="$dir/final.def" ROUTED_SPEF="$ROUTED_SPEF" SIGNOFF_SDC="$dir/hsinchu_reg.sdc" \
+    CHECKS_DIR="$dir" RF_REPORT="$dir/rf_report.txt"
 }
 
 # Lay a signal wire on a reserved M7 track
@@ -275,6 +292,7 @@ for check in "${CHECKS[@]}"; do
   case $check in
     vt-mix) fault_vt_mix ;;
     rf-report) fault_rf_report ;;
+    rf-report-hold) fault_rf_report_hold ;;
     m7-reserve) fault_m7_reserve ;;
     check-floorplan) fault_check_floorplan ;;
     scan-shift) fault_scan_shift ;;
