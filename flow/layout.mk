@@ -137,6 +137,26 @@ $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(ROUTED_ODB) flow/abstra
 	@echo "views: abstract and netlist"
 	$(call pnr_views,flow/abstract.tcl,$(VIEW_SETTINGS),$(LAYOUT_DIR)/logs/views_abstract.log)
 
+# Clock latency, skew and slew of both clocks at SS and FF
+# Each corner is loaded in a session of its own, on the routed database and its extracted wires.
+CLOCK_REPORT := $(BUILD_DIR)/clock_report.txt
+CLOCK_SETTINGS = PLATFORM_DIR=$(PLATFORM_DIR) INPUT_ODB=$(abspath $(ROUTED_ODB)) \
+    INPUT_SPEF=$(abspath $(ROUTED_SPEF)) CLOCK_SDC=$(SIGNOFF_SDC)
+
+.PHONY: clock-report
+clock-report: $(ROUTED_ODB) $(ROUTED_SPEF)
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@rm -f $(CLOCK_REPORT) $(LAYOUT_DIR)/clock_report_ss.txt $(LAYOUT_DIR)/clock_report_ff.txt
+	@echo "clock: SS corner"
+	$(call pnr_script,scripts/clock_report.tcl,$(CLOCK_SETTINGS) CLOCK_CORNER=ss \
+	    CLOCK_REPORT=$(LAYOUT_DIR)/clock_report_ss.txt,$(LAYOUT_DIR)/logs/clock_report_ss.log)
+	@echo "clock: FF corner"
+	$(call pnr_script,scripts/clock_report.tcl,$(CLOCK_SETTINGS) CLOCK_CORNER=ff \
+	    CLOCK_REPORT=$(LAYOUT_DIR)/clock_report_ff.txt,$(LAYOUT_DIR)/logs/clock_report_ff.log)
+	echo "Clock report of $(DESIGN) from $(ROUTED_ODB)" > $(CLOCK_REPORT)
+	cat $(LAYOUT_DIR)/clock_report_ss.txt $(LAYOUT_DIR)/clock_report_ff.txt >> $(CLOCK_REPORT)
+	@echo "clock: wrote $(CLOCK_REPORT)"
+
 # Small copy of the picture for the README and the run records
 runs-picture: $(LAYOUT_DIR)/layout.png
 	convert $< -resize 800x -colors 64 runs/$(DESIGN)_placed.png
