@@ -143,7 +143,7 @@ CLOCK_REPORT := $(BUILD_DIR)/clock_report.txt
 CLOCK_SETTINGS = PLATFORM_DIR=$(PLATFORM_DIR) INPUT_ODB=$(abspath $(ROUTED_ODB)) \
     INPUT_SPEF=$(abspath $(ROUTED_SPEF)) CLOCK_SDC=$(SIGNOFF_SDC)
 
-.PHONY: clock-report
+.PHONY: clock-report pin-report unit-report
 clock-report: $(ROUTED_ODB) $(ROUTED_SPEF)
 	@mkdir -p $(LAYOUT_DIR)/logs
 	@rm -f $(CLOCK_REPORT) $(LAYOUT_DIR)/clock_report_ss.txt $(LAYOUT_DIR)/clock_report_ff.txt
@@ -156,6 +156,20 @@ clock-report: $(ROUTED_ODB) $(ROUTED_SPEF)
 	echo "Clock report of $(DESIGN) from $(ROUTED_ODB)" > $(CLOCK_REPORT)
 	cat $(LAYOUT_DIR)/clock_report_ss.txt $(LAYOUT_DIR)/clock_report_ff.txt >> $(CLOCK_REPORT)
 	@echo "clock: wrote $(CLOCK_REPORT)"
+
+# Pins by edge and cells by unit, from the routed DEF
+PIN_REPORT := $(BUILD_DIR)/pin_report.txt
+UNIT_REPORT := $(BUILD_DIR)/unit_report.txt
+
+pin-report: $(BUILD_DIR)/final.def
+	@mkdir -p $(LAYOUT_DIR)/logs
+	$(call pnr_script,scripts/pin_report.tcl,PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(abspath $<) \
+	    PIN_REPORT=$(PIN_REPORT),$(LAYOUT_DIR)/logs/pin_report.log)
+
+unit-report: $(BUILD_DIR)/final.def
+	@mkdir -p $(LAYOUT_DIR)/logs
+	$(call pnr_script,scripts/unit_report.tcl,PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(abspath $<) \
+	    UNIT_REPORT=$(UNIT_REPORT),$(LAYOUT_DIR)/logs/unit_report.log)
 
 # Small copy of the picture for the README and the run records
 runs-picture: $(LAYOUT_DIR)/layout.png
