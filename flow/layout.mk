@@ -106,7 +106,13 @@ VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v \
 VIEW_SETTINGS = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(abspath $(VIEWS_DIR)) DESIGN_TOP=$(DESIGN) \
     INPUT_ODB=$(abspath $(ROUTED_ODB))
 
-views: $(VIEW_FILES)
+# Further hand-off items, by target name
+# Add each with a line VIEW_EXTRA += TARGET here, above the views rule, because make expands a rule's
+# prerequisites where the rule is read. The target's own rule can stand in any included file.
+VIEW_EXTRA ?=
+
+views: $(BUILD_DIR)/final.gds $(VIEW_FILES) rf-report clock-report pin-report unit-report $(VIEW_EXTRA)
+	@echo "views: every view of $(ROUTED_ODB) written"
 
 # Flow constraints without port drivers, for the timing models
 # A driving cell on the clock port would be counted into every arc of a model.
