@@ -27,7 +27,7 @@ foreach bterm [$block getBTerms] {
     set layers [dict create]
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        dict incr layers [[$box getTechLayer] getName]
+        dict lappend layers [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
     lappend supplies [list $name $layers]
@@ -127,11 +127,18 @@ puts $out "Supply pins"
 foreach supply $supplies {
   lassign $supply name layers
   set shapes {}
-  dict for {layer count} $layers {
-    lappend shapes "$count shapes on $layer"
+  dict for {layer boxes} $layers {
+    set centres {}
+    foreach box $boxes {
+      lappend centres [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
+    }
+    set centres [lsort -integer $centres]
+    lassign [lindex $boxes 0] x0 y0 x1 y1
+    lappend shapes [format "%d shapes on %s, %s um wide, y %s to %s um, centres x %s to %s um" [llength $boxes] \
+      $layer [um [expr {$x1 - $x0}]] [um $y0] [um $y1] [um [lindex $centres 0]] [um [lindex $centres end]]]
   }
-  puts $out [format "%-22s %s" $name [join $shapes ", "]]
-  puts "pins: supply $name, [join $shapes ", "]"
+  puts $out [format "%-6s %s" $name [join $shapes "; "]]
+  puts "pins: supply $name, [join $shapes "; "]"
 }
 close $out
 if {[llength $supplies] == 0} {
