@@ -79,6 +79,61 @@ if {[llength $unknown] > 0} {
   puts "units: [llength $unknown] top-level cells of no known group, first [lindex $unknown 0]"
 }
 
+# Follow each hold buffer to the pin that its chain of hold buffers ends on
+proc hold_sink {inst} {
+  for {set step 0} {$step < 200} {incr step} {
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL"} {
+      return "unconnected"
+    }
+    set next ""
+    set sink ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match hold* [$load getName]]} {
+        set next $load
+        break
+      }
+      if {$sink eq ""} {
+        set sink $iterm
+      }
+    }
+    if {$next ne ""} {
+      set inst $next
+      continue
+    }
+    if {$sink eq ""} {
+      return "output port"
+    }
+    set master [[$sink getInst] getMaster]
+    set pin [[$sink getMTerm] getName]
+    if {[$master getType] eq "BLOCK"} {
+      return "SRAM input"
+    } elseif {$pin eq "SI"} {
+      return "scan input"
+    } elseif {$pin eq "D"} {
+      return "flop data input"
+    } else {
+      return "logic gate input"
+    }
+  }
+  return "chain too long"
+}
+set hold_sinks [dict create]
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    dict incr hold_sinks [hold_sink $inst]
+  }
+}
+
 # Write units first, then the layout's own groups
 set out [open $report_file w]
 puts $out "Cells by unit in [$block getName], from $source"
@@ -113,6 +168,12 @@ foreach group $ordered {
   puts $out [format "%-26s %8d %8d %12.2f" $group $count [dict get $flops $group] $group_area]
 }
 puts $out [format "%-26s %8d %8d %12.2f" total $total_cells $total_flops $total_area]
+puts $out ""
+puts $out "Hold buffers by the pin that their chain ends on"
+foreach {sink count} [lsort -stride 2 -index 1 -integer -decreasing $hold_sinks] {
+  puts $out [format "%-26s %8d" $sink $count]
+  puts "units: $count hold buffers end on: $sink"
+}
 close $out
 puts [format "units: %d cells, %d flops, %.0f um2, in %d groups" $total_cells $total_flops $total_area \
   [llength $ordered]]
