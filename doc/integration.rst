@@ -5,8 +5,16 @@ Hsinchu-REG is delivered as one ASAP7 hard macro, ``hsinchu_reg``, with a
 fixed outline. It sits between the sensor feeder on its west side, the
 full-resolution resampler on its east side and the fabric's AHB-Lite bus
 on its north side. The port list, beat formats and registers are in the
-Hsinchu-REG interface document. This note gives what you need to place and
-connect the block.
+Hsinchu-REG interface document. This note gives what you need to place,
+connect, clock and test the block.
+
+The outline is 298.620 x 200.610 um, fixed at RTL freeze, with the core
+2.16 um inside it on every side. Every measured figure below comes from
+the routed design of run ``route-9`` (commit ``4ce8171``), read by the
+make targets named with it. The figures will be regenerated from the
+final routed database, so treat them as the current values rather than
+as limits. Figures that rest on the SRAM's typical-only timing model or on
+the 3 mW taken for each SRAM are marked as estimates.
 
 Pins and edges
 --------------
@@ -33,6 +41,84 @@ Every output is launched from a flop, except ``ref_ready``, ``mov_ready``,
 ``coef_valid``, ``hreadyout`` and ``irq``, which also pass an AND gate with
 the raw reset of their domain.
 
+Pin positions
+~~~~~~~~~~~~~
+
+Each signal pin is a 0.024 x 0.084 um shape at the die edge, its long side
+across the edge. The table
+gives the pin centres along the edge, y on the west and east edges and x
+on the north and south edges, as ``make pin-report`` read them from the
+routed DEF of ``route-9``. A bus is listed once when all its bits lie on
+one edge and layer. The bits of a bus are not in index order along the
+edge, so take each bit's position from the LEF.
+
+======================= ===== ====== ===== ==========================
+Pins                    Count Edge   Layer Position (um)
+======================= ===== ====== ===== ==========================
+``ref_data[0..63]``     64    West   M4    y 3.180 to 197.196
+``mov_data[0..63]``     64    West   M4    y 3.372 to 197.484
+``ref_valid``           1     West   M4    y 3.564
+``ref_ready``           1     West   M4    y 3.276
+``mov_valid``           1     West   M4    y 3.468
+``mov_ready``           1     West   M4    y 3.084
+``coef_data[0..127]``   128   East   M4    y 15.948 to 98.220
+``coef_valid``          1     East   M4    y 33.036
+``coef_ready``          1     East   M4    y 33.324
+``haddr[0..11]``        12    North  M5    x 226.572 to 237.228
+``htrans[0..1]``        2     North  M5    x 226.476 to 235.788
+``hwdata[0..31]``       32    North  M5    x 233.100 to 241.548
+``hrdata[0..31]``       32    North  M5    x 236.460 to 243.084
+``hsize[0..2]``         3     North  M5    x 235.404 to 235.596
+``hsel``                1     North  M5    x 235.884
+``hwrite``              1     North  M5    x 235.692
+``hready``              1     North  M5    x 235.212
+``hreadyout``           1     North  M5    x 234.924
+``hresp``               1     North  M5    x 250.188
+``irq``                 1     North  M5    x 232.044
+``hclk``                1     North  M5    x 233.868
+``hresetn``             1     North  M5    x 232.428
+``clk``                 1     South  M5    x 113.580
+``rst_n``               1     South  M5    x 229.932
+``scan_en``             1     South  M5    x 199.596
+``test_mode``           1     South  M5    x 230.220
+``scan_in[0..7]``       8     South  M5    x 3.084 to 254.508
+``scan_out[0..7]``      8     South  M5    x 44.172 to 254.892
+======================= ===== ====== ===== ==========================
+
+The two input streams share the whole west edge with their bits
+interleaved. The AHB-Lite pins are gathered in about 24 um of the north
+edge above the control registers, and the test pins are spread along the
+south edge.
+
+Port budgets by mode
+--------------------
+
+The constraints hold two modes, ``func`` and ``shift``. Every budget is a
+maximum delay, and every minimum input and output delay is 0. Each budget
+counts from the clock's arrival at the block register nearest the mean
+insertion delay of its clock (see `Clock insertion delay and skew`_), so
+the block's own tree is not part of it.
+
+================================== ======== =================== ===================
+Ports                              Clock    ``func``            ``shift``
+================================== ======== =================== ===================
+``ref_*``, ``mov_*``               ``clk``  300 ps               2.5 ns
+``coef_*``                         ``clk``  330 ps               2.5 ns
+AHB-Lite and ``irq``               ``hclk`` 1.25 ns              2.5 ns
+``scan_in[1..7]``,                 ``clk``  185 ps               2.5 ns
+``scan_out[1..7]``
+``scan_in[0]``, ``scan_out[0]``    ``hclk`` 625 ps               2.5 ns
+``scan_en``, ``test_mode``         ``clk``  held at 0            held at 1
+``rst_n``                          none     741 ps, no hold      10 ns, no hold
+``hresetn``                        none     2.5 ns, no hold      10 ns, no hold
+================================== ======== =================== ===================
+
+The clock periods are 741 ps for ``clk`` and 2.5 ns for ``hclk`` in
+``func``, and 10 ns for both in ``shift``. Each shift budget is a quarter
+of the 10 ns period. The resets have a maximum delay of one period of
+their own clock instead of a clocked budget, because they are asserted
+asynchronously and released through synchronizers inside the block.
+
 Clocks
 ------
 
@@ -50,6 +136,48 @@ Test      100 MHz      In shift mode the test clock is applied to both
 You must treat ``clk`` and ``hclk`` as asynchronous at the top level. No
 path between the two domains needs timing outside the block.
 
+Clock insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make clock-report`` measures both trees on the routed database of
+``route-9`` with the route stage's extracted parasitics, with each corner
+loaded in a session of its own. The latency is the delay from the clock
+port to the clock pin of every register and SRAM, without the 5% OCV
+derates and without uncertainty. Skew is the latest latency less the
+earliest.
+
+======== ====== ====== ============ ============ ============ ========= ==============
+Clock    Corner Sinks  Min (ps)     Mean (ps)    Max (ps)     Skew (ps) Flop skew (ps)
+======== ====== ====== ============ ============ ============ ========= ==============
+``clk``  SS     20,892 356.7        373.0        448.2        91.5      36.9
+``clk``  FF     20,892 216.1        224.9        264.5        48.4      21.8
+``hclk`` SS     976    213.9        221.5        226.1        12.2      12.2
+``hclk`` FF     976    124.7        129.0        132.5        7.8       7.8
+======== ====== ====== ============ ============ ============ ========= ==============
+
+The ``clk`` sinks are 20,879 flops and the 13 SRAM clock pins. The SRAM
+pins are reached last, from 430.5 to 448.2 ps at SS and from 253.9 to
+264.5 ps at FF (estimates, since their load comes from the SRAM's
+typical-only model), so the skew over the flops alone is the smaller
+figure in the last column. The sign-off command's own skew check counts
+only the registers at the ports, so it gives smaller figures than these.
+
+The worst skew between a launching and a capturing clock pin, as the
+timer reports it, is 179.4 ps for setup and 161.3 ps for hold on ``clk``
+at SS (111.6 and 99.4 ps at FF), and 116.2 and 108.1 ps on ``hclk`` at SS
+(67.6 and 63.6 ps at FF). Each of these pairs ends at a clock gate's clock
+pin, which sits above the branch that the gate drives, so they measure
+the depth of a gated branch and not a pair of registers. The worst slew
+on any pin of the tree is 85.5 ps on ``clk`` and 59.0 ps on ``hclk`` at
+SS, and 45.9 and 39.3 ps at FF.
+
+The port budgets count from the clock at the block's registers, so the
+top's tree must reach each clock pin of the block earlier than the top's
+own registers by the mean latency above (373.0 ps for ``clk`` and 221.5 ps
+for ``hclk`` at SS). You can do this by giving each clock pin that latency
+as its insertion delay when the top's tree is built. The Liberty models
+carry the block's latency in their clock-to-output and setup arcs.
+
 Resets
 ------
 
@@ -58,16 +186,54 @@ active low, asserted asynchronously and released through a two-stage
 synchronizer inside the block. You can release ``rst_n`` in any phase of
 ``clk``. You must release ``hresetn`` synchronously to ``hclk``, as usual
 for AHB, because the block's address-phase register samples the raw
-``hresetn`` so that the first transfer after the reset is kept. Either reset must be held low for at least 4 ``clk`` cycles
-and at least 4 ``hclk`` cycles, whichever takes longer (10 ns with the
-functional clocks), because each domain must see the other's reset through
-its own synchronizer. You need no
-sequence between the two resets, and either can be pulsed alone. The
-outcome of each is given in the interface document.
+``hresetn`` so that the first transfer after the reset is kept.
 
-In functional mode, tie ``scan_en`` and ``test_mode`` low. With
-``test_mode`` high the reset synchronizers are bypassed, so the raw resets
-reach the flops directly.
+Either reset must be held low for at least 4 ``clk`` cycles and at least
+4 ``hclk`` cycles, whichever takes longer, because each domain must see
+the other's reset through its own synchronizer:
+
+=========== =================================== ==================
+Mode        Clocks                              Shortest reset
+=========== =================================== ==================
+``func``    ``clk`` 741 ps, ``hclk`` 2.5 ns     10 ns
+``shift``   both 10 ns                          40 ns
+=========== =================================== ==================
+
+You need no order between the two resets, and either can be pulsed
+alone. The outcome of each is given in the interface document. Both
+clocks must run while a reset is low, because every flop but the
+synchronizer stages resets synchronously.
+
+Test mode and scan chains
+-------------------------
+
+In functional mode, tie ``scan_en`` and ``test_mode`` low. For a scan
+test, set both high and run ``clk`` and ``hclk`` from one 100 MHz test
+clock. With ``test_mode`` high the reset synchronizers are bypassed, so
+the raw resets reach the flops directly. The constraints time only these
+two modes, so a capture cycle with ``scan_en`` low and ``test_mode`` high
+is not covered by them.
+
+The block has eight scan chains, stitched by location after the first
+placement. Every flop is on a chain except the reset synchronizer stages.
+
+======= ========== ======= =============== ================
+Chain   Clock      Flops   Scan input      Scan output
+======= ========== ======= =============== ================
+0       ``hclk``   974     ``scan_in[0]``  ``scan_out[0]``
+1 to 7  ``clk``    2,982   ``scan_in[N]``  ``scan_out[N]``
+                   or
+                   2,983
+======= ========== ======= =============== ================
+
+Chains 1 to 7 take the ``clk`` flops in seven strips of equal count from
+west to east. A full load of the longest chain takes 2,983 shifts, about
+30 us at 100 MHz. The kit's scan flop has only an inverted output, so each
+flop at an odd position on its chain holds the complement of the bit
+shifted in. The last stage drives ``scan_out`` through an inverter or a
+buffer, so that no chain inverts from end to end. The layout's chain list
+(``layout/scan_chains.txt``) gives every flop's chain, position and
+polarity.
 
 Feeder obligations
 ------------------
@@ -99,55 +265,213 @@ start while beats of the previous sweep are still waiting.
 Routing and power
 -----------------
 
-The block routes its signals on M1 to M7. One third of the M7 tracks is
-kept free for the frame buses of the top level, in bands spread evenly
-across the block. You may route top-level nets over the block on those
-tracks alone, and you must not route on any other M7 track inside the
-outline. M8 and M9 belong to the block's power grid.
+The block routes its signals on M1 to M7. M8 and M9 belong to the block's
+power grid, and nothing of the block's signal wiring lies above M7.
 
-The supply pins are ``VDD`` and ``VSS``, drawn as the block's M9 stripes,
-and the top's grid connects to them. The block's own static IR drop is held to 3% of the
-supply on each rail, with each of its thirteen SRAMs taken at 3 mW. That
-limit covers the block alone, so the drop in the top's grid to the block's
-pins must be budgeted separately, because the two add.
+M7 tracks for the frame buses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One third of the vertical M7 tracks is kept free for the frame buses that
+the top routes north to south across the block. The M7 track grid starts
+at x = 0.016 um with a pitch of 0.064 um, 4,666 tracks across the die. Of
+every 168 tracks, tracks 56 to 111 are reserved, which gives 28 bands of
+56 tracks, 1,568 tracks in all (33.6%). Band k (k = 0 to 27) holds the
+tracks whose centres lie from x = 3.600 + 10.752 k um to
+x = 7.120 + 10.752 k um, over the whole die height.
+
+You may route top-level nets over the block on those tracks alone, each
+as one minimum-width M7 wire on the track centre, and you must not route
+on any other M7 track inside the outline. The block's own M7 power
+straps stand midway between the bands. The LEF obstructs M7 only where the
+block has its own wires and straps and leaves every band open, so it does
+not bar the other free tracks and the top's router must be kept off them.
+Inside the block the layout holds each reserved track under an obstruction
+of one wire's width. ``make m7-reserve`` found
+no signal wire of ``route-9`` on a reserved track, and 2,509 of the 4,666
+tracks free of signal wiring.
+
+Supply pins and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The supply pins are ``VDD`` and ``VSS``, each drawn as 14 vertical M9
+stripes of 1.6 um, from y = 2.151 to 198.459 um at a pitch of 21.504 um.
+The ``VDD`` stripes are centred from x = 9.360 to 288.912 um and the
+``VSS`` stripes 3.2 um west of them, from x = 6.160 to 285.712 um. Connect
+the top's grid to every stripe.
+
+The block's own static IR drop is held to 3% of the supply on each rail,
+with each of its thirteen SRAMs taken at 3 mW. Fed over the M9 pins, the
+sign-off run ``signoff-3`` on ``route-9`` gave 1.26% on ``VDD`` and 1.53%
+on ``VSS``, with 148.9 mW for the block at the power corner (estimates,
+since the SRAMs' share is assumed). That limit covers the block alone,
+so the drop in the top's grid to the block's pins must be budgeted
+separately, because the two add.
+
+What the top must provide
+-------------------------
+
+* A placement at the fixed outline in R0, so that the streams face west,
+  the coefficients east and AHB-Lite north.
+* ``clk`` at 1.35 GHz and ``hclk`` at 400 MHz from unrelated sources in
+  functional mode, and one 100 MHz test clock on both pins in shift
+  mode, each balanced to the block's mean latency.
+* Input drivers no weaker than ``BUFx4_ASAP7_75t_L``, and loads on the
+  outputs no larger than 5 fF (10 fF on ``coef_*``), within the budgets
+  above.
+* ``scan_en`` and ``test_mode`` held low in functional mode, and both
+  high in shift mode.
+* Resets of the lengths above, with ``hresetn`` released synchronously to
+  ``hclk``.
+* A power grid that joins every M9 stripe of ``VDD`` and ``VSS`` and keeps
+  its own drop within the share of the supply left to it.
+* The frame buses on the reserved M7 tracks only, and no other top-level
+  signal wiring inside the outline.
+* The memories' own layout in place of the empty ``fakeram_256x128`` cell
+  of the GDS.
+
+Register-file results
+---------------------
+
+The register file holds 32 words of 32 bits in flops, with six read ports
+that end at the operand registers of the two multiply-add units and three
+write ports. ``make rf-report`` measures each port's worst path on
+``route-9`` in the functional mode, setup at SS and hold at FF, each corner
+in a session of its own with the route stage's extracted parasitics. No
+path of the file passes an SRAM, so none of these figures is an estimate.
+
+======== ============ ============ =========================================
+Port     Setup at SS  Hold at FF   Worst setup path
+         (ps)         (ps)
+======== ============ ============ =========================================
+Read 0   +200.8       +51.6        word 22, bit 11 to ``operand_a0[11]``
+Read 1   +180.1       +63.8        word 23, bit 11 to ``operand_b0[11]``
+Read 2   +235.2       +49.2        word 20, bit 30 to ``operand_a1[30]``
+Read 3   +202.0       +58.2        word 23, bit 1 to ``operand_b1[1]``
+Read 4   +205.6       +48.4        word 29, bit 12 to ``operand_4[12]``
+Read 5   +209.2       +51.1        word 20, bit 30 to ``operand_5[30]``
+Write 0  +59.7        +25.0        ``u_mac0.sum_shift[0]`` to word 11, bit 28
+Write 1  +69.8        +29.2        ``u_mac1.accumulator[63]`` to word 11,
+                                   bit 15
+Write 2  +248.7       +26.3        ``rf_we[2]`` to the enable of word 5's
+                                   clock gate
+======== ============ ============ =========================================
+
+The placed flops of the file lie in a box from (247.43, 79.92) to
+(275.45, 120.96) um, 1.99% of the 57,768 um2 core, against the
+specification's limit of 15%. The hold figures leave out the paths into
+a flop's scan input, which join chain neighbours and move data only in
+shift mode.
+
+Cells by unit
+-------------
+
+The specification planned about 85,000 placed cells at two lanes. The
+routed design of ``route-9`` holds 139,837 standard cells and the 13
+SRAMs. Synthesis of the frozen RTL gave 113,989 cells, macros included,
+which is already 1.34 times the plan, and the layout added 28,189 cells of
+its own. The table compares the synthesized netlist by unit
+(``synth_units.rpt`` of synthesis) with the routed DEF (``make
+unit-report``). Area includes the SRAMs (1,404.5 um2 each).
+
+======================== ========== ======== ======== ============ =================================
+Unit                     Synthesis  Routed   Flops    Routed area  Main content
+                         cells      cells             (um2)
+======================== ========== ======== ======== ============ =================================
+Lanes (2)                36,188     35,862   5,804    5,451.7      27 products into 40-bit
+                                                                   accumulators each
+Solver                   22,056     20,846   1,930    2,901.9      Two multiply-add units,
+                                                                   reciprocal unit, sequencer
+Reference strip          16,800     16,529   4,375    9,932.5      5 SRAMs, eight rows of window,
+                                                                   vertical gradient
+Moving band              13,474     13,315   2,983    13,460.3     8 SRAMs, footprint window
+Row-warp unit            8,193      8,111    1,912    1,343.8      Warp, pixel stepping, sweep
+Input unit               4,783      4,673    977      725.4        Skid buffers, gradient, packing
+Reduction                3,119      3,153    598      517.7        Lane sum, normalization
+Control                  2,859      2,866    1,604    679.2        Registers, shadow, crossings
+Register file            2,900      2,859    1,024    626.6        32 x 32 flops, 6 read trees
+Coefficient out          1,087      1,081    648      288.3        FIFO
+Top-level logic          2,530      2,366    0        192.1
+Hold repair                         13,880            915.4
+Setup and slew repair               11,971            927.6
+Clock tree                          1,990             397.8
+Port buffers                        348               25.4
+Total                    113,989    139,850  21,855   38,385.5
+======================== ========== ======== ======== ============ =================================
+
+Three things account for the difference from the plan:
+
+* The flops. The design holds 21,855 flops, each one scan cell, which is
+  16% of the placed cells. Each lane alone holds 2,902, of which 1,080
+  are its 27 accumulators of 40 bits. The register file is 1,024 flops of
+  storage, and its six read ports and three write ports add 1,835 cells
+  of selection and clock gating. The SRAM interfaces hold 1,664 capture
+  flops at the macro outputs (128 for each of the 13 macros).
+* The arithmetic. The two lanes and the solver are 58,244 synthesized
+  cells, more than half of the netlist. Each lane forms 27 products of
+  10 x 10 bits every cycle, and the solver's two multiply-add units work
+  on 32-bit fixed point. The run record "Trial synthesis and the lane
+  count" gives the plan's 11,000 cells for the solver and 10,000 for the
+  strip, the band and the input unit together, against 22,056 and 35,057
+  here.
+* The layout's own cells, 20% of the placed count. Of the 13,880 hold
+  buffers, 9,537 lie on paths into a scan input between chain neighbours,
+  2,327 at SRAM inputs, 1,481 at flop data inputs and 535 at gate inputs.
+  Setup and slew repair added 11,971 buffers, and the clock tree 1,990.
+
+The unit logic itself changed little from synthesis to routing (111,661
+cells against 113,989), because repair resized and merged some cells while
+it added the buffers above.
 
 Hand-off views
 --------------
 
-=============================== ==================================================
-View                            Content
-=============================== ==================================================
-GDS                             Full layout with the cells' own layout. The kit
-                                has no layout of ``fakeram_256x128``, so its
-                                cell is left empty and must be replaced by the
-                                memory's layout at the top
-LEF                             Abstract with pins, M1 to M9 obstructions and the
-                                open M7 tracks
-Liberty at SS, TT and FF        Timing models of the ports, for the corners of the
-                                specification
-Netlist                         Scan-inserted gate-level Verilog
-SPEF                            Extracted parasitics of the routed block
-SDC                             Constraints of the block, by mode (``func``,
-                                ``shift``)
-Register-file report            Worst slack of each of the file's nine ports and
-                                the placed bounding box of its flops
-=============================== ==================================================
+``make views`` writes every view below from the routed database named by
+the make variable ``ROUTED_ODB``, which is the route stage's
+``5_route.odb`` by default. A later stage that changes the routed design
+sets ``ROUTED_ODB`` to its own database, and the final DEF, the netlist,
+the views and the reports then follow it. It reads no synthesis or
+layout stage again, but make rebuilds a stage first if its inputs have
+changed. The files go to ``build/hsinchu_reg/``.
 
-The SRAMs have only a typical timing view, so every timing figure in the
-Liberty models that involves an SRAM is an estimate.
+========================= ================================ ================= =====================================
+View                      File                             Target            Written by, from
+========================= ================================ ================= =====================================
+GDS                       ``final.gds``                    ``gds``           ``scripts/gds_merge.py``, from the
+                                                                             final DEF with the cells' layout
+LEF abstract              ``views/hsinchu_reg.lef``        ``views``         ``flow/abstract.tcl``, from
+                                                                             ``ROUTED_ODB``
+Scan-inserted netlist     ``views/hsinchu_reg.v``          ``views``         ``flow/abstract.tcl``, from
+                                                                             ``ROUTED_ODB``, without fill and
+                                                                             tap cells
+Liberty at SS, TT, FF     ``views/hsinchu_reg_ss.lib``,    ``views``         ``flow/views.tcl``, one session a
+                          ``_tt.lib``, ``_ff.lib``                           corner, from ``ROUTED_ODB``
+SPEF at SS, TT, FF        ``views/hsinchu_reg_ss.spef``,   ``views``         ``flow/views.tcl``, extracted in the
+                          ``_tt.spef``, ``_ff.spef``                         same session
+SDC by mode               ``views/hsinchu_reg_func.sdc``,  ``views``         ``flow/views_sdc.tcl``, the sign-off
+                          ``_shift.sdc``                                     constraints on the SS wires
+Register-file report      ``rf_report.txt``                ``rf-report``     ``scripts/rf_report.tcl``, SS and FF
+                                                                             sessions, from the final DEF
+Clock report              ``clock_report.txt``             ``clock-report``  ``scripts/clock_report.tcl``, SS and
+                                                                             FF sessions, from ``ROUTED_ODB``
+Pin report                ``pin_report.txt``               ``pin-report``    ``scripts/pin_report.tcl``, from the
+                                                                             final DEF
+Cells by unit             ``unit_report.txt``              ``unit-report``   ``scripts/unit_report.tcl``, from the
+                                                                             final DEF
+========================= ================================ ================= =====================================
 
-``make gds views rf-report`` writes these into ``build/hsinchu_reg/``
-(``final.gds``, ``views/`` and ``rf_report.txt``). The outline is
-298.620 x 200.610 um, fixed at RTL freeze, with the core 2.16 um inside it
-on every side. Each corner's timing model is written in a session that has
-loaded that corner alone, from constraints without the port driving cells,
-so that its clock-to-output and hold figures are the corner's own.
+``make views`` builds all of them, and further hand-off items join it
+through the make variable ``VIEW_EXTRA``. The GDS leaves the SRAM cell
+empty, because the kit has no layout of ``fakeram_256x128``, so the
+memory's layout must be put in its place at the top. The LEF holds the
+pins, obstructions over the block's own wiring on M1 to M9 and the open M7
+bands.
 
-Test
-----
-
-The block has eight scan chains. Chain 0 is in the ``hclk`` domain and
-chains 1 to 7 in the ``clk`` domain, so you can shift each chain with one
-clock. Shift mode sets ``scan_en`` and ``test_mode`` high and runs both
-clock ports at 100 MHz. Every flop is on a chain except the reset
-synchronizer stages.
+Each corner's timing model is written in a session that has loaded that
+corner alone, from constraints without the port driving cells, so that
+its clock-to-output and hold figures are the corner's own. The SRAMs have
+only a typical timing view, so every timing figure in the Liberty models
+that involves an SRAM is an estimate. The kit's extraction rules have a
+single corner, so the three SPEF files hold the same wires. The
+register-file check fails, and ``make views`` with it, when a port has
+negative slack, when the flop box reaches 15% of the core or when it
+cannot run.

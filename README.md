@@ -36,7 +36,7 @@ the 3 mW taken for each, so they are estimates.
 | Iteration turnaround at most 360 cycles | 222 cycles (`FIGURE turnaround_cycles`) | testbench `workload` |
 | Nine iterations a subframe with two lanes | 9.13 (320 cycles a row) | testbench `workload` |
 | Register file flops under 15% of the core | 1.99% | `make rf-report`, `route-9` |
-| Worst slack of each register-file port | reads +180.1 to +235.2 ps, writes +59.7 to +248.7 ps at SS; hold +56.6 ps or more | `make rf-report`, `route-9` |
+| Worst slack of each register-file port | setup at SS: reads +180.1 to +235.2 ps, writes +59.7 to +248.7 ps; hold at FF: +25.0 ps or more | `make rf-report`, `route-9` |
 | About 85,000 placed cells | 139,837 standard cells after routing (113,989 synthesized) | `route-9` |
 | Placed worst slack within about 5% of the period before repair | -18.1 ps | `route-9` |
 
@@ -76,7 +76,7 @@ Other targets:
 | `make synth` | Scan-ready netlist in `build/hsinchu_reg/synth.v` |
 | `make place`, `make cts`, `make route` | Layout stages in `build/hsinchu_reg/layout/`, each redone only when its inputs change |
 | `make gds` | `build/hsinchu_reg/final.gds` |
-| `make views` | LEF, Liberty at SS, TT and FF, SPEF, SDC by mode and the scan-inserted netlist in `build/hsinchu_reg/views/` |
+| `make views` | GDS, LEF, Liberty and SPEF at SS, TT and FF, SDC by mode and the scan-inserted netlist in `build/hsinchu_reg/views/`, with the register-file, clock, pin and unit reports; `ROUTED_ODB` names the routed database they are read from |
 | `make own-checks` | Scan shift through every chain, four-state reset, Vt mix, register-file report, M7 reservation |
 | `make signoff` | The whole flow to GDS, the complete `signoff run` and the project's own checks |
 
