@@ -65,6 +65,9 @@ $(BUILD_DIR)/final.def: $(ROUTED_ODB)
 $(BUILD_DIR)/final.v: $(ROUTED_ODB)
 	cp $(basename $(ROUTED_ODB)).v $@
 
+# Parasitics that a stage writes beside its database
+$(LAYOUT_DIR)/%.spef: $(LAYOUT_DIR)/%.odb ;
+
 # Picture of the placed design
 layout-picture: $(LAYOUT_DIR)/layout.png
 

@@ -100,6 +100,7 @@ fault_rf_report() {
     return
   fi
   set -- $row
+  ln -sf "$(realpath "$ROUTED_SPEF")" "$dir/final.spef"
   echo "faults: rf-report on $dir/final.def, one word flop moved to ($1, $2)"
   awk -v x="$1" -v y="$2" -v orient="$3" '
     /^COMPONENTS / { inside = 1 }
@@ -121,23 +122,24 @@ fault_rf_report() {
   echo "faults: rf-report $(cat "$dir/moved.txt")"
 
   judge rf-report '^rf: FAIL word flops span' "$dir/check.log" \
-    rf-report ROUTED_DEF="$dir/final.def" ROUTED_SPEF="$ROUTED_SPEF" CHECKS_DIR="$dir" RF_REPORT="$dir/rf_report.txt"
+    rf-report ROUTED_DEF="$dir/final.def" ROUTED_SPEF="$dir/final.spef" CHECKS_DIR="$dir" RF_REPORT="$dir/rf_report.txt"
 }
 
 # Add 100 ps of hold uncertainty on clk to the constraints
-# The setup half passes as before, and every port then misses hold at FF. The routed DEF is linked, so make
-# reads it without a rule.
+# The setup half passes as before, and every port then misses hold at FF. The routed DEF and SPEF are
+# linked, so make reads them without a rule.
 fault_rf_report_hold() {
   local dir=$FAULTS_DIR/rf_report_hold
   mkdir -p "$dir"
   require "$ROUTED_DEF" "$ROUTED_SPEF" || { cannot_run rf-report-hold "missing routed DEF or SPEF"; return; }
   ln -sf "$(realpath "$ROUTED_DEF")" "$dir/final.def"
+  ln -sf "$(realpath "$ROUTED_SPEF")" "$dir/final.spef"
   cp constraints/hsinchu_reg.sdc "$dir/hsinchu_reg.sdc"
   echo 'set_clock_uncertainty -hold 100 [get_clocks clk]' >> "$dir/hsinchu_reg.sdc"
   echo "faults: rf-report-hold on $dir/hsinchu_reg.sdc, hold uncertainty of clk raised to 100 ps"
 
   judge rf-report-hold '^rf: FAIL (read|write) [0-9]: negative hold slack' "$dir/check.log" \
-    rf-report ROUTED_DEF="$dir/final.def" ROUTED_SPEF="$ROUTED_SPEF" SIGNOFF_SDC="$dir/hsinchu_reg.sdc" \
+    rf-report ROUTED_DEF="$dir/final.def" ROUTED_SPEF="$dir/final.spef" SIGNOFF_SDC="$dir/hsinchu_reg.sdc" \
     CHECKS_DIR="$dir" RF_REPORT="$dir/rf_report.txt"
 }
 
