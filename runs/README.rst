@@ -138,3 +138,5 @@ Records
   checks leave open.
 - ``mutant_survivors.rst``: the six mutants that survived ``signoff-3``, why each is equivalent,
   and the side-by-side comparison that backs it.
+- ``views_route9.rst``: ``views-1``, the hand-off views and reports of ``route-9``, with the lines of
+  the register-file and clock reports and the register-file check failing on two bad inputs.
