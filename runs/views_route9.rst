@@ -3,13 +3,14 @@ Hand-off views and reports of route-9
 
 Run ``views-1`` built every hand-off view and report of the routed design
 of ``route-9`` (commit ``4ce8171``) with ``make views``, using the view
-rules and report scripts of commit ``df493d6``. No synthesis or layout
-stage ran again, because their stamps were unchanged. The first call
-wrote the GDS, the LEF, the netlist, Liberty and SPEF at SS, TT and FF,
-both SDC files and the four reports in 3 min 57 s, each tool session on
-four threads. A second call, with the views up to date, ran only the
-reports, in 21 s. Both ended with
+rules and report scripts of commit ``df493d6``. The views folder, the GDS
+and the reports were removed first. No synthesis or layout stage ran
+again, because their stamps were unchanged. The call wrote the GDS, the
+LEF, the netlist, Liberty and SPEF at SS, TT and FF, both SDC files and
+the four reports in 3 min 35 s, each tool session on four threads, and
+ended with
 ``views: every view of build/hsinchu_reg/layout/5_route.odb written``.
+A call with the views up to date runs only the reports, in about 20 s.
 
 The lines below were written by ``make rf-report``
 (``scripts/rf_report.tcl``) and ``make clock-report``
