@@ -415,12 +415,13 @@ Three things account for the difference from the plan:
   here.
 * The layout's own cells, 20% of the placed count. Of the 13,880 hold
   buffers, 9,537 lie on paths into a scan input between chain neighbours,
-  2,327 at SRAM inputs, 1,481 at flop data inputs and 535 at gate inputs.
+  2,327 at SRAM inputs, 1,481 at flop data inputs and 535 at other gate
+  inputs.
   Setup and slew repair added 11,971 buffers, and the clock tree 1,990.
 
-The unit logic itself changed little from synthesis to routing (111,661
-cells against 113,989), because repair resized and merged some cells while
-it added the buffers above.
+The units and the top-level logic came to 111,661 cells after routing,
+against 113,989 from synthesis. The drop is partly because cells that
+repair rebuilt take new names and count among its 11,971.
 
 Hand-off views
 --------------
