@@ -3,10 +3,14 @@
 # netlist, top and SDC. Each stage is redone when the content of its scripts or of the stage before changes.
 
 LAYOUT_DIR := $(BUILD_DIR)/layout
-ROUTED_ODB := $(LAYOUT_DIR)/6_eco.odb
 export RESULTS_DIR := $(abspath $(LAYOUT_DIR))
 LAYOUT_SETTINGS = $$($(PNR_VERSION)) PLATFORM_DIR=$(PLATFORM_DIR)
 LAYOUT_SDC_FILES := $(FLOW_SDC) $(SIGNOFF_SDC)
+
+# Routed database that the final DEF and netlist, the views and the reports read
+# Its DEF, netlist and SPEF lie beside it under the same name.
+ROUTED_ODB ?= $(LAYOUT_DIR)/6_eco.odb
+ROUTED_SPEF ?= $(basename $(ROUTED_ODB)).spef
 
 .PHONY: floorplan place cts route eco layout-picture runs-picture check-floorplan
 
@@ -64,11 +68,14 @@ $(LAYOUT_DIR)/6_eco.stamp: $(LAYOUT_DIR)/5_route.odb FORCE
 $(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_DIR)/6_eco.stamp
 	$(call pnr_stage,eco,$(LAYOUT_DIR)/5_route.odb,CLOCK_TREE_BUILT=1)
 
-$(BUILD_DIR)/final.def: $(LAYOUT_DIR)/6_eco.odb
-	cp $(LAYOUT_DIR)/6_eco.def $@
+$(BUILD_DIR)/final.def: $(ROUTED_ODB)
+	cp $(basename $(ROUTED_ODB)).def $@
 
-$(BUILD_DIR)/final.v: $(LAYOUT_DIR)/6_eco.odb
-	cp $(LAYOUT_DIR)/6_eco.v $@
+$(BUILD_DIR)/final.v: $(ROUTED_ODB)
+	cp $(basename $(ROUTED_ODB)).v $@
+
+# Parasitics that a stage writes beside its database
+$(LAYOUT_DIR)/%.spef: $(LAYOUT_DIR)/%.odb ;
 
 # Picture of the placed design
 layout-picture: $(LAYOUT_DIR)/layout.png
@@ -111,7 +118,13 @@ VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v \
 VIEW_SETTINGS = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(abspath $(VIEWS_DIR)) DESIGN_TOP=$(DESIGN) \
     INPUT_ODB=$(abspath $(ROUTED_ODB))
 
-views: $(VIEW_FILES)
+# Further hand-off items, by target name
+# Each is added here, above the views rule, because make expands a rule's prerequisites where the rule
+# is read. The target's own rule can stand in any included file.
+VIEW_EXTRA := scan-view
+
+views: $(BUILD_DIR)/final.gds $(VIEW_FILES) rf-report clock-report pin-report unit-report $(VIEW_EXTRA)
+	@echo "views: every view of $(ROUTED_ODB) written"
 
 # Flow constraints without port drivers, for the timing models
 # A driving cell on the clock port would be counted into every arc of a model.
@@ -141,6 +154,40 @@ $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(ROUTED_ODB) flow/abstra
 	@mkdir -p $(VIEWS_DIR) $(LAYOUT_DIR)/logs
 	@echo "views: abstract and netlist"
 	$(call pnr_views,flow/abstract.tcl,$(VIEW_SETTINGS),$(LAYOUT_DIR)/logs/views_abstract.log)
+
+# Clock latency, skew and slew of both clocks at SS and FF
+# Each corner is loaded in a session of its own, on the routed database and its extracted wires.
+CLOCK_REPORT := $(BUILD_DIR)/clock_report.txt
+CLOCK_SETTINGS = PLATFORM_DIR=$(PLATFORM_DIR) INPUT_ODB=$(abspath $(ROUTED_ODB)) \
+    INPUT_SPEF=$(abspath $(ROUTED_SPEF)) CLOCK_SDC=$(SIGNOFF_SDC)
+
+.PHONY: clock-report pin-report unit-report
+clock-report: $(ROUTED_ODB) $(ROUTED_SPEF)
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@rm -f $(CLOCK_REPORT) $(LAYOUT_DIR)/clock_report_ss.txt $(LAYOUT_DIR)/clock_report_ff.txt
+	@echo "clock: SS corner"
+	$(call pnr_script,scripts/clock_report.tcl,$(CLOCK_SETTINGS) CLOCK_CORNER=ss \
+	    CLOCK_REPORT=$(LAYOUT_DIR)/clock_report_ss.txt,$(LAYOUT_DIR)/logs/clock_report_ss.log)
+	@echo "clock: FF corner"
+	$(call pnr_script,scripts/clock_report.tcl,$(CLOCK_SETTINGS) CLOCK_CORNER=ff \
+	    CLOCK_REPORT=$(LAYOUT_DIR)/clock_report_ff.txt,$(LAYOUT_DIR)/logs/clock_report_ff.log)
+	echo "Clock report of $(DESIGN) from $(ROUTED_ODB)" > $(CLOCK_REPORT)
+	cat $(LAYOUT_DIR)/clock_report_ss.txt $(LAYOUT_DIR)/clock_report_ff.txt >> $(CLOCK_REPORT)
+	@echo "clock: wrote $(CLOCK_REPORT)"
+
+# Pins by edge and cells by unit, from the routed DEF
+PIN_REPORT := $(BUILD_DIR)/pin_report.txt
+UNIT_REPORT := $(BUILD_DIR)/unit_report.txt
+
+pin-report: $(BUILD_DIR)/final.def
+	@mkdir -p $(LAYOUT_DIR)/logs
+	$(call pnr_script,scripts/pin_report.tcl,PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(abspath $<) \
+	    PIN_REPORT=$(PIN_REPORT),$(LAYOUT_DIR)/logs/pin_report.log)
+
+unit-report: $(BUILD_DIR)/final.def
+	@mkdir -p $(LAYOUT_DIR)/logs
+	$(call pnr_script,scripts/unit_report.tcl,PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(abspath $<) \
+	    UNIT_REPORT=$(UNIT_REPORT),$(LAYOUT_DIR)/logs/unit_report.log)
 
 # Small copy of the picture for the README and the run records
 runs-picture: $(LAYOUT_DIR)/layout.png
