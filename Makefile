@@ -105,15 +105,38 @@ signoff-layout: $(BUILD_DIR)/final.def
 	@echo "signoff: macros, grid, routing and slack on the routed design"
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack -j $(SIGNOFF_JOBS) --out build/signoff/layout
 
-# Complete sign-off from the RTL: layout to GDS, hand-off views, the sign-off command and the own checks
+# Complete sign-off from the RTL: layout to GDS with the ECO stage, hand-off views, the own checks and the
+# sign-off command under the release bars. SIGNOFF_FLAGS = --record writes the run's figures to runs/.
 # Failures here are the next work; signoff/pending lists what is known to miss.
-signoff: route gds views own-checks
-	@echo "signoff: every check on the routed design"
-	signoff run $(SIGNOFF_CONFIG) -j 3 --out build/signoff/full
+SIGNOFF_FULL_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-function signoff-early signoff-layout ci
+signoff: eco gds views own-checks
+	@echo "signoff: every check on the routed design, with the release bars"
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_FULL_JOBS) --out build/signoff/full $(SIGNOFF_FLAGS)
+
+.PHONY: signoff signoff-function signoff-early signoff-layout ci ci-function ci-layout ci-routed ci-equiv
 
 # Continuous integration
-ci: model unit bench signoff-function route check-floorplan own-checks signoff-early signoff-layout
-	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_NETLIST)
+# The function checks and the layout run side by side, and the checks of the routed design run side by
+# side once the ECO stage has saved it. Each step keeps its own thread count.
+ci:
+	$(MAKE) --no-print-directory -j 2 -Oline ci-function ci-layout
 	@echo "ci: all steps passed"
+
+ci-function:
+	$(MAKE) --no-print-directory model
+	$(MAKE) --no-print-directory unit
+	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory signoff-function SIGNOFF_JOBS=5
+
+ci-layout:
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory -j 3 -Oline own-checks ci-routed ci-equiv SIGNOFF_JOBS=3
+
+ci-routed:
+	$(MAKE) --no-print-directory signoff-early SIGNOFF_JOBS=3
+	$(MAKE) --no-print-directory signoff-layout SIGNOFF_JOBS=3
+
+ci-equiv:
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LAYOUT_NETLIST)

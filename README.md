@@ -64,10 +64,11 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model's tests, the unit benches, the top-level testbench, `signoff run --only
-lock,design,bench,mutants`, the layout flow at full size through detailed routing, the floorplan and
-scan check, the project's own layout checks, `signoff run --early` on the placed DEF, the routed
-layout's sign-off checks, and the equivalence check of the routed netlist against the RTL.
+It runs the reference model's tests, the unit benches, the top-level testbench and `signoff run --only
+lock,design,bench,mutants,coverage`, and beside them the layout flow at full size through detailed
+routing and the ECO stage. On the routed design it then runs the floorplan and scan check, the
+project's own layout checks, `signoff run --early` on the placed DEF, the routed layout's sign-off
+checks and the equivalence check of the routed netlist against the RTL, three at a time.
 
 Other targets:
 
@@ -78,7 +79,8 @@ Other targets:
 | `make gds` | `build/hsinchu_reg/final.gds` |
 | `make views` | GDS, LEF, Liberty and SPEF at SS, TT and FF, SDC by mode and the scan-inserted netlist in `build/hsinchu_reg/views/`, with the register-file, clock, pin and unit reports; `ROUTED_ODB` names the routed database they are read from |
 | `make own-checks` | Scan shift through every chain and the chain list against the routed netlist, four-state reset, Vt mix, register-file report, M7 reservation |
-| `make signoff` | The whole flow to GDS, the complete `signoff run` and the project's own checks |
+| `make eco` | The ECO stage on the routed database, and `build/hsinchu_reg/final.def` and `final.v` from it |
+| `make signoff` | The whole flow to GDS with the ECO stage, the views, the project's own checks and the complete `signoff run` under the release bars |
 
 Build results go to `build/`, which you can make a link to a larger disk.
 
