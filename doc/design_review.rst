@@ -3,7 +3,9 @@ Hsinchu-REG design review
 
 The plan went through two reviews before design work: the architecture
 review (findings R1 to R19) and the second review of the plan (findings S1
-to S6). Each finding was shown with a failing case. This table keeps the
+to S6). The repository at RTL freeze was read once more for closure
+(findings C1 to C6), and the reset change that followed from C2 changes
+the architecture, so its row gives the case that was worked through it. Each finding was shown with a failing case. This table keeps the
 case, its severity, the fix now in the specification, and the test or run
 that covers it. Testbench runs are named as ``+test=NAME`` of the
 top-level testbench, and layout runs by the names in the run table
@@ -206,3 +208,60 @@ top-level testbench, and layout runs by the names in the run table
      - The feeder restarts both streams at a subframe's first pass, and the
        input unit discards beats until a beat with bit 60.
      - ``reset_core``, ``reset_random``
+   * - C1
+     - The flow has setup, floorplan, clock and routing scripts but no ECO
+       stage. The hold repair that only extraction shows runs inside the
+       routing script, so a miss found after routing has no stage of its
+       own to be repaired in.
+     - Minor
+     - ``flow/eco.tcl`` reads the routed database with its extraction at
+       both corners, repairs setup, hold, slew, capacitance and fanout,
+       routes the changes and saves ``6_eco``. With nothing to repair it
+       copies the routed design unchanged.
+     - ``eco-1`` (``runs/eco_stage.rst``), ``make ci``, ``signoff-4``
+   * - C2
+     - The paths from ``rst_n`` through the test-mode reset bypass into
+       every register's synchronous reset swing between -134 and +54 ps at
+       placement from run to run, because the bypass output crosses the
+       die into each unit's logic within one period with no clock latency
+       counted.
+     - Moderate
+     - Each unit and the control unit's core side take a registered copy
+       of the synchronized reset, so every ``clk`` register enters and
+       leaves reset one cycle later, all in the same cycle. Worked through
+       the reset rules: the fabric side watches the core side's copy, so
+       the core is still seen in reset one edge before its toggles change,
+       and every reset length in the specification grows by one ``clk``
+       period, which only adds margin.
+     - ``route-10`` and ``place-b`` (``runs/reset_tree.rst``),
+       ``reset_core``, ``reset_random``, ``sweep_start``, ``sweep_result``,
+       unit test ``reg_csr_tb``, four-state reset check, ``signoff-4``
+   * - C3
+     - The scan check reads only chain lengths from the chain list, so a
+       list with two entries of one chain swapped still passes, and test
+       generation would load wrong patterns.
+     - Moderate
+     - The check walks every chain of the routed netlist from its scan
+       input and holds each listed flop, in order, to it. The hand-off
+       chain list is written only when that passes.
+     - ``make scan-shift`` in ``make ci``, ``faults-2``
+       (``runs/own_checks.rst``)
+   * - C4
+     - The sign-off DRC deck runs on 126 of the die's 630 windows in each
+       run, so four fifths of the layout are not checked in any one run.
+     - Minor
+     - Four more draws on the same routed design.
+     - ``drc-11`` to ``drc-14`` (``runs/drc_draws.rst``)
+   * - C5
+     - The mutant draw of ``signoff-3`` is one sample, and its six
+       survivors were argued equivalent by hand.
+     - Minor
+     - One more draw of mutants.
+     - ``mutants-7`` (``runs/mutants_seed7.rst``)
+   * - C6
+     - CI takes 37 to 41 minutes against an aim of 30, because every step
+       runs after the one before.
+     - Minor
+     - The function checks run beside the layout, and the routed design's
+       checks three at a time, each at a fixed thread count.
+     - ``ci-4`` (``runs/README.rst``)

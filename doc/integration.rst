@@ -183,7 +183,9 @@ Resets
 
 ``rst_n`` resets the core domain and ``hresetn`` the fabric domain. Both are
 active low, asserted asynchronously and released through a two-stage
-synchronizer inside the block. You can release ``rst_n`` in any phase of
+synchronizer inside the block. The core domain's registers take the reset
+one ``clk`` cycle after its synchronizer, through a registered copy in
+each unit. You can release ``rst_n`` in any phase of
 ``clk``. You must release ``hresetn`` synchronously to ``hclk``, as usual
 for AHB, because the block's address-phase register samples the raw
 ``hresetn`` so that the first transfer after the reset is kept.

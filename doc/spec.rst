@@ -576,7 +576,13 @@ Resets
 ``rst_n`` resets the core and ``hresetn`` the fabric side. Each is asserted
 asynchronously and released through a two-stage synchronizer in its own
 domain. All other flops reset synchronously, because the kit's scan flops
-have no asynchronous reset. Every ready and valid output, and
+have no asynchronous reset. In the core domain the synchronized reset is
+registered once more for each unit and for the control unit's core side
+(``reg_reset_copy``), so each unit's reset fans out from a flop placed
+among its registers with a whole cycle to reach them. Every core register
+therefore takes a reset one ``clk`` cycle after the synchronizer does, and
+all of them in the same cycle. The fabric side watches the core side's
+copy. Every ready and valid output, and
 ``hreadyout``, is gated by the raw reset of its domain, so no transfer
 completes in the edge that starts a reset. Every clock gate's enable is
 ORed with its domain's reset, so the synchronous reset reaches registers
