@@ -106,16 +106,21 @@ signoff-layout: $(BUILD_DIR)/final.def
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack -j $(SIGNOFF_JOBS) --out build/signoff/layout
 
 # Complete sign-off from the RTL: layout to GDS with the ECO stage, hand-off views, the own checks and the
-# sign-off command under the release bars. SIGNOFF_FLAGS = --record writes the run's figures to runs/.
+# sign-off command under the release bars, which hold the main figures to runs/signoff.csv.
 # Failures here are the next work; signoff/pending lists what is known to miss.
 SIGNOFF_FULL_JOBS ?= 4
-SIGNOFF_FLAGS ?=
 
 signoff: eco gds views own-checks
 	@echo "signoff: every check on the routed design, with the release bars"
-	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_FULL_JOBS) --out build/signoff/full $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_FULL_JOBS) --out build/signoff/full
 
-.PHONY: signoff signoff-function signoff-early signoff-layout ci ci-function ci-layout ci-routed ci-equiv
+# The same run without the release bars, writing its main figures to runs/signoff.csv
+# A release compares its figures with that record, so a change that moves them is recorded here first.
+signoff-record: eco gds views own-checks
+	@echo "signoff: every check on the routed design, recording its figures"
+	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_FULL_JOBS) --out build/signoff/record
+
+.PHONY: signoff signoff-record signoff-function signoff-early signoff-layout ci ci-function ci-layout ci-routed ci-equiv
 
 # Continuous integration
 # The function checks and the layout run side by side, and the checks of the routed design run side by

@@ -81,6 +81,7 @@ Other targets:
 | `make own-checks` | Scan shift through every chain and the chain list against the routed netlist, four-state reset, Vt mix, register-file report, M7 reservation |
 | `make eco` | The ECO stage on the routed database, and `build/hsinchu_reg/final.def` and `final.v` from it |
 | `make signoff` | The whole flow to GDS with the ECO stage, the views, the project's own checks and the complete `signoff run` under the release bars |
+| `make signoff-record` | The same without the release bars, writing the run's main figures to `runs/signoff.csv`, which a release compares with |
 
 Build results go to `build/`, which you can make a link to a larger disk.
 
