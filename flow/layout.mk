@@ -189,6 +189,13 @@ unit-report: $(BUILD_DIR)/final.def
 	$(call pnr_script,scripts/unit_report.tcl,PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(abspath $<) \
 	    UNIT_REPORT=$(UNIT_REPORT),$(LAYOUT_DIR)/logs/unit_report.log)
 
-# Small copy of the picture for the README and the run records
-runs-picture: $(LAYOUT_DIR)/layout.png
-	convert $< -resize 800x -colors 64 runs/$(DESIGN)_placed.png
+# Picture of the routed design, signal wiring included
+$(LAYOUT_DIR)/routed.png: $(BUILD_DIR)/final.def scripts/layout_picture.tcl
+	@echo "layout: picture of the routed design"
+	PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE_PNG=$@ PICTURE_ROUTES=1 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/logs/picture_routed.log 2>&1
+
+# Small copies of the pictures for the README and the run records
+runs-picture: $(LAYOUT_DIR)/layout.png $(LAYOUT_DIR)/routed.png
+	convert $(LAYOUT_DIR)/layout.png -resize 800x -colors 64 runs/$(DESIGN)_placed.png
+	convert $(LAYOUT_DIR)/routed.png -resize 800x -colors 64 runs/$(DESIGN)_routed.png
