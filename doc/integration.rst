@@ -467,9 +467,10 @@ GDS                       ``final.gds``                    ``gds``           ``s
                                                                              final DEF with the cells' layout
 LEF abstract              ``views/hsinchu_reg.lef``        ``views``         ``flow/abstract.tcl``, from
                                                                              ``ROUTED_ODB``
-Scan-inserted netlist     ``views/hsinchu_reg.v``          ``views``         ``flow/abstract.tcl``, from
-                                                                             ``ROUTED_ODB``, without fill and
-                                                                             tap cells
+Scan-inserted netlist     ``views/hsinchu_reg.v``          ``views``         a copy of ``final.v``, the routed
+                                                                             netlist without fill and tap
+                                                                             cells that ``make equiv`` proves
+                                                                             against the RTL
 Liberty at SS, TT, FF     ``views/hsinchu_reg_ss.lib``,    ``views``         ``flow/views.tcl``, one session a
                           ``_tt.lib``, ``_ff.lib``                           corner, from ``ROUTED_ODB``
 SPEF at SS, TT, FF        ``views/hsinchu_reg_ss.spef``,   ``views``         ``flow/views.tcl``, extracted in the

@@ -1,21 +1,9 @@
-# Abstract and netlist
+# Abstract
 
 set views $::env(VIEWS_DIR)
 set design $::env(DESIGN_TOP)
 set_thread_count 4
 read_db $::env(INPUT_ODB)
-
-# Write the netlist with the scan chains, without fill and tap cells
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
-      lappend physical_only [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical_only $views/$design.v
-puts "views: wrote $design.v"
 
 # Open the M7 reservation
 # The bands are obstructions only to keep the block's own router off them. The top routes its frame buses

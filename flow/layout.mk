@@ -149,11 +149,16 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(ROUTED_ODB) $(VIEWS_DIR)/$(DESIGN)_ss.spef $(SIG
 	$(call pnr_views,flow/views_sdc.tcl,$(VIEW_SETTINGS) SIGNOFF_MODE=$* VIEW_SDC=$(abspath $(SIGNOFF_SDC)) \
 	    INPUT_SPEF=$(abspath $(VIEWS_DIR)/$(DESIGN)_ss.spef),$(LAYOUT_DIR)/logs/views_$*.log)
 
-# Abstract and netlist
-$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(ROUTED_ODB) flow/abstract.tcl
+# Abstract
+$(VIEWS_DIR)/$(DESIGN).lef: $(ROUTED_ODB) flow/abstract.tcl
 	@mkdir -p $(VIEWS_DIR) $(LAYOUT_DIR)/logs
-	@echo "views: abstract and netlist"
+	@echo "views: abstract"
 	$(call pnr_views,flow/abstract.tcl,$(VIEW_SETTINGS),$(LAYOUT_DIR)/logs/views_abstract.log)
+
+# Scan-inserted netlist: the routed netlist that the equivalence check proves against the RTL
+$(VIEWS_DIR)/$(DESIGN).v: $(BUILD_DIR)/final.v
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
 
 # Clock latency, skew and slew of both clocks at SS and FF
 # Each corner is loaded in a session of its own, on the routed database and its extracted wires.
