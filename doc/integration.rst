@@ -10,10 +10,11 @@ connect, clock and test the block.
 
 The outline is 298.620 x 200.610 um, fixed at RTL freeze, with the core
 2.16 um inside it on every side. Every measured figure below comes from
-the routed design of run ``route-9`` (commit ``4ce8171``), read by the
-make targets named with it. The figures will be regenerated from the
-final routed database, so treat them as the current values rather than
-as limits. Figures that rest on the SRAM's typical-only timing model or on
+run ``route-10`` (layout commit ``ab915f1``) and was read by the make
+targets named with it from ``6_eco``, the database that the ECO stage
+writes after routing and the final one of the flow. The IR-drop figures
+alone are of ``route-9``. The figures are measurements of this layout,
+not limits. Figures that rest on the SRAM's typical-only timing model or on
 the 3 mW taken for each SRAM are marked as estimates.
 
 Pins and edges
@@ -44,51 +45,57 @@ the raw reset of their domain.
 Pin positions
 ~~~~~~~~~~~~~
 
-Each signal pin is a 0.024 x 0.084 um shape at the die edge, its long side
-across the edge. The table
-gives the pin centres along the edge, y on the west and east edges and x
-on the north and south edges, as ``make pin-report`` read them from the
-routed DEF of ``route-9``. A bus is listed once when all its bits lie on
-one edge and layer. The bits of a bus are not in index order along the
-edge, so take each bit's position from the LEF.
+Each signal pin is a shape at the die edge with its long side across the
+edge. In ``route-9`` the shapes measured 0.024 x 0.084 um, and the pin
+report of ``route-10`` does not give them. The table gives the pin
+centres along the edge, y on the west and east edges and x on the north
+and south edges, as ``make pin-report`` read them from the final DEF of
+``route-10``. The layout tool places the pins anew in every run, so
+their positions can move between runs. A bus is listed once when all its
+bits lie on one edge and layer. The bits of a bus are not in index order
+along the edge, so take each bit's position from the LEF.
 
 ======================= ===== ====== ===== ==========================
 Pins                    Count Edge   Layer Position (um)
 ======================= ===== ====== ===== ==========================
-``ref_data[0..63]``     64    West   M4    y 3.180 to 197.196
-``mov_data[0..63]``     64    West   M4    y 3.372 to 197.484
-``ref_valid``           1     West   M4    y 3.564
-``ref_ready``           1     West   M4    y 3.276
-``mov_valid``           1     West   M4    y 3.468
-``mov_ready``           1     West   M4    y 3.084
-``coef_data[0..127]``   128   East   M4    y 15.948 to 98.220
-``coef_valid``          1     East   M4    y 33.036
-``coef_ready``          1     East   M4    y 33.324
-``haddr[0..11]``        12    North  M5    x 226.572 to 237.228
-``htrans[0..1]``        2     North  M5    x 226.476 to 235.788
-``hwdata[0..31]``       32    North  M5    x 233.100 to 241.548
-``hrdata[0..31]``       32    North  M5    x 236.460 to 243.084
-``hsize[0..2]``         3     North  M5    x 235.404 to 235.596
-``hsel``                1     North  M5    x 235.884
-``hwrite``              1     North  M5    x 235.692
-``hready``              1     North  M5    x 235.212
-``hreadyout``           1     North  M5    x 234.924
-``hresp``               1     North  M5    x 250.188
-``irq``                 1     North  M5    x 232.044
-``hclk``                1     North  M5    x 233.868
-``hresetn``             1     North  M5    x 232.428
-``clk``                 1     South  M5    x 113.580
-``rst_n``               1     South  M5    x 229.932
-``scan_en``             1     South  M5    x 199.596
-``test_mode``           1     South  M5    x 230.220
+``ref_data[0..63]``     64    West   M4    y 3.372 to 30.828
+``mov_data[0..63]``     64    West   M4    y 3.084 to 197.388
+``ref_valid``           1     West   M4    y 27.852
+``ref_ready``           1     West   M4    y 27.372
+``mov_valid``           1     West   M4    y 3.276
+``mov_ready``           1     West   M4    y 3.180
+``coef_data[0..127]``   128   East   M4    y 18.540 to 83.532
+``coef_valid``          1     East   M4    y 24.588
+``coef_ready``          1     East   M4    y 24.876
+``haddr[0..11]``        12    North  M5    x 227.532 to 295.212
+``htrans[0..1]``        2     North  M5    x 227.436 to 235.500
+``hwdata[0..31]``       32    North  M5    x 234.444 to 242.412
+``hrdata[0..31]``       32    North  M5    x 234.924 to 241.740
+``hsize[0..2]``         3     North  M5    x 237.708 to 238.668
+``hsel``                1     North  M5    x 235.308
+``hwrite``              1     North  M5    x 236.364
+``hready``              1     North  M5    x 237.132
+``hreadyout``           1     North  M5    x 237.036
+``hresp``               1     North  M5    x 256.524
+``irq``                 1     North  M5    x 236.460
+``hclk``                1     North  M5    x 234.348
+``hresetn``             1     North  M5    x 235.692
+``clk``                 1     South  M5    x 114.444
+``rst_n``               1     South  M5    x 190.476
+``scan_en``             1     South  M5    x 208.620
+``test_mode``           1     South  M5    x 236.844
 ``scan_in[0..7]``       8     South  M5    x 3.084 to 254.508
-``scan_out[0..7]``      8     South  M5    x 44.172 to 254.892
+``scan_out[0..7]``      8     South  M5    x 42.732 to 254.604
 ======================= ===== ====== ===== ==========================
 
-The two input streams share the whole west edge with their bits
-interleaved. The AHB-Lite pins are gathered in about 24 um of the north
-edge above the control registers, and the test pins are spread along the
-south edge.
+The reference stream's pins lie at the south end of the west edge,
+between y 3.372 and 30.828 um, and the moving stream's data bits spread
+along the whole edge, from y 3.084 to 197.388 um. The coefficient pins
+take the east edge from y 18.540 to 83.532 um. The AHB-Lite pins lie in
+the eastern part of the north edge. ``haddr`` spreads from x 227.532 to
+295.212 um and ``hresp`` stands at x 256.524 um, and every other pin of
+the group, ``hclk``, ``hresetn`` and ``irq`` included, lies between
+x 227.436 and 242.412 um. The test pins are spread along the south edge.
 
 Port budgets by mode
 --------------------
