@@ -146,41 +146,41 @@ path between the two domains needs timing outside the block.
 Clock insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make clock-report`` measures both trees on the routed database of
-``route-9`` with the route stage's extracted parasitics, with each corner
-loaded in a session of its own. The latency is the delay from the clock
-port to the clock pin of every register and SRAM, without the 5% OCV
-derates and without uncertainty. Skew is the latest latency less the
-earliest.
+``make clock-report`` measures both trees on ``6_eco``, the final
+database of ``route-10``, with its extracted parasitics. Each corner is
+loaded in a session of its own. The latency is the delay from
+the clock port to the clock pin of every register and SRAM, without the
+5% OCV derates and without uncertainty. Skew is the latest latency less
+the earliest.
 
 ======== ====== ====== ============ ============ ============ ========= ==============
 Clock    Corner Sinks  Min (ps)     Mean (ps)    Max (ps)     Skew (ps) Flop skew (ps)
 ======== ====== ====== ============ ============ ============ ========= ==============
-``clk``  SS     20,892 356.7        373.0        448.2        91.5      36.9
-``clk``  FF     20,892 216.1        224.9        264.5        48.4      21.8
-``hclk`` SS     976    213.9        221.5        226.1        12.2      12.2
-``hclk`` FF     976    124.7        129.0        132.5        7.8       7.8
+``clk``  SS     20,903 333.9        350.8        428.2        94.3      39.0
+``clk``  FF     20,903 198.8        209.9        254.8        56.0      26.0
+``hclk`` SS     976    196.4        199.9        204.8        8.5       8.5
+``hclk`` FF     976    117.3        120.0        123.3        6.1       6.1
 ======== ====== ====== ============ ============ ============ ========= ==============
 
-The ``clk`` sinks are 20,879 flops and the 13 SRAM clock pins. The SRAM
-pins are reached last, from 430.5 to 448.2 ps at SS and from 253.9 to
-264.5 ps at FF (estimates, since their load comes from the SRAM's
+The ``clk`` sinks are 20,890 flops and the 13 SRAM clock pins. The SRAM
+pins are reached last, from 406.2 to 428.2 ps at SS and from 238.1 to
+254.8 ps at FF (estimates, since their load comes from the SRAM's
 typical-only model), so the skew over the flops alone is the smaller
 figure in the last column. The sign-off command's own skew check counts
 only the registers at the ports, so it gives smaller figures than these.
 
 The worst skew between a launching and a capturing clock pin, as the
-timer reports it, is 179.4 ps for setup and 161.3 ps for hold on ``clk``
-at SS (111.6 and 99.4 ps at FF), and 116.2 and 108.1 ps on ``hclk`` at SS
-(67.6 and 63.6 ps at FF). Each of these pairs ends at a clock gate's clock
+timer reports it, is 174.1 ps for setup and 159.7 ps for hold on ``clk``
+at SS (98.4 and 92.8 ps at FF), and 121.2 and 114.4 ps on ``hclk`` at SS
+(72.0 and 68.2 ps at FF). Each of these pairs ends at a clock gate's clock
 pin, which sits above the branch that the gate drives, so they measure
 the depth of a gated branch and not a pair of registers. The worst slew
-on any pin of the tree is 85.5 ps on ``clk`` and 59.0 ps on ``hclk`` at
-SS, and 45.9 and 39.3 ps at FF.
+on any pin of the tree is 85.4 ps on ``clk`` and 51.3 ps on ``hclk`` at
+SS, and 52.2 and 45.9 ps at FF.
 
 The port budgets count from the clock at the block's registers, so the
 top's tree must reach each clock pin of the block earlier than the top's
-own registers by the mean latency above (373.0 ps for ``clk`` and 221.5 ps
+own registers by the mean latency above (350.8 ps for ``clk`` and 199.9 ps
 for ``hclk`` at SS). You can do this by giving each clock pin that latency
 as its insertion delay when the top's tree is built. The Liberty models
 carry the block's latency in their clock-to-output and setup arcs.
