@@ -190,9 +190,10 @@ Resets
 
 ``rst_n`` resets the core domain and ``hresetn`` the fabric domain. Both are
 active low, asserted asynchronously and released through a two-stage
-synchronizer inside the block. The core domain's registers take the reset
-one ``clk`` cycle after its synchronizer, through a registered copy in
-each unit. You can release ``rst_n`` in any phase of
+synchronizer inside the block. In the core domain the synchronized reset
+is registered once more in each unit and in the control unit's core side,
+so every core register enters and leaves reset one ``clk`` cycle after
+the synchronizer does. You can release ``rst_n`` in any phase of
 ``clk``. You must release ``hresetn`` synchronously to ``hclk``, as usual
 for AHB, because the block's address-phase register samples the raw
 ``hresetn`` so that the first transfer after the reset is kept.
@@ -208,6 +209,10 @@ Mode        Clocks                              Shortest reset
 ``shift``   both 10 ns                          40 ns
 =========== =================================== ==================
 
+The registered copies delay the start and the end of a core reset by the
+same cycle, and the fabric side watches the copy of the control unit's
+core side, so they leave these lengths unchanged.
+
 You need no order between the two resets, and either can be pulsed
 alone. The outcome of each is given in the interface document. Both
 clocks must run while a reset is low, because every flop but the
@@ -218,10 +223,12 @@ Test mode and scan chains
 
 In functional mode, tie ``scan_en`` and ``test_mode`` low. For a scan
 test, set both high and run ``clk`` and ``hclk`` from one 100 MHz test
-clock. With ``test_mode`` high the reset synchronizers are bypassed, so
-the raw resets reach the flops directly. The constraints time only these
-two modes, so a capture cycle with ``scan_en`` low and ``test_mode`` high
-is not covered by them.
+clock. With ``test_mode`` high the reset synchronizers are bypassed.
+``hresetn`` then reaches the fabric domain's flops directly, and
+``rst_n`` reaches the core domain's registers through their registered
+copies one cycle later. The constraints time only these two modes, so a
+capture cycle with ``scan_en`` low and ``test_mode`` high is not covered
+by them.
 
 The block has eight scan chains, stitched by location after the first
 placement. Every flop is on a chain except the reset synchronizer stages.
@@ -230,13 +237,12 @@ placement. Every flop is on a chain except the reset synchronizer stages.
 Chain   Clock      Flops   Scan input      Scan output
 ======= ========== ======= =============== ================
 0       ``hclk``   974     ``scan_in[0]``  ``scan_out[0]``
-1 to 7  ``clk``    2,982   ``scan_in[N]``  ``scan_out[N]``
-                   or
-                   2,983
+1 to 7  ``clk``    2,984   ``scan_in[N]``  ``scan_out[N]``
+                   each
 ======= ========== ======= =============== ================
 
 Chains 1 to 7 take the ``clk`` flops in seven strips of equal count from
-west to east. A full load of the longest chain takes 2,983 shifts, about
+west to east. A full load of the longest chain takes 2,984 shifts, about
 30 us at 100 MHz. The kit's scan flop has only an inverted output, so each
 flop at an odd position on its chain holds the complement of the bit
 shifted in. The last stage drives ``scan_out`` through an inverter or a
