@@ -325,15 +325,16 @@ straps stand midway between the bands. The LEF obstructs M7 only where the
 block has its own wires and straps and leaves every band open, so it does
 not bar the other free tracks and the top's router must be kept off them.
 Inside the block the layout holds each reserved track under an obstruction
-of one wire's width. ``make m7-reserve`` found
-no signal wire of ``route-9`` on a reserved track, and 2,509 of the 4,666
-tracks free of signal wiring.
+of one wire's width. ``make m7-reserve`` found no signal wire of
+``route-10`` on a reserved track, and 2,508 of the 4,666 tracks free of
+signal wiring.
 
 Supply pins and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The supply pins are ``VDD`` and ``VSS``, each drawn as 14 vertical M9
-stripes of 1.6 um, from y = 2.151 to 198.459 um at a pitch of 21.504 um.
+stripes of 1.6 um, from y = 2.151 to 198.459 um at a pitch of 21.504 um,
+as the pin report of ``route-10`` gives them.
 The ``VDD`` stripes are centred from x = 9.360 to 288.912 um and the
 ``VSS`` stripes 3.2 um west of them, from x = 6.160 to 285.712 um. Connect
 the top's grid to every stripe.
@@ -342,7 +343,9 @@ The block's own static IR drop is held to 3% of the supply on each rail,
 with each of its thirteen SRAMs taken at 3 mW. Fed over the M9 pins, the
 sign-off run ``signoff-3`` on ``route-9`` gave 1.26% on ``VDD`` and 1.53%
 on ``VSS``, with 148.9 mW for the block at the power corner (estimates,
-since the SRAMs' share is assumed). That limit covers the block alone,
+since the SRAMs' share is assumed). These three figures are of
+``route-9``, before the reset copies and the ECO stage, and the IR drop of
+``route-10`` has not been measured yet. That limit covers the block alone,
 so the drop in the top's grid to the block's pins must be budgeted
 separately, because the two add.
 
@@ -373,30 +376,30 @@ Register-file results
 
 The register file holds 32 words of 32 bits in flops, with six read ports
 that end at the operand registers of the two multiply-add units and three
-write ports. ``make rf-report`` measures each port's worst path on
-``route-9`` in the functional mode, setup at SS and hold at FF, each corner
-in a session of its own with the route stage's extracted parasitics. No
-path of the file passes an SRAM, so none of these figures is an estimate.
+write ports. ``make rf-report`` measures each port's worst path on the
+final DEF of ``route-10`` in the functional mode, setup at SS and hold at
+FF, each corner in a session of its own with the extracted parasitics of
+``6_eco``. No path of the file passes an SRAM, so none of these figures
+is an estimate.
 
 ======== ============ ============ =========================================
 Port     Setup at SS  Hold at FF   Worst setup path
          (ps)         (ps)
 ======== ============ ============ =========================================
-Read 0   +200.8       +51.6        word 22, bit 11 to ``operand_a0[11]``
-Read 1   +180.1       +63.8        word 23, bit 11 to ``operand_b0[11]``
-Read 2   +235.2       +49.2        word 20, bit 30 to ``operand_a1[30]``
-Read 3   +202.0       +58.2        word 23, bit 1 to ``operand_b1[1]``
-Read 4   +205.6       +48.4        word 29, bit 12 to ``operand_4[12]``
-Read 5   +209.2       +51.1        word 20, bit 30 to ``operand_5[30]``
-Write 0  +59.7        +25.0        ``u_mac0.sum_shift[0]`` to word 11, bit 28
-Write 1  +69.8        +29.2        ``u_mac1.accumulator[63]`` to word 11,
-                                   bit 15
-Write 2  +248.7       +26.3        ``rf_we[2]`` to the enable of word 5's
+Read 0   +202.1       +57.3        word 28, bit 5 to ``operand_a0[5]``
+Read 1   +166.0       +56.1        word 21, bit 19 to ``operand_b0[19]``
+Read 2   +219.5       +61.5        word 28, bit 23 to ``operand_a1[23]``
+Read 3   +190.1       +51.7        word 23, bit 7 to ``operand_b1[7]``
+Read 4   +217.0       +55.6        word 20, bit 11 to ``operand_4[11]``
+Read 5   +201.8       +56.3        word 23, bit 14 to ``operand_5[14]``
+Write 0  +56.5        +34.2        ``u_mac0.sum_shift[5]`` to word 21, bit 1
+Write 1  +63.8        +29.6        ``u_mac1.sum_shift[4]`` to word 9, bit 25
+Write 2  +297.0       +44.4        ``rf_we[2]`` to the enable of word 0's
                                    clock gate
 ======== ============ ============ =========================================
 
-The placed flops of the file lie in a box from (247.43, 79.92) to
-(275.45, 120.96) um, 1.99% of the 57,768 um2 core, against the
+The placed flops of the file lie in a box from (248.13, 79.38) to
+(275.72, 120.96) um, 1.99% of the 57,768 um2 core, against the
 specification's limit of 15%. The hold figures leave out the paths into
 a flop's scan input, which join chain neighbours and move data only in
 shift mode.
