@@ -408,62 +408,64 @@ Cells by unit
 -------------
 
 The specification planned about 85,000 placed cells at two lanes. The
-routed design of ``route-9`` holds 139,837 standard cells and the 13
-SRAMs. Synthesis of the frozen RTL gave 113,989 cells, macros included,
-which is already 1.34 times the plan, and the layout added 28,189 cells of
-its own. The table compares the synthesized netlist by unit
-(``synth_units.rpt`` of synthesis) with the routed DEF (``make
-unit-report``). Area includes the SRAMs (1,404.5 um2 each).
+final design of ``route-10`` holds 137,192 standard cells and the 13
+SRAMs. Synthesis of the RTL gave 110,008 cells, macros included, which is
+already 1.29 times the plan, and the layout added 29,464 cells of its
+own. Of the standard cells, 24,470 are SLVT (17.84%, against the
+specification's limit of 28%) and the rest LVT. The table compares the
+synthesized netlist by unit (``synth_units.rpt`` of synthesis) with the
+final DEF (``make unit-report``). Each unit's row includes its registered
+reset copy, a single flop. Area includes the SRAMs (1,404.5 um2 each).
 
 ======================== ========== ======== ======== ============ =================================
 Unit                     Synthesis  Routed   Flops    Routed area  Main content
                          cells      cells             (um2)
 ======================== ========== ======== ======== ============ =================================
-Lanes (2)                36,188     35,862   5,804    5,451.7      27 products into 40-bit
+Lanes (2)                34,890     34,433   5,806    5,342.03     27 products into 40-bit
                                                                    accumulators each
-Solver                   22,056     20,846   1,930    2,901.9      Two multiply-add units,
+Solver                   19,857     18,882   1,931    2,721.94     Two multiply-add units,
                                                                    reciprocal unit, sequencer
-Reference strip          16,800     16,529   4,375    9,932.5      5 SRAMs, eight rows of window,
+Reference strip          16,993     16,599   4,376    9,945.85     5 SRAMs, eight rows of window,
                                                                    vertical gradient
-Moving band              13,474     13,315   2,983    13,460.3     8 SRAMs, footprint window
-Row-warp unit            8,193      8,111    1,912    1,343.8      Warp, pixel stepping, sweep
-Input unit               4,783      4,673    977      725.4        Skid buffers, gradient, packing
-Reduction                3,119      3,153    598      517.7        Lane sum, normalization
-Control                  2,859      2,866    1,604    679.2        Registers, shadow, crossings
-Register file            2,900      2,859    1,024    626.6        32 x 32 flops, 6 read trees
-Coefficient out          1,087      1,081    648      288.3        FIFO
-Top-level logic          2,530      2,366    0        192.1
-Hold repair                         13,880            915.4
-Setup and slew repair               11,971            927.6
-Clock tree                          1,990             397.8
-Port buffers                        348               25.4
-Total                    113,989    139,850  21,855   38,385.5
+Moving band              13,016     12,895   2,984    13,443.73    8 SRAMs, footprint window
+Row-warp unit            8,226      8,088    1,913    1,338.94     Warp, pixel stepping, sweep
+Input unit               4,626      4,564    978      713.72       Skid buffers, gradient, packing
+Reduction                3,211      3,231    599      523.29       Lane sum, normalization
+Control                  2,861      2,868    1,605    681.22       Registers, shadow, crossings
+Register file            2,820      2,795    1,025    628.55       32 x 32 flops, 6 read trees
+Coefficient out          1,085      1,079    649      286.51       FIFO
+Top-level logic          2,423      2,307    0        184.73
+Hold repair                         13,945            913.23
+Setup and slew repair               13,610            1,102.44
+Clock tree                          1,552             337.09
+Port buffers                        357               26.03
+Total                    110,008    137,205  21,866   38,189.30
 ======================== ========== ======== ======== ============ =================================
 
 Three things account for the difference from the plan:
 
-* The flops. The design holds 21,855 flops, each one scan cell, which is
-  16% of the placed cells. Each lane alone holds 2,902, of which 1,080
-  are its 27 accumulators of 40 bits. The register file is 1,024 flops of
-  storage, and its six read ports and three write ports add 1,835 cells
-  of selection and clock gating. The SRAM interfaces hold 1,664 capture
-  flops at the macro outputs (128 for each of the 13 macros).
-* The arithmetic. The two lanes and the solver are 58,244 synthesized
-  cells, more than half of the netlist. Each lane forms 27 products of
+* The flops. The design holds 21,866 flops, each one scan cell, which is
+  16% of the placed cells. Each lane alone holds 2,903 with its reset
+  copy, of which 1,080 are its 27 accumulators of 40 bits. The register
+  file is 1,024 flops of storage, and its six read ports and three write
+  ports add 1,770 cells of selection and clock gating. The SRAM interfaces
+  hold 1,664 capture flops at the macro outputs (128 for each of the 13
+  macros).
+* The arithmetic. The two lanes and the solver are 54,747 synthesized
+  cells, about half of the netlist. Each lane forms 27 products of
   10 x 10 bits every cycle, and the solver's two multiply-add units work
-  on 32-bit fixed point. The run record "Trial synthesis and the lane
-  count" gives the plan's 11,000 cells for the solver and 10,000 for the
-  strip, the band and the input unit together, against 22,056 and 35,057
-  here.
-* The layout's own cells, 20% of the placed count. Of the 13,880 hold
-  buffers, 9,537 lie on paths into a scan input between chain neighbours,
-  2,327 at SRAM inputs, 1,481 at flop data inputs and 535 at other gate
-  inputs.
-  Setup and slew repair added 11,971 buffers, and the clock tree 1,990.
+  on 32-bit fixed point. The run record "Trial synthesis and the lane count" gives
+  the plan's 11,000 cells for the solver and 10,000 for the strip, the
+  band and the input unit together, against 19,857 and 34,635 here.
+* The layout's own cells, 21% of the placed count. Of the 13,945 hold
+  buffers, 9,666 lie on paths into a scan input between chain neighbours,
+  2,537 at SRAM inputs, 1,331 at flop data inputs and 411 at other gate
+  inputs. The ECO stage inserted 1,576 of them. Setup and slew repair
+  added 13,610 cells, and the clock tree 1,552.
 
-The units and the top-level logic came to 111,661 cells after routing,
-against 113,989 from synthesis. The drop is partly because cells that
-repair rebuilt take new names and count among its 11,971.
+The units and the top-level logic came to 107,741 cells after routing,
+against 110,008 from synthesis. The drop is partly because cells that
+repair rebuilt take new names and count among its 13,610.
 
 Hand-off views
 --------------
