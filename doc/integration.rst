@@ -471,10 +471,10 @@ Hand-off views
 --------------
 
 ``make views`` writes every view below from the routed database named by
-the make variable ``ROUTED_ODB``, which is the route stage's
-``5_route.odb`` by default. A later stage that changes the routed design
-sets ``ROUTED_ODB`` to its own database, and the final DEF, the netlist,
-the views and the reports then follow it. It reads no synthesis or
+the make variable ``ROUTED_ODB``, which is the ECO stage's ``6_eco.odb``
+by default, the final database of the flow. The final DEF
+(``final.def``), the netlist (``final.v``), the views and the reports all
+follow it. It reads no synthesis or
 layout stage again, but make rebuilds a stage first if its inputs have
 changed. The files go to ``build/hsinchu_reg/``.
 
