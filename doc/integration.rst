@@ -333,11 +333,11 @@ Supply pins and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The supply pins are ``VDD`` and ``VSS``, each drawn as 14 vertical M9
-stripes of 1.6 um, from y = 2.151 to 198.459 um at a pitch of 21.504 um,
-as the pin report of ``route-10`` gives them.
+stripes of 1.6 um, from y = 2.151 to 198.459 um at a pitch of 21.504 um.
 The ``VDD`` stripes are centred from x = 9.360 to 288.912 um and the
-``VSS`` stripes 3.2 um west of them, from x = 6.160 to 285.712 um. Connect
-the top's grid to every stripe.
+``VSS`` stripes 3.2 um west of them, from x = 6.160 to 285.712 um, as the
+pin report of ``route-10`` gives them. Connect the top's grid to every
+stripe.
 
 The block's own static IR drop is held to 3% of the supply on each rail,
 with each of its thirteen SRAMs taken at 3 mW. Fed over the M9 pins, the
