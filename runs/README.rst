@@ -140,3 +140,5 @@ Records
   and the side-by-side comparison that backs it.
 - ``views_route9.rst``: ``views-1``, the hand-off views and reports of ``route-9``, with the lines of
   the register-file and clock reports and the register-file check failing on two bad inputs.
+- ``views_route10.rst``: ``route-10``, the hand-off views and reports of the ECO stage's database
+  ``6_eco``, with the lines of the register-file and clock reports and the figures against ``route-9``.
