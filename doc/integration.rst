@@ -454,9 +454,10 @@ Three things account for the difference from the plan:
 * The arithmetic. The two lanes and the solver are 54,747 synthesized
   cells, about half of the netlist. Each lane forms 27 products of
   10 x 10 bits every cycle, and the solver's two multiply-add units work
-  on 32-bit fixed point. The run record "Trial synthesis and the lane count" gives
-  the plan's 11,000 cells for the solver and 10,000 for the strip, the
-  band and the input unit together, against 19,857 and 34,635 here.
+  on 32-bit fixed point. The run record "Trial synthesis and the lane
+  count" gives the plan's 11,000 cells for the solver and 10,000 for the
+  strip, the band and the input unit together, against 19,857 and 34,635
+  here.
 * The layout's own cells, 21% of the placed count. Of the 13,945 hold
   buffers, 9,666 lie on paths into a scan input between chain neighbours,
   2,537 at SRAM inputs, 1,331 at flop data inputs and 411 at other gate
