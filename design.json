@@ -69,7 +69,9 @@
       "+test=sweep_start +seed=1",
       "+test=sweep_result +seed=1",
       "+test=reset_random +seed=1",
-      "+test=reset_random +seed=2"
+      "+test=reset_random +seed=2",
+      "+test=roll",
+      "+test=row_count"
     ]
   },
   "spec": "doc/spec.rst",

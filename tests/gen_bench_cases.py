@@ -64,6 +64,12 @@ CASES = [
      dict(iterations=1, clamp_edge=4), synth_frames.pose_registers(sx=-0.9, sy=-0.6, ph=2.0), False),
     ("clamp_edge_ph", "textured", 40, 12,
      dict(iterations=1, clamp_edge=5), synth_frames.pose_registers(sx=0.5, sy=-0.3, ph=-6.0), False),
+    ("narrow", "textured", 10, 64,
+     dict(iterations=15, k=4, pose_init=synth_frames.pose_registers(sx=0.2, sy=-0.3)),
+     synth_frames.pose_registers(sx=0.4, sy=0.2), False),
+    ("steep_roll", "textured", 60, 32,
+     dict(iterations=2, k=16, pose_init=synth_frames.pose_registers(rz=9.0, sx=0.3, sy=0.4)),
+     synth_frames.pose_registers(sx=0.5, sy=-0.3), False),
 ]
 
 

@@ -20,6 +20,8 @@ RUNS=(
   "+test=sweep_result +seed=1"
   "+test=reset_random +seed=1"
   "+test=reset_random +seed=2"
+  "+test=roll"
+  "+test=row_count"
 )
 
 # Build the bench once
