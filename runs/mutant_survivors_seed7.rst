@@ -12,7 +12,7 @@ is unchanged on this branch.
 Three survivors are caught by two new bench runs. ``roll`` runs a case
 whose roll reaches 4.5 pixels per pixel at the top and bottom rows, so that
 groups need two addresses of one band macro and are read one lane at a
-time. ``row_count`` runs the narrow case (10 x 64, 15 iterations) 70 times
+time. ``row_count`` runs the narrow case (10 x 64, 15 iterations) 71 times
 without a core reset, so that the band's running row count passes 2^15 and
 2^16. Two survivors are equivalent. The other three can change the ports,
 but no run catches them yet, and they are listed under `Left open`_.
