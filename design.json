@@ -70,8 +70,7 @@
       "+test=sweep_result +seed=1",
       "+test=reset_random +seed=1",
       "+test=reset_random +seed=2",
-      "+test=roll",
-      "+test=row_count"
+      "+test=roll"
     ]
   },
   "spec": "doc/spec.rst",

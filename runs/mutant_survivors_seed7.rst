@@ -7,14 +7,19 @@ in the whole design (90%) and 15 of 20 in the control logic (75%), and left
 eight survivors. Each was planted by hand in a copy of the RTL outside the
 repository, exactly as the check describes it (for one instance only where
 it names one), and the bench was built on the copy. The RTL of ``70c3236``
-is unchanged on this branch.
+is unchanged in the repository.
 
 Three survivors are caught by two new bench runs. ``roll`` runs a case
 whose roll reaches 4.5 pixels per pixel at the top and bottom rows, so that
 groups need two addresses of one band macro and are read one lane at a
 time. ``row_count`` runs the narrow case (10 x 64, 15 iterations) 71 times
 without a core reset, so that the band's running row count passes 2^15 and
-2^16. Two survivors are equivalent. The other three can change the ports,
+2^16. ``row_count`` needs 1.35 ms of simulated time, about 15 minutes a
+run on the gate-level netlist at the speed of ``signoff-3``'s gate-level
+runs, so it is a ``make bench`` run only and not one of the sign-off
+command's bench runs (``design.json``). The sign-off mutant check
+therefore keeps listing survivor 94, although ``make bench`` catches it.
+Two survivors are equivalent. The other three can change the ports,
 but no run catches them yet, and they are listed under `Left open`_.
 
 Each planted copy was also simulated beside the unchanged RTL on the
