@@ -115,6 +115,24 @@ command on the routed design of the run named.
      - 220
      - 0
      - 38,546, core 57,768
+   * - ``route-10``, ``eco-1``, ``signoff-4``, ``signoff-5``
+     - ``ab915f1``
+     - detailed route, ECO, GDS, views, sign-off (SIGNOFF_4) and release sign-off (SIGNOFF_5)
+     - -66.2 / +6.9
+     - -20,524 / 0
+     - +9.4
+     - 319
+     - 0
+     - 38,417, core 57,768
+   * - ``place-b``
+     - ``ab915f1``
+     - placement only, density 0.56
+     - -114.0 / -
+     - -24,966 / -
+     - -
+     - -
+     - -
+     - -
 
 The routed design of ``route-8`` holds 138,381 standard cells without
 fill and taps (12.9% SLVT), from a scan netlist of 113,989 cells.
@@ -141,6 +159,12 @@ Records
 - ``mutant_survivors_seed7.rst``: the eight mutants that survived ``mutants-7`` (seed 7), the
   ``roll`` and ``row_count`` runs that now catch three of them, the two equivalent ones and the
   three left open.
+- ``reset_tree.rst``: ``route-10`` and ``place-b``, the registered reset copies and the slack of the
+  reset paths at placement before and after them.
+- ``eco_stage.rst``: ``eco-1``, the first run of the ECO stage on ``route-10``, and its run on its own
+  output.
+- ``drc_draws.rst``: ``drc-11`` to ``drc-14``, four more draws of the sign-off DRC windows on
+  ``route-9``, and how much of the die the five draws covered.
 - ``views_route9.rst``: ``views-1``, the hand-off views and reports of ``route-9``, with the lines of
   the register-file and clock reports and the register-file check failing on two bad inputs.
 - ``views_route10.rst``: ``route-10``, the hand-off views and reports of the ECO stage's database

@@ -24,6 +24,22 @@ passed both halves, the shift simulation and the list check. It was run
 with ``-o build/hsinchu_reg/final.v -o build/hsinchu_reg/layout/scan_chains.txt``,
 so that make took the routed netlist and the list as built.
 
+Run ``faults-3`` was made on the routed design of ``route-10`` (ECO stage
+database ``6_eco``, layout commit ``ab915f1``) with the whole target, all
+eight bad inputs including the register file's hold at FF. It took 37 s
+and ended with ``faults: PASS all 8 bad inputs failed their check``. The
+unchanged inputs passed ``make own-checks`` on the same design. Its lines
+on the bad inputs were::
+
+    vt: FAIL 137192 standard cells: 0 RVT, 0 LVT, 137192 SLVT (100.00%, limit 28%)
+    rf: FAIL word flops span 56.13% of the core
+    rf: FAIL read 0: negative hold slack
+    m7: FAIL 1 signal segments cross reserved M7 tracks
+    check: FAIL u_mov_band.u_sram1.u_macro is R0 over u_mov_band.u_sram0.u_macro in MX
+    scan: FAIL 1 of 8 chains
+    scan: FAIL chain 1 position 10: listed u_ref_strip.u_sram0.rdata[86]$_DFF_P_, netlist u_ref_strip.u_sram0.rdata[115]$_DFF_P_
+    reset: FAIL control outputs unknown after reset
+
 Runs and lines
 --------------
 
