@@ -71,7 +71,8 @@
       "+test=result_window",
       "+test=reset_random +seed=1",
       "+test=reset_random +seed=2",
-      "+test=roll"
+      "+test=roll",
+      "+test=broad_roll"
     ]
   },
   "spec": "doc/spec.rst",

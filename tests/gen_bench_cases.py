@@ -70,6 +70,10 @@ CASES = [
     ("steep_roll", "textured", 60, 32,
      dict(iterations=2, k=16, pose_init=synth_frames.pose_registers(rz=9.0, sx=0.3, sy=0.4)),
      synth_frames.pose_registers(sx=0.5, sy=-0.3), False),
+    # The band's write buffer fills while a moving word waits behind it.
+    ("broad_roll", "textured", 120, 30,
+     dict(iterations=1, k=16, pose_init=synth_frames.pose_registers(rz=8.0, sx=0.3, sy=0.4)),
+     synth_frames.pose_registers(sx=0.5, sy=-0.3), False),
 ]
 
 

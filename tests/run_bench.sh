@@ -22,6 +22,7 @@ RUNS=(
   "+test=reset_random +seed=1"
   "+test=reset_random +seed=2"
   "+test=roll"
+  "+test=broad_roll"
 
   # Runs past 2^16 rows since the core reset; 1.35 ms of simulated time, so it stays out of the
   # sign-off runs, which repeat every run on the gate-level netlists
