@@ -199,7 +199,8 @@ top-level testbench, and layout runs by the names in the run table
        reset.
      - Moderate
      - Toggles cross in four stages, two more than the reset indications.
-     - ``sweep_start``, ``sweep_result``, unit test ``reg_csr_tb``
+     - ``sweep_start``, ``sweep_result``, ``result_window``, unit test
+       ``reg_csr_tb``
    * - S6
      - After a core reset in mid-pass, the input unit restarts inside a
        frame that the feeder is still sending, and every later row is

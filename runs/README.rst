@@ -139,8 +139,9 @@ Records
 - ``mutant_survivors.rst``: the six mutants that survived ``signoff-3``, why each is equivalent,
   and the side-by-side comparison that backs it.
 - ``mutant_survivors_seed7.rst``: the eight mutants that survived ``mutants-7`` (seed 7), the
-  ``roll`` and ``row_count`` runs that now catch three of them, the two equivalent ones and the
-  three left open.
+  ``roll``, ``row_count``, ``result_window`` and ``broad_roll`` runs that now catch five of them,
+  the two equivalent ones, the one left open, and the bench's time function that placed resets
+  to the nanosecond only.
 - ``views_route9.rst``: ``views-1``, the hand-off views and reports of ``route-9``, with the lines of
   the register-file and clock reports and the register-file check failing on two bad inputs.
 - ``views_route10.rst``: ``route-10``, the hand-off views and reports of the ECO stage's database
