@@ -157,8 +157,9 @@ Records
 - ``mutant_survivors.rst``: the six mutants that survived ``signoff-3``, why each is equivalent,
   and the side-by-side comparison that backs it.
 - ``mutant_survivors_seed7.rst``: the eight mutants that survived ``mutants-7`` (seed 7), the
-  ``roll`` and ``row_count`` runs that now catch three of them, the two equivalent ones and the
-  three left open.
+  ``roll``, ``row_count``, ``result_window`` and ``broad_roll`` runs that now catch five of them,
+  the two equivalent ones, the one left open, and the bench's time function that placed resets
+  to the nanosecond only.
 - ``reset_tree.rst``: ``route-10`` and ``place-b``, the registered reset copies and the slack of the
   reset paths at placement before and after them.
 - ``eco_stage.rst``: ``eco-1``, the first run of the ECO stage on ``route-10``, and its run on its own
