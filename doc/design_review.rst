@@ -257,8 +257,11 @@ top-level testbench, and layout runs by the names in the run table
      - The mutant draw of ``signoff-3`` is one sample, and its six
        survivors were argued equivalent by hand.
      - Minor
-     - One more draw of mutants.
-     - ``mutants-7`` (``runs/mutants_seed7.rst``)
+     - One more draw of mutants. Of its eight survivors, five are caught by
+       new runs, two are equivalent, and one only moves ``ref_ready`` by a
+       few cycles, which the specification leaves free.
+     - ``mutants-7`` (``runs/mutant_survivors_seed7.rst``), ``roll``,
+       ``broad_roll``, ``result_window``, ``row_count``
    * - C6
      - CI takes 37 to 41 minutes against an aim of 30, because every step
        runs after the one before.
