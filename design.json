@@ -68,11 +68,8 @@
       "+test=reset_fabric +seed=1",
       "+test=sweep_start +seed=1",
       "+test=sweep_result +seed=1",
-      "+test=result_window",
       "+test=reset_random +seed=1",
-      "+test=reset_random +seed=2",
-      "+test=roll",
-      "+test=broad_roll"
+      "+test=reset_random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -14,11 +14,13 @@ whose roll reaches 4.5 pixels per pixel at the top and bottom rows, so that
 groups need two addresses of one band macro and are read one lane at a
 time. ``row_count`` runs the narrow case (10 x 64, 15 iterations) 71 times
 without a core reset, so that the band's running row count passes 2^15 and
-2^16. ``row_count`` needs 1.35 ms of simulated time, about 15 minutes a
+2^16. The sign-off command takes at most twelve bench runs, and the
+twelve of ``signoff-3`` stay in ``design.json``, so the new runs are
+``make bench`` runs only, which CI runs too. ``row_count`` would not fit
+in any case, since it needs 1.35 ms of simulated time, about 15 minutes a
 run on the gate-level netlist at the speed of ``signoff-3``'s gate-level
-runs, so it is a ``make bench`` run only and not one of the sign-off
-command's bench runs (``design.json``). The sign-off mutant check
-therefore keeps listing survivor 94, although ``make bench`` catches it.
+runs. The sign-off mutant check therefore keeps listing the survivors
+that these runs catch.
 ``result_window`` places a fabric reset at fixed delays after the edge in
 which the fabric side took a result, and ``broad_roll`` runs a wide frame
 with a steep roll that fills the band's write buffer. Both are sign-off

@@ -18,14 +18,15 @@ RUNS=(
   "+test=reset_fabric +seed=1"
   "+test=sweep_start +seed=1"
   "+test=sweep_result +seed=1"
-  "+test=result_window"
   "+test=reset_random +seed=1"
   "+test=reset_random +seed=2"
+
+  # Runs beyond the twelve that the sign-off command takes, so they run here and in CI only
+  "+test=result_window"
   "+test=roll"
   "+test=broad_roll"
 
-  # Runs past 2^16 rows since the core reset; 1.35 ms of simulated time, so it stays out of the
-  # sign-off runs, which repeat every run on the gate-level netlists
+  # Runs past 2^16 rows since the core reset, in 1.35 ms of simulated time
   "+test=row_count"
 )
 
