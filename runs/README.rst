@@ -117,7 +117,7 @@ command on the routed design of the run named.
      - 38,546, core 57,768
    * - ``route-10``, ``eco-1``, ``signoff-4``, ``signoff-5``
      - ``ab915f1``
-     - detailed route, ECO, GDS, views, sign-off (SIGNOFF_4) and release sign-off (SIGNOFF_5)
+     - detailed route, ECO, GDS, views, sign-off (PASS), release sign-off
      - -66.2 / +6.9
      - -20,524 / 0
      - +9.4
