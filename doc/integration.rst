@@ -12,8 +12,9 @@ The outline is 298.620 x 200.610 um, fixed at RTL freeze, with the core
 2.16 um inside it on every side. Every measured figure below comes from
 run ``route-10`` (layout commit ``ab915f1``) and was read by the make
 targets named with it from ``6_eco``, the database that the ECO stage
-writes after routing and the final one of the flow. The IR-drop figures
-alone are of ``route-9``. The figures are measurements of this layout,
+writes after routing and the final one of the flow. The IR drop and
+power come from the sign-off run ``signoff-4`` on the same design. The
+figures are measurements of this layout,
 not limits. Figures that rest on the SRAM's typical-only timing model or on
 the 3 mW taken for each SRAM are marked as estimates.
 
@@ -341,11 +342,9 @@ stripe.
 
 The block's own static IR drop is held to 3% of the supply on each rail,
 with each of its thirteen SRAMs taken at 3 mW. Fed over the M9 pins, the
-sign-off run ``signoff-3`` on ``route-9`` gave 1.26% on ``VDD`` and 1.53%
-on ``VSS``, with 148.9 mW for the block at the power corner (estimates,
-since the SRAMs' share is assumed). These three figures are of
-``route-9``, before the reset copies and the ECO stage, and the IR drop of
-``route-10`` has not been measured yet. That limit covers the block alone,
+sign-off run ``signoff-4`` on ``route-10`` gave 1.28% on ``VDD`` and 1.67%
+on ``VSS``, with 149.3 mW for the block on the ``workload`` run at TT
+(estimates, since the SRAMs' share is assumed). That limit covers the block alone,
 so the drop in the top's grid to the block's pins must be budgeted
 separately, because the two add.
 
