@@ -10,8 +10,9 @@ stamp=$1
 settings=$2
 shift 2
 
+# Write to a file of this process's own, since CI's parallel makes can stamp the same stage at once
 mkdir -p "$(dirname "$stamp")"
-fresh="$stamp.new"
+fresh="$stamp.new.$$"
 {
     printf 'settings %s\n' "$settings"
     sha256sum -- "$@"
