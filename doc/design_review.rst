@@ -268,4 +268,4 @@ top-level testbench, and layout runs by the names in the run table
      - Minor
      - The function checks run beside the layout, and the routed design's
        checks three at a time, each at a fixed thread count.
-     - ``ci-4`` (``runs/README.rst``)
+     - ``ci-6`` (``runs/README.rst``, CI runs)

@@ -117,7 +117,7 @@ command on the routed design of the run named.
      - 38,546, core 57,768
    * - ``route-10``, ``eco-1``, ``signoff-4``, ``signoff-5``
      - ``ab915f1``
-     - detailed route, ECO, GDS, views, sign-off (PASS), release sign-off
+     - detailed route, ECO, GDS, views, sign-off (PASS), release sign-off (PASS)
      - -66.2 / +6.9
      - -20,524 / 0
      - +9.4
@@ -136,11 +136,34 @@ command on the routed design of the run named.
 
 The routed design of ``route-8`` holds 138,381 standard cells without
 fill and taps (12.9% SLVT), from a scan netlist of 113,989 cells.
-``route-9`` holds 139,837 (12.7% SLVT). It is what CI and ``make
-signoff`` rebuild from ``4ce8171`` on, and ``signoff-3`` gave SIGNOFF PASS
-on it. ``runs/signoff.csv`` holds the main figures of ``signoff-3``,
-written by the sign-off command's ``--record`` option, against which later
-complete runs are compared.
+``route-9`` holds 139,837 (12.7% SLVT), and ``signoff-3`` gave SIGNOFF
+PASS on it. ``route-10`` holds 137,192 (17.8% SLVT) from a scan netlist of
+110,008 cells. It is what CI and ``make signoff`` rebuild from ``ab915f1``
+on, and a clean checkout rebuilds its DEF and GDS byte for byte.
+``signoff-4`` gave SIGNOFF PASS on it and wrote ``runs/signoff.csv``, the
+main figures against which later complete runs are compared, and
+``signoff-5``, the release run, passed against them.
+
+CI runs
+-------
+
+CI (``bash .ci/run`` in a clean clone with an empty ``HOME``) ran 37 to
+41 minutes with every step after the one before. With the function checks
+beside the layout and the routed design's checks three at a time:
+
+========= ============ ============================================================ =========
+Run       Commit       Result                                                       Time
+========= ============ ============================================================ =========
+ci-4      ``6a74a46``  failed: the design check takes at most twelve bench runs     13 min
+ci-5      ``8399e5b``  failed: two parallel makes stamped synthesis at once          36.2 min
+ci-6      ``b2d013d``  passed, every step                                           31.9 min
+========= ============ ============================================================ =========
+
+All three ran beside a complete sign-off run (``signoff-4`` or
+``signoff-5``) on the same machine, so their times are longer than CI
+alone would take. ``ci-4`` led to keeping the sign-off command's twelve
+runs in ``design.json`` and ``ci-5`` to stamps written through a file of
+each process's own.
 
 Records
 -------
@@ -166,6 +189,8 @@ Records
   output.
 - ``drc_draws.rst``: ``drc-11`` to ``drc-14``, four more draws of the sign-off DRC windows on
   ``route-9``, and how much of the die the five draws covered.
+- ``release_signoff.rst``: ``signoff-4`` and ``signoff-5``, the complete sign-off of ``route-10``
+  with ``--record`` and under the release bars, both SIGNOFF PASS.
 - ``views_route9.rst``: ``views-1``, the hand-off views and reports of ``route-9``, with the lines of
   the register-file and clock reports and the register-file check failing on two bad inputs.
 - ``views_route10.rst``: ``route-10``, the hand-off views and reports of the ECO stage's database

@@ -106,3 +106,8 @@ The reasoning and the comparison cover this RTL and its program ROM. A
 change to the solver schedule, the lane pipeline or the reduction's
 sequence can make any of these six observable, and the next mutants run
 will then draw it again.
+
+The complete runs ``signoff-4`` and ``signoff-5`` on ``route-10`` drew the
+same six mutants with the default draw and left the same six survivors.
+The row-warp survivor now stands at ``hsinchu_reg.v:404``, because the
+reset copies moved the line.

@@ -12,9 +12,9 @@ band and the reference strip.
 
 ## Release 1.0
 
-Release 1.0 is the routed design of run `route-10`, built by `make signoff` from commit `8399e5b`. The
-complete sign-off `signoff-4` gave SIGNOFF PASS on it, and the project's own checks passed on the same
-build. The RTL was frozen at `67fe2fb`. Its one change since then is the registered
+Release 1.0 is the routed design of run `route-10`, built by `make signoff` from commit `8399e5b`. Its
+complete sign-off under the release bars, `signoff-5`, gave SIGNOFF PASS (28 checks passed), and the
+project's own checks passed on the same build (`runs/release_signoff.rst`). The RTL was frozen at `67fe2fb`. Its one change since then is the registered
 reset copy in each unit (`fea8c56`), made for the reset paths that the placed reports showed swinging
 from run to run (`runs/reset_tree.rst`). Commits after `8399e5b` change only documents and run records.
 
@@ -116,7 +116,7 @@ Open:
 - The design holds about 137,000 placed standard cells against the specification's 85,000. One lane
   would come nearer but cannot meet the nine iterations a subframe (`runs/trial_synthesis.rst`).
   Synthesis gives 110,008 cells, at the 110,000 that the sign-off command is known to fit on this
-  machine at one level. The complete runs took about 69 minutes at four jobs.
+  machine at one level. The complete runs took 65 to 69 minutes at four jobs.
 - The placed worst slack before repair is -66.2 ps, against about -37 ps (5% of the period). Routing's
   repair closes it, and sign-off's setup slack is +12.9 ps.
 - The sign-off DRC deck runs on 126 of the die's 630 windows in each run. Five draws on `route-9` covered
