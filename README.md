@@ -14,9 +14,11 @@ band and the reference strip.
 
 Release 1.0 is the routed design of run `route-10`, built by `make signoff` from commit `8399e5b`. Its
 complete sign-off under the release bars, `signoff-5`, gave SIGNOFF PASS (28 checks passed), and the
-project's own checks passed on the same build (`runs/release_signoff.rst`). The RTL was frozen at `67fe2fb`. Its one change since then is the registered
-reset copy in each unit (`fea8c56`), made for the reset paths that the placed reports showed swinging
-from run to run (`runs/reset_tree.rst`). Commits after `8399e5b` change only documents and run records.
+project's own checks passed on the same build (`runs/release_signoff.rst`). The RTL was frozen at
+`67fe2fb`. Its one change since then is the registered reset copy in each unit (`fea8c56`), made for the
+reset paths that the placed reports showed swinging from run to run (`runs/reset_tree.rst`). Later
+commits change documents and run records, and the stamp script (`b2d013d`), so that CI's parallel makes
+can stamp one stage at once; CI passed at `b2d013d` (`ci-6`).
 
 ## Targets and results
 
