@@ -157,11 +157,14 @@ Run       Commit       Result                                                   
 ci-4      ``6a74a46``  failed: the design check takes at most twelve bench runs     13 min
 ci-5      ``8399e5b``  failed: two parallel makes stamped synthesis at once          36.2 min
 ci-6      ``b2d013d``  passed, every step                                           31.9 min
+ci-7      ``b329a6e``  passed, every step, with nothing else running                39.2 min
 ========= ============ ============================================================ =========
 
-All three ran beside a complete sign-off run (``signoff-4`` or
-``signoff-5``) on the same machine, so their times are longer than CI
-alone would take. ``ci-4`` led to keeping the sign-off command's twelve
+``ci-4`` to ``ci-6`` ran beside a complete sign-off run (``signoff-4`` or
+``signoff-5``) on the same machine. ``ci-7`` ran alone and still took
+longer than ``ci-6``, so the spread between runs is several minutes and
+the 30-minute aim is not met reliably. The log has no step times, so
+where the spread comes from was not found. ``ci-4`` led to keeping the sign-off command's twelve
 runs in ``design.json`` and ``ci-5`` to stamps written through a file of
 each process's own.
 
