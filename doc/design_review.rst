@@ -268,4 +268,4 @@ top-level testbench, and layout runs by the names in the run table
      - Minor
      - The function checks run beside the layout, and the routed design's
        checks three at a time, each at a fixed thread count.
-     - ``ci-6`` (``runs/README.rst``, CI runs)
+     - ``ci-6`` and ``ci-7`` (``runs/README.rst``, CI runs)
