@@ -126,9 +126,58 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+# Lift the regions while the tree is built
+# The tree builder keeps its buffers out of every region, so each tree behind a clock gate of the
+# coefficient unit or the register file had its buffers on the region's edge: in run-l the coefficient
+# unit's gates drove 26 um to their root buffers, its leaf buffers stood 37 to 47 um from their registers,
+# and those registers' clock slew read 64.6 ps at SS in the flow and 60.7 ps at TT at sign-off. Moving the
+# buffers to their loads after the tree was built left the tree unbalanced, with the flops' skew at SS at
+# 66 to 72 ps (run-p, run-q) against 38 ps in run-l. The regions are therefore taken off for the tree
+# builder and restored after it, with each tree buffer that it put inside a region in that region's group:
+# the flops' skew at SS then read 30.7 ps and their worst clock slew 40.9 ps (run-r).
+proc lift_regions {} {
+  set block [ord::get_db_block]
+  set saved {}
+  foreach region [$block getRegions] {
+    set boxes {}
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set groups {}
+    foreach group [$region getGroups] {
+      lappend groups [list [$group getName] [$group getInsts]]
+      odb::dbGroup_destroy $group
+    }
+    lappend saved [list [$region getName] [$region getRegionType] $boxes $groups]
+    odb::dbRegion_destroy $region
+  }
+  return $saved
+}
+proc restore_regions {saved} {
+  set block [ord::get_db_block]
+  foreach entry $saved {
+    lassign $entry name type boxes groups
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType $type
+    foreach box $boxes {
+      odb::dbBox_create $region {*}$box
+    }
+    foreach group_entry $groups {
+      lassign $group_entry group_name members
+      set group [odb::dbGroup_create $region $group_name]
+      foreach inst $members {
+        $group addInst $inst
+      }
+    }
+  }
+  adopt_region_buffers
+}
+set lifted_regions [lift_regions]
+
 # Build both trees with LVT buffers and bounded skew
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_skew 30
+restore_regions $lifted_regions
 
 # Hang each macro on the leaf net of the nearest register of its former clock net
 set macro_buffers {}
@@ -213,6 +262,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin -10
+adopt_region_buffers
 detailed_placement
 check_placement
 

@@ -52,6 +52,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_test_modes $hold_margin $setup_margin
+adopt_region_buffers
 detailed_placement
 check_placement
 global_route -end_incremental

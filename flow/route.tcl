@@ -16,6 +16,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 0
+adopt_region_buffers
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $results/congestion_repaired.rpt

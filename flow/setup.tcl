@@ -103,6 +103,51 @@ proc keep_port_buffers {} {
   return $kept
 }
 
+# Let each region keep the buffers that the repairs and the tree builder put inside it
+# A region's group holds the unit's cells from the floorplan, and the legaliser keeps every other cell out
+# of its box, the INCLUSIVE region too. On 1.1 (run-l) no other cell stood inside either region, and 381
+# stood on their edges, among them every leaf buffer of the coefficient unit's gated clocks, 37 to 47 um
+# from their registers, whose clock slew at TT then read 60.7 ps. Each movable buffer or inverter that
+# lies inside a region and belongs to no group joins the region's group ahead of legalisation.
+# The placement stage doesn't call it: there it kept the coefficient unit's output buffers at their pins
+# and left the logic ahead of them outside, and the reset's path to coef_valid then read -39.4 ps before
+# repair (run-m), against +5.8 ps when the legaliser moves the buffers to the region's edge.
+proc adopt_region_buffers {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    set groups [$region getGroups]
+    if {[llength $groups] != 1} {
+      error "adopt_region_buffers: region [$region getName] has [llength $groups] groups"
+    }
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex $groups 0]]
+    }
+  }
+  set adopted [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"
+        || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set inst_box [$inst getBBox]
+    set x [$inst_box xCenter]
+    set y [$inst_box yCenter]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1 group
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $group addInst $inst
+        dict incr adopted [$group getName]
+        break
+      }
+    }
+  }
+  dict for {name count} $adopted {
+    puts "regions: $count buffers and inverters join $name"
+  }
+  return $adopted
+}
+
 # Report the share of SLVT cells, which the specification caps at 28%
 proc report_vt_mix {} {
   set counts [dict create L 0 SL 0]
