@@ -10,7 +10,7 @@ define pnr_stage
 @mkdir -p $(LAYOUT_DIR)/logs
 @echo "layout: $(1)"
 $(if $(2),INPUT_ODB=$(abspath $(2))) $(3) $(PNR) -exit flow/$(1).tcl 2>&1 | tee $(LAYOUT_DIR)/logs/$(1).log | \
-    { grep -E '^(floorplan|pdn|place|scan|cts|eco|vt|saved|worst slack|tns|Design area|\[ERROR|Error)' || true; }
+    { grep -E '^(floorplan|pdn|place|scan|cts|eco|regions|vt|saved|worst slack|tns|Design area|\[ERROR|Error)' || true; }
 endef
 
 # Run the floorplan check on one stage's DEF: $(1) DEF, $(2) stage kind
