@@ -105,9 +105,9 @@ proc keep_port_buffers {} {
 
 # Let each region keep the buffers that the repairs and the tree builder put inside it
 # A region's group holds the unit's cells from the floorplan, and the legaliser keeps every other cell out
-# of its box, the INCLUSIVE region too. On 1.1 (run-l) no other cell stood inside either region, and 381
-# stood on their edges, among them every leaf buffer of the coefficient unit's gated clocks, 37 to 47 um
-# from their registers, whose clock slew at TT then read 60.7 ps. Each movable buffer or inverter that
+# of its box, the INCLUSIVE region too. On 1.1 (run-l) no other cell stood inside either region, and the
+# buffers of the trees behind the units' clock gates stood on the regions' edges, the coefficient unit's
+# leaves 13 to 47 um from their registers, whose clock slew at TT then read 60.7 ps. Each movable buffer or inverter that
 # lies inside a region and belongs to no group joins the region's group ahead of legalisation.
 # The placement stage doesn't call it: there it kept the coefficient unit's output buffers at their pins
 # and left the logic ahead of them outside, and the reset's path to coef_valid then read -39.4 ps before
