@@ -7,7 +7,7 @@ to S6). The repository at RTL freeze was read once more for closure
 (findings C1 to C6), and the reset change that followed from C2 changes
 the architecture, so its row gives the case that was worked through it.
 The clean rebuild of release 1.0 was read for area and power (findings P1
-to P7), which release 1.1 closes on the same function and outline. Each finding was shown with a failing case. This table keeps the
+to P7, and P8 from the first 1.1 candidate's sign-off), which release 1.1 closes on the same function and outline. Each finding was shown with a failing case. This table keeps the
 case, its severity, the fix now in the specification, and the test or run
 that covers it. Testbench runs are named as ``+test=NAME`` of the
 top-level testbench, and layout runs by the names in the run table
@@ -286,7 +286,8 @@ top-level testbench, and layout runs by the names in the run table
        keeps only the 4 ps that the per-endpoint correlation with sign-off
        needs, on extracted wires in the ECO stage.
      - ``run-l``: 3,897 hold buffers, 720 on scan inputs, 13 on SRAM inputs
-       (``runs/hold_repair.rst``); ``corr-10``; ``make scan-shift``
+       (``runs/hold_repair.rst``); release 1.1, ``run-r``: 3,408, 645 and 60
+       (``runs/clock_tree_regions.rst``); ``corr-10``; ``make scan-shift``
    * - P2
      - Release 1.0 held 13,610 setup and slew repair cells, and its placed
        worst slack before repair was -66.2 ps against the trial netlist's
@@ -298,7 +299,8 @@ top-level testbench, and layout runs by the names in the run table
        own buffers before setup repair, the placer may not buffer with delay
        cells, and port buffers are BUFx4 at their pins.
      - ``run-l``: placed -35.0 ps, 7,614 repair cells
-       (``runs/setup_repair.rst``)
+       (``runs/setup_repair.rst``); release 1.1, ``run-r``: placed -35.0
+       ps, 7,916 repair cells
    * - P3
      - The pin placer spread the pins within their edge regions, so the
        abstract moved whenever the netlist or placement did, and a top
@@ -340,3 +342,15 @@ top-level testbench, and layout runs by the names in the run table
      - Minor
      - Every CI step is timed and tabled with the critical path; see C6.
      - ``ci-8`` to ``ci-10`` (``runs/ci_time.rst``)
+   * - P8
+     - The record run of the first 1.1 candidate (``signoff-7``) read a
+       register clock slew of 60.73 ps at TT against 60 ps on ten flops
+       behind a clock gate of the coefficient unit. The tree builder kept
+       its buffers out of both regions, so the gated trees of the
+       coefficient unit and the register file stood on the regions' edges,
+       up to 47 um from their registers.
+     - Serious
+     - The tree stage lifts the regions while the tree is built and
+       restores them with the tree's buffers inside; the tree, route and
+       ECO stages add each repair buffer inside a region to its group.
+     - ``run-r``, ``signoff-quick-r`` (``runs/clock_tree_regions.rst``)

@@ -197,6 +197,60 @@ command on the routed design of the run named.
      - 334
      - 0
      - 37,644, core 57,768
+   * - ``run-m``
+     - working tree on ``4e49b1d``
+     - ``run-l`` with region groups taking new buffers at every stage; ECO
+     - -39.4 / +20.1
+     - -39 / 0
+     - +6.9
+     - not kept
+     - not read
+     - 37,317, core 57,768
+   * - ``run-n``
+     - working tree on ``4e49b1d``
+     - ``run-m`` with tree buffers moved to their loads in the regions; ECO
+     - -39.4 / +19.5
+     - -39 / 0
+     - +6.9
+     - not kept
+     - not read
+     - 37,370, core 57,768
+   * - ``run-o``
+     - working tree on ``4e49b1d``
+     - ``run-n`` without the placement stage's call; ECO
+     - -35.0 / +20.3
+     - -1,133 / 0
+     - +6.8
+     - not kept
+     - not read
+     - 37,528, core 57,768
+   * - ``run-p``
+     - working tree on ``4e49b1d``
+     - only the gated trees' buffers moved; ECO
+     - -35.0 / +19.7
+     - -1,133 / 0
+     - +8.9
+     - not kept
+     - not read
+     - 37,456, core 57,768
+   * - ``run-q``
+     - working tree on ``4e49b1d``
+     - ``run-p`` with the gates' own buffers at the gates; ECO
+     - -35.0 / +19.7
+     - -1,133 / 0
+     - +8.0
+     - not kept
+     - not read
+     - 37,400, core 57,768
+   * - ``run-r``, ``signoff-quick-r``
+     - ``a64e54b``
+     - regions lifted while the tree is built; ECO, GDS, views, ``--only clocks,slack`` (every item but the stale pending row passed)
+     - -35.0 / +19.2
+     - -1,133 / 0
+     - +8.4
+     - 273
+     - 0
+     - 37,371, core 57,768
 
 The routed design of ``route-8`` holds 138,381 standard cells without
 fill and taps (12.9% SLVT), from a scan netlist of 113,989 cells.

@@ -1,17 +1,17 @@
 name,figure,value
 hsinchu_reg,bench_row_cycles,320
 hsinchu_reg,bench_turnaround_cycles,222
-hsinchu_reg,cell_area_um2,19158.1
+hsinchu_reg,cell_area_um2,18884.6
 hsinchu_reg,core_area_um2,57768.1
 hsinchu_reg,die_area_um2,59906.2
 hsinchu_reg,excepted_endpoints,9520
 hsinchu_reg,exceptions,11
-hsinchu_reg,hold_slack_ns,0.006926
+hsinchu_reg,hold_slack_ns,0.008325
 hsinchu_reg,max_delays_ns,13.241
 hsinchu_reg,period_ns,0.741
-hsinchu_reg,power_mw,147.844
-hsinchu_reg,setup_slack_ns,0.018142
+hsinchu_reg,power_mw,146.579
+hsinchu_reg,setup_slack_ns,0.025403
 hsinchu_reg,subframe_iterations,9.12743
 hsinchu_reg,synth_cells,109133
 hsinchu_reg,timed_endpoints,136499
-hsinchu_reg,wire_length_um,1.10354e+06
+hsinchu_reg,wire_length_um,1.1e+06
