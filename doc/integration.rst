@@ -10,10 +10,10 @@ connect, clock and test the block.
 
 The outline is 298.620 x 200.610 um, fixed at RTL freeze, with the core
 2.16 um inside it on every side. Every measured figure below comes from
-release 1.1, the layout run ``run-l``, and was read by the make targets
+release 1.1, the layout run ``run-r``, and was read by the make targets
 named with it from ``6_eco``, the database that the ECO stage writes after
 routing and the final one of the flow. The IR drop and power come from the
-sign-off run ``signoff-7`` on the same design. The
+sign-off run ``signoff-9`` on the same design. The
 figures are measurements of this layout,
 not limits. Figures that rest on the SRAM's typical-only timing model or on
 the 3 mW taken for each SRAM are marked as estimates.
@@ -160,7 +160,7 @@ Clock insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make clock-report`` measures both trees on ``6_eco``, the final
-database of release 1.1 (``run-l``), with its extracted parasitics. Each
+database of release 1.1 (``run-r``), with its extracted parasitics. Each
 corner is loaded in a session of its own. The latency is the delay from
 the clock port to the clock pin of every register and SRAM, without the
 5% OCV derates and without uncertainty. Skew is the latest latency less
@@ -169,33 +169,36 @@ the earliest.
 ======== ====== ====== ============ ============ ============ ========= ==============
 Clock    Corner Sinks  Min (ps)     Mean (ps)    Max (ps)     Skew (ps) Flop skew (ps)
 ======== ====== ====== ============ ============ ============ ========= ==============
-``clk``  SS     20,903 233.5        331.4        350.5        117.0     38.0
-``clk``  FF     20,903 143.3        203.3        217.9        74.6      32.5
-``hclk`` SS     976    225.1        231.9        246.8        21.7      21.7
-``hclk`` FF     976    127.4        134.7        147.2        19.8      19.8
+``clk``  SS     20,903 219.1        301.5        318.4        99.2      30.7
+``clk``  FF     20,903 126.3        181.8        194.6        68.2      26.6
+``hclk`` SS     976    178.7        184.5        198.6        19.9      19.9
+``hclk`` FF     976    102.0        106.9        114.9        12.9      12.9
 ======== ====== ====== ============ ============ ============ ========= ==============
 
 The ``clk`` sinks are 20,890 flops and the 13 SRAM clock pins. The SRAMs
 are clocked ahead of the registers that write them, so that their 50 ps
-input hold needs no buffers: their pins are reached first, from 233.5 to
-277.8 ps at SS and from 143.3 to 173.0 ps at FF (estimates, since their
+input hold needs few buffers: their pins are reached first, from 219.1 to
+237.9 ps at SS and from 126.3 to 142.4 ps at FF (estimates, since their
 load comes from the SRAM's typical-only model). The skew over the flops
 alone is the smaller figure in the last column. The sign-off command's own
 skew check counts only the registers at the ports, so it gives smaller
 figures than these.
 
 The worst skew between a launching and a capturing clock pin, as the
-timer reports it, is 184.4 ps for setup and 177.3 ps for hold on ``clk``
-at SS (108.5 and 104.8 ps at FF), and 146.0 and 138.3 ps on ``hclk`` at SS
-(88.8 and 84.6 ps at FF). Each of these pairs ends at a clock gate's clock
+timer reports it, is 169.7 ps for setup and 157.1 ps for hold on ``clk``
+at SS (98.7 and 92.1 ps at FF), and 123.8 and 117.2 ps on ``hclk`` at SS
+(71.0 and 67.3 ps at FF). Each of these pairs ends at a clock gate's clock
 pin, which sits above the branch that the gate drives, so they measure
 the depth of a gated branch and not a pair of registers. The worst slew
-on any pin of the tree is 99.6 ps on ``clk`` and 52.9 ps on ``hclk`` at
-SS, and 63.2 and 43.5 ps at FF.
+on any pin of the tree is 85.3 ps on ``clk`` (the output of an SRAM's own
+clock buffer, whose pin is not a register's) and 52.1 ps on ``hclk`` at
+SS, and 49.1 and 38.9 ps at FF. The sign-off run ``signoff-9`` read the
+register clock pins' worst slew at TT as 31.4 ps, against the limit of
+60 ps.
 
 The port budgets count from the clock at the block's registers, so the
 top's tree must reach each clock pin of the block earlier than the top's
-own registers by the mean latency above (331.4 ps for ``clk`` and 231.9 ps
+own registers by the mean latency above (301.5 ps for ``clk`` and 184.5 ps
 for ``hclk`` at SS). You can do this by giving each clock pin that latency
 as its insertion delay when the top's tree is built. The Liberty models
 carry the block's latency in their clock-to-output and setup arcs.
@@ -341,7 +344,7 @@ block has its own wires and straps and leaves every band open, so it does
 not bar the other free tracks and the top's router must be kept off them.
 Inside the block the layout holds each reserved track under an obstruction
 of one wire's width. ``make m7-reserve`` found no signal wire of
-``run-l`` on a reserved track, and 2,437 of the 4,666 tracks free of
+``run-r`` on a reserved track, and 2,407 of the 4,666 tracks free of
 signal wiring.
 
 Supply pins and IR drop
@@ -351,13 +354,13 @@ The supply pins are ``VDD`` and ``VSS``, each drawn as 14 vertical M9
 stripes of 1.6 um, from y = 2.151 to 198.459 um at a pitch of 21.504 um.
 The ``VDD`` stripes are centred from x = 9.360 to 288.912 um and the
 ``VSS`` stripes 3.2 um west of them, from x = 6.160 to 285.712 um, as the
-pin report of ``run-l`` gives them, unchanged from release 1.0. Connect the top's grid to every
+pin report of ``run-r`` gives them, unchanged from release 1.0. Connect the top's grid to every
 stripe.
 
 The block's own static IR drop is held to 3% of the supply on each rail,
 with each of its thirteen SRAMs taken at 3 mW. Fed over the M9 pins, the
-sign-off run ``signoff-7`` on ``run-l`` gave 1.51% on ``VDD`` and 1.49%
-on ``VSS``, with 147.8 mW for the block on the ``workload`` run at TT
+sign-off run ``signoff-9`` on ``run-r`` gave 1.56% on ``VDD`` and 1.72%
+on ``VSS``, with 146.6 mW for the block on the ``workload`` run at TT
 (estimates, since the SRAMs' share is assumed). That limit covers the block alone,
 so the drop in the top's grid to the block's pins must be budgeted
 separately, because the two add.
@@ -390,7 +393,7 @@ Register-file results
 The register file holds 32 words of 32 bits in flops, with six read ports
 that end at the operand registers of the two multiply-add units and three
 write ports. ``make rf-report`` measures each port's worst path on the
-final DEF of release 1.1 (``run-l``) in the functional mode, setup at SS
+final DEF of release 1.1 (``run-r``) in the functional mode, setup at SS
 and hold at FF, each corner in a session of its own with the extracted
 parasitics of ``6_eco``. No path of the file passes an SRAM, so none of
 these figures is an estimate.
@@ -399,16 +402,16 @@ these figures is an estimate.
 Port     Setup at SS  Hold at FF   Worst setup path
          (ps)         (ps)
 ======== ============ ============ =========================================
-Read 0   +145.5       +42.6        word 20, bit 0 to ``operand_a0[0]``
-Read 1   +143.3       +52.9        word 5, bit 11 to ``operand_b0[11]``
-Read 2   +153.5       +49.3        word 22, bit 2 to ``operand_a1[2]``
-Read 3   +141.0       +56.3        word 28, bit 0 to ``operand_b1[0]``
-Read 4   +183.4       +29.8        word 22, bit 28 to ``operand_4[28]``
-Read 5   +214.2       +29.3        word 11, bit 24 to ``operand_5[24]``
-Write 0  +84.1        +44.1        ``u_mac0.sum_shift[5]`` to word 21, bit 7
-Write 1  +69.2        +52.5        ``u_mac1.sum_shift[4]`` to word 21, bit 2
-Write 2  +276.7       +60.8        ``rf_we[2]`` to the enable of word 25's
-                                   clock gate
+Read 0   +147.7       +43.4        word 20, bit 1 to ``operand_a0[1]``
+Read 1   +147.4       +53.4        word 4, bit 2 to ``operand_b0[2]``
+Read 2   +146.4       +50.8        word 21, bit 0 to ``operand_a1[0]``
+Read 3   +149.0       +59.6        word 4, bit 2 to ``operand_b1[2]``
+Read 4   +176.5       +35.9        word 20, bit 28 to ``operand_4[28]``
+Read 5   +207.9       +36.1        word 20, bit 1 to ``operand_5[1]``
+Write 0  +49.1        +42.7        ``u_mac0.sum_shift[4]`` to word 18, bit 14
+Write 1  +63.2        +53.0        ``u_mac1.accumulator[35]`` to word 7,
+                                   bit 17
+Write 2  +277.4       +54.0        ``rf_wdata2[24]`` to word 29, bit 24
 ======== ============ ============ =========================================
 
 The placed flops of the file lie in a box from (247.54, 79.92) to
@@ -421,11 +424,12 @@ Cells by unit
 -------------
 
 The specification planned about 85,000 placed cells at two lanes. The
-final design of release 1.1 (``run-l``) holds 120,424 standard cells
-without fill and taps, and the 13 SRAMs. Synthesis of the RTL gave
+final design of release 1.1 (``run-r``) holds 119,731 standard cells
+without fill and taps, and the 13 SRAMs; the table counts the SRAMs in
+their units, 119,744 in all. Synthesis of the RTL gave
 109,146 cells, macros included, which is already 1.28 times the plan, and
-the layout added 13,407 cells of its own. Of the standard cells, 12,605 are
-SLVT (10.47%, against the specification's limit of 28%) and the rest LVT.
+the layout added 13,134 cells of its own. Of the standard cells, 9,342 are
+SLVT (7.80%, against the specification's limit of 28%) and the rest LVT.
 The table compares the synthesized netlist by unit (``synth_units.rpt`` of
 synthesis) with the final DEF (``make unit-report``). Each unit's row
 includes its registered reset copy, a single flop. Area includes the SRAMs
@@ -435,25 +439,25 @@ includes its registered reset copy, a single flop. Area includes the SRAMs
 Unit                     Synthesis  Routed   Flops    Routed area  Main content
                          cells      cells             (um2)
 ======================== ========== ======== ======== ============ =================================
-Lanes (2)                33,816     33,272   5,806    5,360.16     27 products into 40-bit
+Lanes (2)                33,816     33,129   5,806    5,263.52     27 products into 40-bit
                                                                    accumulators each
-Solver                   20,962     20,193   1,931    2,954.21     Two multiply-add units,
+Solver                   20,962     20,058   1,931    2,906.49     Two multiply-add units,
                                                                    reciprocal unit, sequencer
-Reference strip          17,101     16,787   4,376    9,993.32     5 SRAMs, eight rows of window,
+Reference strip          17,101     16,745   4,376    9,982.11     5 SRAMs, eight rows of window,
                                                                    vertical gradient
-Moving band              12,817     12,719   2,984    13,454.61    8 SRAMs, footprint window
-Row-warp unit            7,736      7,643    1,913    1,322.07     Warp, pixel stepping, sweep
-Input unit               4,390      4,333    978      699.57       Skid buffers, gradient, packing
-Reduction                3,088      3,125    599      524.18       Lane sum, normalization
-Control                  2,859      2,870    1,605    682.04       Registers, shadow, crossings
-Register file            2,821      2,762    1,025    621.89       32 x 32 flops, 6 read trees
-Coefficient out          1,086      1,072    649      287.66       FIFO
-Top-level logic          2,470      2,241    0        183.20
-Hold repair                         3,897             239.83
-Setup and slew repair               7,614             729.69
-Clock tree                          1,542             327.95
+Moving band              12,817     12,691   2,984    13,442.94    8 SRAMs, footprint window
+Row-warp unit            7,736      7,610    1,913    1,310.89     Warp, pixel stepping, sweep
+Input unit               4,390      4,317    978      695.51       Skid buffers, gradient, packing
+Reduction                3,088      3,117    599      521.10       Lane sum, normalization
+Control                  2,859      2,870    1,605    682.30       Registers, shadow, crossings
+Register file            2,821      2,781    1,025    624.00       32 x 32 flops, 6 read trees
+Coefficient out          1,086      1,066    649      285.05       FIFO
+Top-level logic          2,470      2,226    0        178.93
+Hold repair                         3,408             202.87
+Setup and slew repair               7,916             711.82
+Clock tree                          1,456             299.14
 Port buffers                        354               36.13
-Total                    109,146    120,424  21,866   37,416.36
+Total                    109,146    119,744  21,866   37,142.82
 ======================== ========== ======== ======== ============ =================================
 
 Three things account for the difference from the plan:
@@ -471,11 +475,12 @@ Three things account for the difference from the plan:
   fixed point. The run record "Trial synthesis and the lane count" gives
   the plan's 11,000 cells for the solver and 10,000 for the strip, the band
   and the input unit together.
-* The layout's own cells, 11% of the placed count: 3,897 hold buffers
-  (720 on scan inputs between chain neighbours, 13 at SRAM inputs, 2,518
-  at flop data inputs and 646 at other gate inputs), 7,614 cells of setup
-  and slew repair and 1,542 of the clock tree. Release 1.0 had 13,945,
-  13,610 and 1,552 (``runs/hold_repair.rst``, ``runs/setup_repair.rst``).
+* The layout's own cells, 11% of the placed count: 3,408 hold buffers
+  (645 on scan inputs between chain neighbours, 60 at SRAM inputs, 2,120
+  at flop data inputs and 583 at other gate inputs), 7,916 cells of setup
+  and slew repair and 1,456 of the clock tree. Release 1.0 had 13,945,
+  13,610 and 1,552 (``runs/hold_repair.rst``, ``runs/setup_repair.rst``,
+  ``runs/clock_tree_regions.rst``).
 
 Hand-off views
 --------------
@@ -526,8 +531,8 @@ Each corner's timing model is written in a session that has loaded that
 corner alone, from the flow constraints with the driving cells removed
 from ``clk`` and ``hclk`` only. The data inputs keep the
 ``BUFx4_ASAP7_75t_L`` driver, so the session's slack matches sign-off's
-(release 1.1: worst hold at FF +7.0 ps in the view's session and in the ECO
-stage; ``runs/ff_view.rst`` compares release 1.0). The models contain no
+(release 1.1: worst hold at FF +8.4 ps in the view's session and in the ECO
+stage, +8.3 ps at sign-off; ``runs/ff_view.rst`` compares release 1.0). The models contain no
 port driver, so apply your own drivers at the top. Hold and setup arcs
 include the block's 5% OCV derates but not the clock uncertainty.
 Clock-to-output arcs carry no derate, so apply your early and late derates

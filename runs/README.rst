@@ -303,9 +303,11 @@ Records
 - ``first_signoff.rst``: ``signoff-1`` to ``signoff-3``, the complete sign-off runs, what failed, the
   fixes between them, and the passing run.
 - ``hold_repair.rst`` and ``setup_repair.rst``: the causes of release 1.0's repair cells, their fixes and
-  the runs ``run-a`` to ``run-l``.
-- ``release_1_1.rst``: ``signoff-6`` and ``signoff-7`` on release 1.1, the figures against 1.0, the clock
-  slew miss and ``corr-11``.
+  the runs ``run-a`` to ``run-l``, with release 1.1 (``run-r``) beside them.
+- ``clock_tree_regions.rst``: ``run-m`` to ``run-r`` and ``signoff-quick-r``, the gated clock trees that
+  stood on the regions' edges, the clock slew miss of ``signoff-7`` and its fix.
+- ``release_1_1.rst``: ``signoff-6`` and ``signoff-7`` on the first 1.1 candidate, ``signoff-9`` and
+  ``signoff-10`` on release 1.1, the figures against 1.0, ``corr-11`` and ``corr-12``.
 - ``ci_time.rst``: ``ci-8`` and ``ci-9``, the step times of CI, its critical path through the layout
   sign-off, and the step graph that followed.
 - ``own_checks.rst``: ``faults-1``, each own check failing on a bad input of its own, and what the

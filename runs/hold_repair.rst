@@ -3,8 +3,9 @@ Hold repair
 
 Release 1.0 (``route-10``) held 13,945 hold buffers, a tenth of its cells. Three causes were found in the
 scripts and the reports, and each was fixed where it arose. The runs named below are layout runs of the
-flow at the commit given in ``runs/README.rst``. Release 1.1 is ``run-l``, the routed design of
-``run-k`` with the ECO stage aiming setup at 20 ps.
+flow at the commit given in ``runs/README.rst``. ``run-l`` was the first 1.1 candidate, the routed
+design of ``run-k`` with the ECO stage aiming setup at 20 ps; release 1.1 is ``run-r``, which builds the
+clock trees inside the floorplan's regions (``runs/clock_tree_regions.rst``).
 
 Results
 -------
@@ -12,19 +13,19 @@ Results
 Hold buffers are counted by ``make unit-report``, which follows each chain of hold buffers to the pin it
 ends on.
 
-==================================== =========================== ===========================
-Figure                               1.0 (``route-10``)           1.1 (``run-l``)
-==================================== =========================== ===========================
-Hold buffers                         13,945                      3,897
-on scan inputs                       9,666                       720
-on SRAM inputs                       2,537                       13
-on flop data inputs                  1,331                       2,518
-on logic gate inputs                 411                         646
-inserted behind the tree             7,805                       429
-inserted at global route             4,562                       3,308
-inserted by the ECO stage            1,576                       160
-Flow hold at FF after the ECO        +9.4 ps                     +7.0 ps
-==================================== =========================== ===========================
+==================================== ==================== ==================== ====================
+Figure                               1.0 (``route-10``)   ``run-l``            1.1 (``run-r``)
+==================================== ==================== ==================== ====================
+Hold buffers                         13,945               3,897                3,408
+on scan inputs                       9,666                720                  645
+on SRAM inputs                       2,537                13                   60
+on flop data inputs                  1,331                2,518                2,120
+on logic gate inputs                 411                  646                  583
+inserted behind the tree             7,805                429                  474
+inserted at global route             4,562                3,308                2,851
+inserted by the ECO stage            1,576                160                  83
+Flow hold at FF after the ECO        +9.4 ps              +7.0 ps              +8.4 ps
+==================================== ==================== ==================== ====================
 
 Scan chains stitched before the tree
 ------------------------------------

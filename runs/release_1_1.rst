@@ -1,33 +1,46 @@
 Release 1.1 sign-off
 ====================
 
-Release 1.1 is the routed design of ``run-l``: the placement and routing of ``run-k`` with the ECO stage
-aiming setup at 20 ps (commit ``3c4a69a``). Its complete sign-off run with ``--record``, ``signoff-7``,
-was ``make signoff-record`` from a clean checkout with the locked files beside it. It gave SIGNOFF FAIL
-on one check, so release 1.1 is not signed off and ``make signoff`` under the release bars was not run
-on it. Every other check passed, and ``runs/signoff.csv`` holds the run's figures.
+Release 1.1 is the routed design of ``run-r`` (commit ``a64e54b``; ``runs/clock_tree_regions.rst``).
+Its complete sign-off run with ``--record``, ``signoff-9``, was ``make signoff-record`` from a clean
+checkout at ``5b83cce`` with the locked files beside it, and gave SIGNOFF PASS: 28 checks passed and
+six had nothing to judge. A clean checkout rebuilt the working build's DEF and GDS byte for byte (GDS
+sha256 beginning ``ca8777201ca00dfc``), and the project's own checks passed on the same build (chain
+list, scan shift, four-state reset, pin table, Vt mix, register file, M7 reservation, floorplan).
+``runs/signoff.csv`` holds its figures. The run under the release bars, ``signoff-10``, is recorded
+below.
 
-signoff-6 and signoff-7
------------------------
+The first candidate, ``run-l``
+------------------------------
 
 ``signoff-6`` was the record run of ``run-k``. It was stopped after its timing checks, because its setup
 slack, +11.7 ps on the port path from ``rst_n`` to ``coef_valid``, was below release 1.0's +12.9 ps
-(``runs/setup_repair.rst``). The ECO stage then aimed at 20 ps, and ``signoff-7`` ran on the result.
-A clean checkout rebuilt the same DEF and GDS as the working build, byte for byte, and the project's
-own checks passed on that build (chain list, scan shift, four-state reset, pin table, Vt mix, register
-file, M7 reservation, floorplan). The run's last lines::
+(``runs/setup_repair.rst``). The ECO stage then aimed at 20 ps, and ``signoff-7`` ran on the result,
+``run-l`` (commit ``3c4a69a``). Its last lines::
 
     FAIL  clocks       21 of 24 items passed, 4111 s
             fail slew/func/TT: 60.73 ps (at most 60), u_coef_out.g_entry[0].data[73]$_DFF_P_/CLK; 10 of 21866 pins over
     PASS  mutants      2 of 2 items passed, 4762 s
     SIGNOFF FAIL hsinchu_reg (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The same ten flops fail in ``shift`` and ``capture``. They hang on the leaf buffer
-``clkbuf_leaf_3_u_coef_out__0518_`` behind the first coefficient entry's clock gate. The tree put that
-buffer at the top edge of the coefficient unit's region (y 79.9 um), 43 um from the middle of its 27
-registers, and their clock slew reads 64.6 ps at SS in the flow. Moving the two such leaf buffers to the
-middle of their registers in the ECO stage was tried on ``run-l``'s routed design and left both still
-over 58 ps at SS, so it was not kept. The item stands in ``signoff/pending``.
+The same ten flops failed in ``shift`` and ``capture``. Their leaf buffer stood at the top edge of the
+coefficient unit's region, 43 um from the middle of its registers. Moving the two slowest leaf buffers
+to their registers in the ECO stage was tried on ``run-l``'s routed design and left both over 58 ps at
+SS: the legaliser put them back on the region's edge, as ``run-m`` later showed. The cause, the tree
+builder and the legaliser keeping every cell that is not a member out of the regions, and the fix are
+in ``runs/clock_tree_regions.rst``.
+
+signoff-9
+---------
+
+The run's last lines::
+
+    PASS  clocks       24 of 24 items passed
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS hsinchu_reg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every clock item passed: the register clock slew at TT is 31.4 ps in each mode, and the port skew of
+``clk`` 8.5 ps at SS (limit 37.1 ps).
 
 Figures
 -------
@@ -35,45 +48,46 @@ Figures
 Timing is sign-off's, on its own extraction, with 5% OCV. Figures through the SRAMs rest on their
 typical-only view and the 3 mW taken for each SRAM, so they are estimates.
 
-=============================================== ===================== =====================
-Figure                                          1.0 (``signoff-5``)   1.1 (``signoff-7``)
-=============================================== ===================== =====================
-Setup at SS, ``func`` (estimate)                +12.9 ps              +18.1 ps
-Hold at FF, ``func``, ``shift``, ``capture``    +9.3 ps               +6.9 ps
-Hold at TT                                      +14.8 ps              +12.2 ps
-Setup at SS, ``shift`` and ``capture``          +371.7 ps             +401.3 ps
-Port skew at SS, ``clk``                        9.9 ps                15.9 ps (limit 37.1)
-Register clock slew at TT                       passed                60.73 ps on 10 flops (limit 60)
-Power on ``workload`` at TT (estimate)          149.3 mW              147.8 mW
-of it in the standard cells                     60.9 mW               59.3 mW
-Static IR drop, VDD and VSS (estimate)          1.28% and 1.67%       1.51% and 1.49%
-Placed standard cells                           137,192               120,411
-Standard-cell area                              19,931 um2            19,158 um2
-Synthesized cells                               109,995               109,133
-Wire length                                     1.122 m               1.104 m
-Die area                                        59,906.2 um2          59,906.2 um2
-Mutants (all, control)                          90%, 85%              90%, 85%
-DRC                                             0 judged              0 judged (78,702 stock markers)
-=============================================== ===================== =====================
+=============================================== ===================== ===================== =====================
+Figure                                          1.0 (``signoff-5``)   ``run-l``             1.1, ``run-r``
+                                                                      (``signoff-7``)       (``signoff-9``)
+=============================================== ===================== ===================== =====================
+Setup at SS, ``func`` (estimate)                +12.9 ps              +18.1 ps              +25.4 ps
+Hold at FF, ``func``, ``shift``, ``capture``    +9.3 ps               +6.9 ps               +8.3 ps
+Hold at TT                                      +14.8 ps              +12.2 ps              +12.8 ps
+Setup at SS, ``shift`` and ``capture``          +371.7 ps             +401.3 ps             +413.1 ps
+Port skew at SS, ``clk``                        9.9 ps                15.9 ps               8.5 ps (limit 37.1)
+Register clock slew at TT                       passed                60.73 ps on 10 flops  31.4 ps (limit 60)
+Power on ``workload`` at TT (estimate)          149.3 mW              147.8 mW              146.6 mW
+of it in the standard cells                     60.9 mW               59.3 mW               58.0 mW
+Static IR drop, VDD and VSS (estimate)          1.28% and 1.67%       1.51% and 1.49%       1.56% and 1.72%
+Placed standard cells                           137,192               120,411               119,731
+Standard-cell area                              19,931 um2            19,158 um2            18,885 um2
+Synthesized cells                               109,995               109,133               109,133
+Wire length                                     1.122 m               1.104 m               1.100 m
+Die area                                        59,906.2 um2          59,906.2 um2          59,906.2 um2
+Mutants (all, control)                          90%, 85%              90%, 85%              90%, 85%
+DRC                                             0 judged              0 judged              0 judged (80,651
+                                                                                            stock markers)
+=============================================== ===================== ===================== =====================
 
-The sign-off command counts 120,411 placed cells where ``make unit-report`` counts 120,424 (it leaves
-out the 13 SRAMs). The hold slack at FF fell from +9.3 to +6.9 ps, as the hold margin now comes from
-the correlation with sign-off and not a flat 10 ps.
+The layout's own cells in 1.1 (``make unit-report``): 3,408 hold buffers (645 on scan inputs, 60 on
+SRAM inputs, 2,120 on flop data inputs, 583 on other gate inputs), 7,916 setup and slew repair cells,
+1,456 clock tree cells and 354 port buffers; release 1.0 had 13,945 (9,666, 2,537, 1,331, 411),
+13,610, 1,552 and 357. Placed worst slack before repair is -35.0 ps (1.0: -66.2 ps). The sign-off
+command counts 119,731 placed cells where the unit report counts 119,744 with the 13 SRAMs.
 
 Hold correlation on release 1.1
 -------------------------------
 
-``make hold-correlation SIGNOFF_RUN=build/signoff/record`` (``corr-11``) compared 46,989 endpoints of
-``run-l``'s ECO session with ``signoff-7`` at FF. Among the 8,434 endpoints under 20 ps in the flow,
-sign-off read at most 1.9 ps worse (1.55 ps at the 0.1% point), and the worst endpoint read +6.99 ps in
-the flow and +6.93 ps at sign-off. The input ports' 8 ps and the ECO stage's 4 ps therefore still cover
-the gap.
+``make hold-correlation SIGNOFF_RUN=build/signoff/record`` in the clean checkout (``corr-12``) compared
+46,989 endpoints of ``run-r``'s ECO session with ``signoff-9`` at FF. Among the 8,388 endpoints under
+20 ps in the flow, sign-off read at most 3.42 ps worse (1.7 ps at the 0.1% point; the worst of them are
+SRAM data inputs near 19 ps), and the worst endpoint read +8.42 ps in the flow and +8.33 ps at
+sign-off. The input ports' 8 ps and the ECO stage's 4 ps therefore still cover the gap. ``corr-11``
+compared ``run-l`` with ``signoff-7`` in the same way: at most 1.9 ps, worst +6.99 against +6.93 ps.
 
-What was not run
-----------------
+Release run
+-----------
 
-- ``make signoff`` under ``--release`` on release 1.1, which cannot pass while the clock slew item is
-  open. A clean checkout was built to the own checks for it (``signoff-8``), and its sign-off command was
-  not started.
-- The DRC windows: the complete run drew its own 126, and six draws on the same GDS together ran 382 of
-  630 (``runs/drc_draws_1_1.rst``).
+(signoff-10 pending)

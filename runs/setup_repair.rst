@@ -9,20 +9,20 @@ by the cell whose net they buffer. Each fix is in the commit named in ``runs/REA
 Results
 -------
 
-==================================================== ======================= ======================
-Figure                                               1.0 (``route-10``)       1.1 (``run-l``)
-==================================================== ======================= ======================
-Synthesis estimate of the worst path                 -83.5 ps                 +0.2 ps
-Synthesized cells                                    110,008                  109,146
-Placed worst slack before repair                     -66.2 ps                 -35.0 ps
-Placed total negative slack                          -20,524 ps               -1,133 ps
-Setup and slew repair cells                          13,610                   7,614
-of them on the scan_en tree                          2,946                    580
-Clock tree cells                                     1,552                    1,542
-Port buffers                                         357 (BUFx2)              354 (BUFx4)
-Standard cells after routing                         137,205                  120,424
-Flow setup at SS after the ECO                       +6.9 ps                  +20.6 ps
-==================================================== ======================= ======================
+==================================================== ================== ================== ==================
+Figure                                               1.0 (``route-10``)  ``run-l``          1.1 (``run-r``)
+==================================================== ================== ================== ==================
+Synthesis estimate of the worst path                 -83.5 ps           +0.2 ps            +0.2 ps
+Synthesized cells                                    110,008            109,146            109,146
+Placed worst slack before repair                     -66.2 ps           -35.0 ps           -35.0 ps
+Placed total negative slack                          -20,524 ps         -1,133 ps          -1,133 ps
+Setup and slew repair cells                          13,610             7,614              7,916
+of them on the scan_en tree                          2,946              580                614
+Clock tree cells                                     1,552              1,542              1,456
+Port buffers                                         357 (BUFx2)        354 (BUFx4)        354 (BUFx4)
+Standard cells after routing                         137,205            120,424            119,744
+Flow setup at SS after the ECO                       +6.9 ps            +20.6 ps           +19.2 ps
+==================================================== ================== ================== ==================
 
 Synthesis built the whole core for a slower clock
 -------------------------------------------------
@@ -110,7 +110,8 @@ Run          Change                                                       Placed
 ``run-i``    placer's inverter pairs removed, BUFx4 port buffers          -37.4     7,268    3,101
 ``run-j``    port buffers at their pins, hold at global route 0 ps        -35.0     7,614    3,878
 ``run-k``    test modes in the ECO stage                                  -35.0     7,614    3,896
-``run-l``    ECO setup aimed at 20 ps (release 1.1)                       -35.0     7,614    3,897
+``run-l``    ECO setup aimed at 20 ps (first 1.1 candidate)               -35.0     7,614    3,897
+``run-r``    clock trees built inside the regions (release 1.1)           -35.0     7,916    3,408
 ============ ============================================================ ========= ======== ========
 
 The counts move by up to 1,500 cells between placements that differ only a little (``run-b`` and

@@ -8,67 +8,69 @@ to the full-resolution resampler. Two lanes take one pixel per cycle each, so a 
 cycles and nine iterations fit one 1.04 ms subframe. Thirteen `fakeram_256x128` macros hold the moving
 band and the reference strip.
 
-![Routed layout of release 1.1 candidate (run-l)](runs/hsinchu_reg_routed.png)
+![Routed layout of release 1.1 (run-r)](runs/hsinchu_reg_routed.png)
 
 ## Releases
 
 | Release | Commit | Layout run | Sign-off | What changed |
 |---|---|---|---|---|
 | 1.0 | `8399e5b` | `route-10` | `signoff-5`, SIGNOFF PASS under `--release` | First release (`runs/release_signoff.rst`) |
-| 1.1 candidate | `3c4a69a` | `run-l` | `signoff-7` with `--record`: SIGNOFF FAIL on clock slew at TT (10 flops at 60.73 ps against 60); not signed off | Same RTL, function, outline, floorplan and pin-out; fewer repair cells, the capture mode timed, the pin-out fixed (below) |
+| 1.1 | `a64e54b` (flow), `9aede56` (record figures) | `run-r` | `signoff-9` with `--record`: SIGNOFF PASS; `signoff-10` under `--release`: see `runs/release_1_1.rst` | Same RTL, function, outline, floorplan and pin-out; fewer repair and hold cells, capture mode, clock trees inside the regions |
 
-Release 1.0 stays the signed-off release. The 1.1 candidate is the routed design of run `run-l`, which
-a clean checkout rebuilds byte for byte. Its complete sign-off run with `--record`, `signoff-7`, passed 27
-checks and failed one: ten flops behind the first coefficient entry's clock gate see a clock slew of
-60.73 ps at TT against the specification's 60 ps. That item stands in `signoff/pending`, so `make signoff`
-under the release bars was not run, and 1.1 is not signed off (`runs/release_1_1.rst`). The project's
-own checks passed on the same build. Between 1.0 and 1.1 the RTL did not change. What changed:
+Release 1.1 is the routed design of run `run-r`, which a clean checkout rebuilds byte for byte. Its
+complete sign-off run with `--record`, `signoff-9`, gave SIGNOFF PASS with 28 checks passed, and the
+project's own checks passed on the same build (`runs/release_1_1.rst`). A first candidate, `run-l`,
+failed the register clock slew at TT on ten flops (60.73 ps against 60); its cause and fix are in
+`runs/clock_tree_regions.rst`. Between 1.0 and 1.1 the RTL did not change. What changed:
 
 - Hold repair: the scan chains are stitched again leaf by leaf after the clock tree, each SRAM is clocked
   30 ps ahead of its drivers, and hold is repaired to the margin that the flow's correlation with sign-off
-  needs. 13,945 hold buffers became 3,897 (`runs/hold_repair.rst`).
+  needs. 13,945 hold buffers became 3,408 (`runs/hold_repair.rst`, `runs/clock_tree_regions.rst`).
 - Setup repair: synthesis no longer builds the core for a slower clock (its estimate mis-timed the reset
   bound), `scan_en` is no longer timed at the core period, the tree stage removes the placer's own
   buffers, the port buffers are BUFx4 at their pins, and the ECO stage aims setup at 20 ps. 13,610 repair
-  cells became 7,614, and placed slack before repair went from -66.2 to -35.0 ps
+  cells became 7,916, and placed slack before repair went from -66.2 to -35.0 ps
   (`runs/setup_repair.rst`).
+- Clock trees: the tree stage lifts the floorplan's two regions while the tree is built, so the trees
+  behind the register file's and the coefficient unit's clock gates stand beside their registers; repair
+  buffers inside a region join it. Register clock slew at TT 31.4 ps (`runs/clock_tree_regions.rst`).
 - The pin-out is fixed: every pin is placed from a table written from the 1.0 database, and `make
   check-pins` holds the abstract to it (`runs/pin_table.rst`). 1.1's LEF pins equal 1.0's.
 - The capture cycle (`scan_en` low, `test_mode` high) is a sign-off mode, and the ECO stage times and
   repairs both test modes (`runs/capture_mode.rst`).
 - The FF timing view's session agrees with sign-off (`runs/ff_view.rst`).
 - CI prints its step times and passed in 28.6 minutes (`runs/ci_time.rst`).
-- Six more DRC draws on 1.1's GDS ran 382 of the 630 windows (`runs/drc_draws_1_1.rst`).
+- DRC draws on 1.1's GDS are counted window by window (`runs/drc_draws_1_1.rst`).
 
 ## Targets and results
 
-Figures are from the runs named in the last column (see `runs/README.rst`). `signoff-7` is the complete
-run of the sign-off command with `--record` on the routed design of `run-l` (commit `3c4a69a`), whose DEF
-and GDS a clean checkout rebuilds byte for byte. Timing is sign-off's, on extracted parasitics. Figures
-through the SRAMs rest on their typical-only timing view and the 3 mW taken for each, so they are
-estimates.
+Figures are from the runs named in the last column (see `runs/README.rst`). `signoff-9` is the complete
+run of the sign-off command with `--record` on the routed design of `run-r`, from a clean checkout at
+`5b83cce`, whose DEF and GDS equal the working build's byte for byte. Timing is sign-off's, on extracted
+parasitics. Figures through the SRAMs rest on their typical-only timing view and the 3 mW taken for
+each, so they are estimates.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 1.35 GHz (741 ps) at SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty | setup slack +18.1 ps (estimate), on the port path from `rst_n` to `coef_valid` | `signoff-7` |
-| Hold at FF, 8 ps uncertainty | +6.9 ps in `func`, `shift` and `capture` | `signoff-7` |
-| Fabric clock 400 MHz, 75 ps setup uncertainty | met, in the same check | `signoff-7` |
-| Scan shift and capture at 100 MHz | setup +401.3 ps at SS, hold +6.9 ps at FF in each | `signoff-7` |
-| Register clock slew at most 60 ps | **missed**: 60.73 ps at TT on 10 of 21,866 flops (`u_coef_out.g_entry[0]`) | `signoff-7` |
-| Port budgets: streams 300 ps, coefficients 330 ps, AHB-Lite 1.25 ns | met (`sdc`, `constrained`, `clocks`); port skew 15.9 ps at SS against 37.1 ps | `signoff-7` |
-| Outline 3:2 at 63% starting utilization, fixed at RTL freeze | core 294.300 x 196.290 um (1.499); die 298.620 x 200.610 um, 59,906.2 um2 (goal 59,905 to 59,907) | frozen at `4db6ee2`, `signoff-7` |
-| Edges: streams west, coefficients east, AHB-Lite north; pin-out of 1.0 | met (`make check-floorplan`, `make check-pins`) | `run-l` |
-| Signal on M1 to M7, a third of M7 reserved, M8 and M9 for power | 1,568 of 4,666 M7 tracks reserved (33.6%), none used (`make m7-reserve`); no signal above M7 | `run-l` |
-| SLVT at most 28% of cells | 10.47% (`make vt-mix`) | `run-l` |
-| Static IR drop at most 3% per rail, each SRAM at 3 mW | 1.51% VDD, 1.49% VSS (estimate) | `signoff-7` |
+| Core clock 1.35 GHz (741 ps) at SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty | setup slack +25.4 ps (estimate), from `u_input.ref_word_index[2]` to `u_ref_strip.word_queue[1][99]` | `signoff-9` |
+| Hold at FF, 8 ps uncertainty | +8.3 ps in `func`, `shift` and `capture` | `signoff-9` |
+| Fabric clock 400 MHz, 75 ps setup uncertainty | met, in the same check | `signoff-9` |
+| Scan shift and capture at 100 MHz | setup +413.1 ps at SS, hold +8.3 ps at FF in each | `signoff-9` |
+| Register clock slew at most 60 ps | 31.4 ps at TT, worst of 21,866 flops | `signoff-9` |
+| Port budgets: streams 300 ps, coefficients 330 ps, AHB-Lite 1.25 ns | met (`sdc`, `constrained`, `clocks`); port skew 8.5 ps at SS against 37.1 ps | `signoff-9` |
+| Outline 3:2 at 63% starting utilization, fixed at RTL freeze | core 294.300 x 196.290 um (1.499); die 298.620 x 200.610 um, 59,906.2 um2 (goal 59,905 to 59,907) | frozen at `4db6ee2`, `signoff-9` |
+| Edges: streams west, coefficients east, AHB-Lite north; pin-out of 1.0 | met (`make check-floorplan`, `make check-pins`) | `run-r` |
+| Signal on M1 to M7, a third of M7 reserved, M8 and M9 for power | 1,568 of 4,666 M7 tracks reserved (33.6%), none used (`make m7-reserve`); no signal above M7 | `run-r` |
+| SLVT at most 28% of cells | 7.80% (`make vt-mix`) | `run-r` |
+| Static IR drop at most 3% per rail, each SRAM at 3 mW | 1.56% VDD, 1.72% VSS (estimate) | `signoff-9` |
 | Iteration turnaround at most 360 cycles | 222 cycles (`FIGURE turnaround_cycles`) | testbench `workload` |
 | Nine iterations a subframe with two lanes | 9.13 (320 cycles a row) | testbench `workload` |
-| Register file flops under 15% of the core | 1.97% | `make rf-report`, `run-l` |
-| Worst slack of each register-file port | setup at SS: reads +141.0 to +214.2 ps, writes +69.2 to +276.7 ps; hold at FF: reads +29.3 to +56.3 ps, writes +44.1 to +60.8 ps | `make rf-report`, `run-l` |
-| About 85,000 placed cells | 120,411 standard cells after routing (109,133 synthesized) | `signoff-7` |
-| Placed worst slack within about 5% of the period before repair | -35.0 ps | `run-l` |
+| Register file flops under 15% of the core | 1.97% | `make rf-report`, `run-r` |
+| Worst slack of each register-file port | setup at SS: reads +146.4 to +207.9 ps, writes +49.1 to +277.4 ps; hold at FF: reads +35.9 to +59.6 ps, writes +42.7 to +54.0 ps | `make rf-report`, `run-r` |
+| About 85,000 placed cells | 119,731 standard cells after routing (109,133 synthesized) | `signoff-9` |
+| Placed worst slack within about 5% of the period before repair | -35.0 ps | `run-r` |
 
-Power on the `workload` run at TT is 147.8 mW, of which 88.6 mW is in the SRAMs and 59.3 mW in the
+Power on the `workload` run at TT is 146.6 mW, of which 88.6 mW is in the SRAMs and 58.0 mW in the
 standard cells (estimate, from the SRAMs' typical-only Liberty view); release 1.0 had 149.3 mW and
 60.9 mW.
 
@@ -135,23 +137,20 @@ tools and the ASAP7 platform.
 
 ## Closed and open
 
-Closed for 1.1 (each with its record in `runs/`): the hold buffers (3,897 against a target of 4,000, 720 on
-scan inputs against 1,000), the setup and slew repair cells (7,614 against 8,000), the placed slack before
-repair (-35.0 ps against -37 ps), the placed cells (120,411 against 125,000), the fixed pin-out, the FF
+Closed for 1.1 (each with its record in `runs/`): the hold buffers (3,408 against a target of 4,000, 645 on
+scan inputs against 1,000), the setup and slew repair cells (7,916 against 8,000), the placed slack before
+repair (-35.0 ps against -37 ps), the placed cells (119,731 against 125,000), the fixed pin-out, the FF
 view's agreement with sign-off, the capture mode, the CI step times (28.6 minutes in `ci-10`), power
-(147.8 mW against 149.3) and sign-off setup (+18.1 ps against 1.0's +12.9).
+(146.6 mW against 149.3; standard cells 58.0 against 60.9 mW), sign-off setup (+25.4 ps against 1.0's
++12.9) and the register clock slew that the first candidate missed (31.4 ps at TT).
 
 Open:
 
-- Release 1.1 is not signed off: `signoff-7` fails the register clock slew at TT on ten flops of
-  `u_coef_out.g_entry[0]` (60.73 ps against 60 ps). Their clock leaf stands 43 um from the middle of its
-  registers, at the edge of the coefficient unit's region. One fix, moving such leaf buffers to their
-  registers in the ECO stage, was tried in the flow and did not bring them under 58 ps at SS; no second
-  attempt was made. `make signoff` under the release bars was therefore not run on 1.1.
-- The DRC windows: six draws on 1.1's GDS ran 382 of 630 windows (60.6%), 51 of the 211 over the SRAMs,
-  against 90%. Each draw takes about 25 minutes, and each added fewer new windows than the one before.
-- Hold at FF fell from +9.3 to +6.9 ps, by design of the correlated margin. The hold buffers on flop data
-  inputs rose from 1,331 to 2,518, mostly behind clock gates whose branches arrive late.
+- The DRC windows: the draws on 1.1's GDS have not reached 90% of the 630 windows
+  (`runs/drc_draws_1_1.rst`, own row in `signoff/pending`). Each draw takes about 25 minutes and runs 126
+  windows, of which only 4 to 11 lie over the SRAMs, which are a third of the die.
+- Hold at FF is +8.3 ps against 1.0's +9.3 ps, by design of the correlated margin. The hold buffers on
+  flop data inputs rose from 1,331 to 2,120 (not traced further).
 - The design holds about 120,000 placed standard cells against the specification's 85,000. One lane
   would come nearer but cannot meet the nine iterations a subframe (`runs/trial_synthesis.rst`).
 - Mutant survivors: the six of `signoff-3` are argued equivalent (`runs/mutant_survivors.rst`). Of the
