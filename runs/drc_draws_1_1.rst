@@ -1,7 +1,83 @@
 DRC draws on release 1.1
 ========================
 
-Release 1.1's routed design (layout run ``run-k``, GDS sha256 beginning
+Release 1.1 is the routed design of ``run-r`` (GDS sha256 beginning ``ca8777201ca00dfc``), which
+clean checkouts rebuilt byte for byte for ``signoff-9`` and ``signoff-10``. The draws on it are below.
+The six draws on the first candidate's GDS (``run-k``), which no longer is the release, follow under
+their own heading with the description of the check and of ``scripts/drc_coverage.py``.
+
+Draws on release 1.1 (``run-r``)
+--------------------------------
+
+Fourteen draws ran on the working build's GDS, each in its own output folder, at most two at a time
+beside the record and release sign-off runs::
+
+    signoff run signoff/hsinchu_reg.toml --only drc --seed N -j 4 --out build/signoff-drc-N
+
+Seeds 27 to 29 came first, then 21 to 26 again, then 30 to 34. Each took 21 to 27 minutes. The record
+run ``signoff-9`` drew its own 126 windows. A seed draws nearly the same windows on any GDS: seed 21
+drew 125 of the same 126 windows on ``run-k`` and on ``run-r``.
+
+================= ==== ======= ======= =============== ===== ========= ======== ======
+Run               Seed Windows Judged  Stock markers   New   Union     Coverage Over
+                       drawn   viol.   (rules)         win.  (windows)          SRAMs
+================= ==== ======= ======= =============== ===== ========= ======== ======
+drc-27            27   126     0       80,938 (14)     126   126       20.0%    10
+drc-28            28   126     0       84,749 (16)     85    211       33.5%    21
+drc-29            29   126     0       81,548 (15)     66    277       44.0%    28
+drc-21            21   126     0       82,355 (15)     44    321       51.0%    33
+drc-22            22   126     0       80,889 (15)     39    360       57.1%    42
+drc-23            23   126     0       78,727 (16)     20    380       60.3%    51
+drc-24            24   126     0       81,183 (16)     14    394       62.5%    54
+drc-25            25   126     0       81,718 (15)     16    410       65.1%    60
+``signoff-9``     rec. 126     0       80,651 (14)     20    430       68.3%    68
+drc-26            26   126     0       80,877 (14)     6     436       69.2%    71
+drc-30            30   126     0       83,662 (15)     5     441       70.0%    75
+drc-31            31   126     0       81,023 (16)     5     446       70.8%    76
+drc-32            32   126     0       84,656 (14)     3     449       71.3%    76
+drc-33            33   126     0       81,227 (14)     5     454       72.1%    79
+drc-34            34   126     0       84,079 (16)     8     462       73.3%    84
+================= ==== ======= ======= =============== ===== ========= ======== ======
+
+No draw found a judged violation. The union holds 462 of the 630 windows (73.3%): 84 of the 211
+windows over the SRAMs (39.8%) and 378 of the other 419 (90.2%). The last five draws added 3 to 8
+windows each. A draw holds only 4 to 11 windows over the SRAMs, which are a third of the die, and most
+of the windows it adds are ones it has already drawn, so the 90% aimed at (567 windows) would need
+many more draws than the time left; the scheduler of the draws was stopped after ``drc-34``. The map
+of the union (``--map``, top row first, ``#`` run, ``.`` not run, ``S`` and ``s`` the same over an
+SRAM)::
+
+     20 .############################.
+     19 ##############################
+     18 ##############################
+     17 ###sss####sss#######SsS#######
+     16 .#Ssss####SSs######SssS#######
+     15 ##SSss####sSs######SssS#######
+     14 ##SssS####Sss######ssSS#######
+     13 ##sssS####sss######SssS#######
+     12 ##SsSs####Sss######ssss#######
+     11 ##SSsS####sss######sSsS#######
+     10 ##Ssss####sss######SsSS#######
+      9 ##SsSs###.sss######SSsS#######
+      8 ##SSSS#SS#sss######SsSS#######
+      7 .#SssS#Ss#Sss######ssSs#..##..
+      6 ##SssS#sS#sSs######SSss.#.####
+      5 ##Ssss#SS#Sss######SssS...####
+      4 ##Ssss#ss#sss######Ssss.#.#.#.
+      3 ##Ssss#SS#ssS######Ssss#...###
+      2 ##Ssss#sS.sSs######SssS....##.
+      1 ##SSSS#ss#sss######SsSs.......
+      0 ##.sSS#s##sSs#####.#sss#.....#
+
+Of the 41 other windows never run, 33 lie in the lower right (columns 23 to 29, rows 0 to 7), where the
+coefficient unit's region is, 6 on the die's edge and 2 elsewhere. The windows over the SRAMs hold only the macros'
+LEF pins and the wires above them, because the macros are black boxes. The coverage row in
+``signoff/pending`` gives the figure.
+
+Draws on the first candidate's GDS (``run-k``)
+----------------------------------------------
+
+The first candidate's routed design (layout run ``run-k``, GDS sha256 beginning
 ``548e4fa7442e78f1``) was drawn six times by the sign-off command's DRC
 check. The check cuts the die (298.620 x 200.610 um) into 630 windows,
 30 across by 21 up, of 9.954 x 9.553 um, and runs the deck on 126 of them.
@@ -15,7 +91,7 @@ runs on the same machine. The GDS was read only, and its
 checksum was the same after the last draw.
 
 Placing the windows
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 ``scripts/drc_coverage.py`` takes the output folders in run order and
 places every window GDS that the command leaves in ``drc/``. The window
@@ -49,8 +125,8 @@ Good window GDS, no ``report.json``                 ``FAIL .../report.json: no d
 One V1 shape across a grid line at 9.95 um          ``FAIL .../window0.gds x: via extent 9.900 to 10.000 um fits 2 grid positions``
 =================================================== ==========================================================
 
-Results
--------
+Results on ``run-k``
+~~~~~~~~~~~~~~~~~~~~
 
 Every draw passed its three items (the GDS held to the database for wires
 and cells, then the deck's 258 rules) with no judged violation. The
@@ -113,8 +189,8 @@ left (``#`` run, ``.`` not run, ``S`` and ``s`` the same over an SRAM)::
       1 ##SSSS#ss#sss######ssss.......
       0 ...sSs#s#.sSs#####.#sss..#....
 
-Not run
--------
+Not run on ``run-k``
+~~~~~~~~~~~~~~~~~~~~
 
 The draws stopped at 60.6%, short of the 90% (567 windows) that was
 aimed at, because the time for them ran out. Seed 27 was not started,
