@@ -242,9 +242,9 @@ command on the routed design of the run named.
      - not kept
      - not read
      - 37,400, core 57,768
-   * - ``run-r``, ``signoff-quick-r``
-     - ``a64e54b``
-     - regions lifted while the tree is built; ECO, GDS, views, ``--only clocks,slack`` (every item but the stale pending row passed)
+   * - ``run-r``, ``signoff-quick-r``, ``signoff-9``, ``signoff-10``
+     - ``a64e54b``; clean checkouts at ``5b83cce`` and ``9aede56``
+     - regions lifted while the tree is built; ECO, GDS, views, ``--only clocks,slack`` (every item but the stale pending row passed), record sign-off (PASS), release sign-off (PASS)
      - -35.0 / +19.2
      - -1,133 / 0
      - +8.4
@@ -281,6 +281,7 @@ ci-8      ``6aa065d``  passed, every step, timed, beside other runs             
 ci-9      ``6b187e8``  passed, every step, one step graph, beside other runs        33.1 min
 ci-10     ``3a9183e``  passed, every step, sign-off split in two, three modes        28.6 min
 ci-11     ``ad4ad36``  passed, every step, the 1.1 candidate, nothing else running     25.6 min
+ci-12     ``1db866e``  passed, every step, release 1.1, beside ``signoff-10``          23.8 min
 ========= ============ ============================================================ =========
 
 ``ci-4`` to ``ci-6`` ran beside a complete sign-off run (``signoff-4`` or
@@ -289,7 +290,7 @@ longer than ``ci-6``, so the spread between runs is several minutes and
 the 30-minute aim is not met reliably. The log has no step times, so
 where the spread comes from was not found. ``ci-4`` led to keeping the sign-off command's twelve
 runs in ``design.json`` and ``ci-5`` to stamps written through a file of
-each process's own. ``ci-8`` to ``ci-11`` are recorded in ``ci_time.rst``
+each process's own. ``ci-8`` to ``ci-12`` are recorded in ``ci_time.rst``
 with their step times.
 
 Records

@@ -224,10 +224,15 @@ stay off the path.
 and passed in 25.6 minutes (1,537 s). Its critical path was synthesis and the layout stages (5.5 minutes)
 and ``signoff-slack`` (1,209 s).
 
+``ci-12`` ran at ``1db866e``, release 1.1 (``run-r``), from a clean clone with an empty ``HOME``, while
+the release sign-off run ``signoff-10`` was in its mutant check on the same machine. It passed every step
+in 23.8 minutes (1,427 s); its critical path was synthesis and the layout stages (5.8 minutes) and
+``signoff-slack`` (1,079 s).
+
 What is left
 ------------
 
-- ``ci-10`` and ``ci-11`` met the aim with 1.4 and 4.4 minutes to spare. The slack half is
+- ``ci-10``, ``ci-11`` and ``ci-12`` met the aim with 1.4, 4.4 and 6.2 minutes to spare. The slack half is
   bound by the sign-off command's own limit of three timing runs at once,
   which no core count changed, and each mode the limits add costs it about
   400 s.

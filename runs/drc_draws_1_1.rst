@@ -9,7 +9,7 @@ their own heading with the description of the check and of ``scripts/drc_coverag
 Draws on release 1.1 (``run-r``)
 --------------------------------
 
-Fourteen draws ran on the working build's GDS, each in its own output folder, at most two at a time
+Fourteen draws ran on the working build's GDS, each in its own output folder, at most three at a time
 beside the record and release sign-off runs::
 
     signoff run signoff/hsinchu_reg.toml --only drc --seed N -j 4 --out build/signoff-drc-N

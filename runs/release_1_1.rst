@@ -7,8 +7,8 @@ checkout at ``5b83cce`` with the locked files beside it, and gave SIGNOFF PASS: 
 six had nothing to judge. A clean checkout rebuilt the working build's DEF and GDS byte for byte (GDS
 sha256 beginning ``ca8777201ca00dfc``), and the project's own checks passed on the same build (chain
 list, scan shift, four-state reset, pin table, Vt mix, register file, M7 reservation, floorplan).
-``runs/signoff.csv`` holds its figures. The run under the release bars, ``signoff-10``, is recorded
-below.
+``runs/signoff.csv`` holds its figures. The run under the release bars, ``signoff-10``, gave SIGNOFF
+PASS and is recorded at the end.
 
 The first candidate, ``run-l``
 ------------------------------
@@ -90,4 +90,24 @@ compared ``run-l`` with ``signoff-7`` in the same way: at most 1.9 ps, worst +6.
 Release run
 -----------
 
-(signoff-10 pending)
+``signoff-10`` was ``make signoff`` from a clean checkout at ``9aede56``, with the locked files beside
+it. The checkout rebuilt the same DEF and GDS again (GDS sha256 beginning ``ca8777201ca00dfc``), the
+project's own checks passed on that build before the sign-off command started (chain list and scan
+shift, four-state reset on the RTL and the netlist, pin table against the DEF and the LEF, Vt mix 7.80%,
+register file, M7 reservation, floorplan), and the command gave under ``--release``::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS hsinchu_reg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equalled ``signoff-9``'s in ``runs/signoff.csv``. The only row in ``signoff/pending`` is
+the project's own DRC coverage row, which the command does not read (``runs/drc_draws_1_1.rst``).
+
+What was not run
+----------------
+
+- DRC on every window: fourteen draws and the record run together ran 462 of the 630 windows (73.3%)
+  against the 90% aimed at (``runs/drc_draws_1_1.rst``). The release run's own draw added none.
+- The hold buffers on flop data inputs (2,120 against 1.0's 1,331) were counted but not traced to their
+  paths.
+- Release 1.0 was not rebuilt from its commit in this work; ``runs/release_signoff.rst`` records its
+  last clean rebuild.

@@ -15,11 +15,13 @@ band and the reference strip.
 | Release | Commit | Layout run | Sign-off | What changed |
 |---|---|---|---|---|
 | 1.0 | `8399e5b` | `route-10` | `signoff-5`, SIGNOFF PASS under `--release` | First release (`runs/release_signoff.rst`) |
-| 1.1 | `a64e54b` (flow), `9aede56` (record figures) | `run-r` | `signoff-9` with `--record`: SIGNOFF PASS; `signoff-10` under `--release`: see `runs/release_1_1.rst` | Same RTL, function, outline, floorplan and pin-out; fewer repair and hold cells, capture mode, clock trees inside the regions |
+| 1.1 | `9aede56` | `run-r` | `signoff-10`, SIGNOFF PASS under `--release` (record run `signoff-9`) | Same RTL, function, outline, floorplan and pin-out; fewer repair and hold cells, capture mode, clock trees inside the regions |
 
 Release 1.1 is the routed design of run `run-r`, which a clean checkout rebuilds byte for byte. Its
-complete sign-off run with `--record`, `signoff-9`, gave SIGNOFF PASS with 28 checks passed, and the
-project's own checks passed on the same build (`runs/release_1_1.rst`). A first candidate, `run-l`,
+complete sign-off run with `--record`, `signoff-9`, gave SIGNOFF PASS with 28 checks passed, and
+`make signoff` from a clean checkout at `9aede56`, `signoff-10`, gave SIGNOFF PASS under the release bars
+with 29 checks passed; the project's own checks passed on the same builds (`runs/release_1_1.rst`). Both
+releases are signed off; 1.1 replaces 1.0 on the same outline and pin-out. A first candidate, `run-l`,
 failed the register clock slew at TT on ten flops (60.73 ps against 60); its cause and fix are in
 `runs/clock_tree_regions.rst`. Between 1.0 and 1.1 the RTL did not change. What changed:
 
@@ -39,7 +41,7 @@ failed the register clock slew at TT on ten flops (60.73 ps against 60); its cau
 - The capture cycle (`scan_en` low, `test_mode` high) is a sign-off mode, and the ECO stage times and
   repairs both test modes (`runs/capture_mode.rst`).
 - The FF timing view's session agrees with sign-off (`runs/ff_view.rst`).
-- CI prints its step times and passed in 28.6 minutes (`runs/ci_time.rst`).
+- CI prints its step times; it passed in 28.6 minutes in `ci-10` and 23.8 minutes on 1.1 in `ci-12` (`runs/ci_time.rst`).
 - DRC draws on 1.1's GDS are counted window by window (`runs/drc_draws_1_1.rst`).
 
 ## Targets and results
@@ -140,7 +142,7 @@ tools and the ASAP7 platform.
 Closed for 1.1 (each with its record in `runs/`): the hold buffers (3,408 against a target of 4,000, 645 on
 scan inputs against 1,000), the setup and slew repair cells (7,916 against 8,000), the placed slack before
 repair (-35.0 ps against -37 ps), the placed cells (119,731 against 125,000), the fixed pin-out, the FF
-view's agreement with sign-off, the capture mode, the CI step times (28.6 minutes in `ci-10`), power
+view's agreement with sign-off, the capture mode, the CI step times (23.8 minutes in `ci-12`), power
 (146.6 mW against 149.3; standard cells 58.0 against 60.9 mW), sign-off setup (+25.4 ps against 1.0's
 +12.9) and the register clock slew that the first candidate missed (31.4 ps at TT).
 
