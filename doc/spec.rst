@@ -636,9 +636,10 @@ reset only so that a reset's assertion stops a transfer at once. At the
 release of ``hresetn`` no data phase is in progress and ``irq`` is still
 held low by the synchronized reset, and at the release of ``rst_n`` the
 units are still in synchronous reset with their handshakes low. The
-constraints therefore take the paths from ``rst_n`` and ``hresetn`` to
-these outputs as false paths, because the AHB budgets leave no time for
-the gate otherwise.
+constraints therefore give the paths from ``rst_n`` and ``hresetn`` one
+period of their own domain's clock as a maximum delay in place of a
+clocked input budget, and cut their hold checks, because the AHB budgets
+leave no time for the gate otherwise.
 
 The address-phase registers reset on the raw ``hresetn`` and sample
 whenever ``hready`` is high, even while the synchronized reset is still
