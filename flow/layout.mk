@@ -243,3 +243,15 @@ hold-correlation: $(ROUTED_ODB)
 	$(call pnr_script,scripts/hold_correlation.tcl,INPUT_ODB=$(abspath $(ROUTED_ODB)) CLOCK_TREE_BUILT=1 \
 	    CORRELATION_SPEF=$(abspath $(ROUTED_SPEF)) SIGNOFF_TSV=$(abspath $(SIGNOFF_RUN))/timing/func/FF/sta.tsv \
 	    CORRELATION_REPORT=$(abspath $(BUILD_DIR))/hold_correlation.txt,$(LAYOUT_DIR)/logs/hold_correlation.log)
+
+# Hold buffers on register data inputs, traced to the paths they delay in the flow's three modes
+# Writes build/DESIGN/hold_trace.txt, one line per endpoint, and prints the summary and the stage that placed
+# the traced buffers.
+.PHONY: hold-trace
+hold-trace: $(ROUTED_ODB)
+	@mkdir -p $(LAYOUT_DIR)/logs
+	$(call pnr_script,scripts/hold_trace.tcl,INPUT_ODB=$(abspath $(ROUTED_ODB)) CLOCK_TREE_BUILT=1 \
+	    TRACE_SPEF=$(abspath $(ROUTED_SPEF)) TRACE_REPORT=$(abspath $(BUILD_DIR))/hold_trace.txt,$(LAYOUT_DIR)/logs/hold_trace.log)
+	@grep '^trace' $(LAYOUT_DIR)/logs/hold_trace.log
+	$(PYTHON_EXE) scripts/hold_stages.py --trace $(BUILD_DIR)/hold_trace.txt cts=$(LAYOUT_DIR)/4_cts.def \
+	    route=$(LAYOUT_DIR)/5_route.def eco=$(LAYOUT_DIR)/6_eco.def
