@@ -287,7 +287,11 @@ top-level testbench, and layout runs by the names in the run table
        needs, on extracted wires in the ECO stage.
      - ``run-l``: 3,897 hold buffers, 720 on scan inputs, 13 on SRAM inputs
        (``runs/hold_repair.rst``); release 1.1, ``run-r``: 3,408, 645 and 60
-       (``runs/clock_tree_regions.rst``); ``corr-10``; ``make scan-shift``
+       (``runs/clock_tree_regions.rst``); ``corr-10``; ``make scan-shift``;
+       ``trace-10`` and ``trace-11`` (``make hold-trace``): the 2,120 buffers
+       on flop data inputs come mostly from the padding of the repair at
+       global route, and 1,481 of them sit on paths that keep 4 ps without
+       them; not removed in 1.1
    * - P2
      - Release 1.0 held 13,610 setup and slew repair cells, and its placed
        worst slack before repair was -66.2 ps against the trial netlist's

@@ -100,11 +100,69 @@ shows meeting alone. Most hold buffers are now placed at global route, after set
 ECO stage adds few (160 in ``run-l``). Putting the global-route margin at -2 ps instead (``run-i``) moved
 2,479 buffers into the ECO stage, whose own routing then took 5 ps of setup back.
 
+Hold buffers on flop data inputs
+--------------------------------
+
+The data-input hold buffers rose from 1,331 in 1.0 to 2,120 in 1.1 while every other class fell. ``make
+hold-trace`` (``scripts/hold_trace.tcl`` and ``scripts/hold_stages.py``) follows each chain of hold
+buffers that drives a register's D pin back to the cell or port ahead of it. On the ECO stage's database
+and extraction it times the earliest path into the D pin at both corners, in the flow's constraints and in
+the capture and shift modes as the ECO stage reads them, and keeps the mode and corner where the path
+would have the least slack without the chain's delay (slack less the delay from the chain's first input
+to the D pin, an estimate that leaves the loads as they are). It then names the stage whose DEF first
+holds each buffer. Run ``trace-11`` is ``make hold-trace`` on the working build of ``run-r`` (whose
+``6_eco`` DEF is identical to that of ``signoff-10``'s clean checkout); run ``trace-10`` is the same
+script on ``rebuild-10``, release 1.0 rebuilt from its commit, with that commit's ``constraints/flow.sdc``.
+
+========================================================= ==================== =====================
+Figure                                                    1.0 (``trace-10``)   1.1 (``trace-11``)
+========================================================= ==================== =====================
+Register D pins behind a hold chain                       930                  1,114
+Hold buffers on those chains                              1,331                2,120
+Mode of the lowest slack without the chain                func 898, capture 32 func 1,113, capture 1
+Corner of it                                              FF for all           FF for all
+Startpoint a register / an input port                     903 / 27             950 / 164
+Median chain delay                                        11.8 ps              20.8 ps
+Median slack without the chain                            +13.6 ps             +14.7 ps
+Endpoints keeping 4 ps or more without the chain          827                  922
+Buffers placed behind the tree / at global route / by ECO 315 / 747 / 269      289 / 1,777 / 54
+Of those, on chains their path needs (under 4 ps without) 104 / 147 / 4        159 / 479 / 1
+Required time less launch clock arrival, median           -0.9 ps              +1.8 ps
+The same, 90% and maximum                                 7.2 / 22.1 ps        7.9 / 13.5 ps
+========================================================= ==================== =====================
+
+No chain shares its nets with other loads beyond nine 1.1 endpoints (four buffers), so the slack without
+the chain is that of the path the chain was put on. By unit, 1.1's chains lie in ``u_csr`` (464
+endpoints, 936 buffers, median slack without them +11.7 ps), ``u_row_warp`` (222, 425), the lanes (144,
+256), ``u_mov_band`` (94, 230), ``u_input`` (119, 152), ``u_ref_strip`` (34, 54), ``u_reduce`` (20, 40)
+and ``u_solver`` (17, 27).
+
+What the trace shows:
+
+- The capture clock does not lead the launch clock by much: the required time less the launch clock's
+  arrival, which holds the capture clock's lead, the hold time and the 8 ps uncertainty, has a median of
+  1.8 ps. The earlier reading of this record, that the chains sit behind gated subtrees arriving later
+  than their launching flops, is not borne out by these figures.
+- Most of the buffers are not needed by the routed design in any mode: 922 of the 1,114 endpoints (1,481
+  of the 2,120 buffers) would keep the ECO stage's 4 ps margin without their chains, by the flow's timer.
+- 1,777 of the 2,120 were placed by the repair at global route. Its log of ``run-r`` shows 29 endpoints
+  missing hold there (worst -5.0 ps, total -46.9 ps) and 2,851 hold buffers inserted, of every class,
+  with the worst end at +8.4 ps after it. The router's repair pads ends that meet a margin of 0 or more
+  narrowly (described above), and on the global route's estimate the data paths read lower than on
+  the extracted wires.
+- 164 of 1.1's endpoints start at an input port, against 27 in 1.0: the flow's constraints take the input
+  ports' hold budgets 8 ps early since 1.1.
+
+So the cause is the padding of the repair at global route, on an estimate that reads hold lower than the
+extraction, not the clock tree. A later release could take out the chains whose path keeps the margin
+without them, on extracted wires in every mode (the ECO stage would then need to check setup and slew
+after each removal), or repair only the ends that miss at global route and let the ECO stage pad. The
+second was tried with a margin of -2 ps in ``run-i`` and moved 2,479 buffers into the ECO stage, whose
+own routing then took 5 ps of setup back. Neither was done for 1.1: it changes the layout, and release
+1.1 is signed off on ``run-r``.
+
 Not done
 --------
 
-The data-input and logic-gate hold buffers rose (1,331 to 2,518 and 411 to 646). They sit mostly on the
-core's result registers (``u_csr.u_core.hold_pose``, ``u_row_warp.sweep_pose``) and the input FIFOs,
-behind clock gates whose subtrees arrive later than their launching flops; the tree's balancing of gated
-branches was not changed. The correlation was measured on release 1.0 and is repeated on 1.1 in
-``runs/release_1_1.rst``.
+The logic-gate hold buffers rose too (411 to 583) and were not traced; the trace covers register D pins
+only. The correlation was measured on release 1.0 and is repeated on 1.1 in ``runs/release_1_1.rst``.

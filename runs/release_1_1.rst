@@ -102,12 +102,38 @@ register file, M7 reservation, floorplan), and the command gave under ``--releas
 Every figure equalled ``signoff-9``'s in ``runs/signoff.csv``. The only row in ``signoff/pending`` is
 the project's own DRC coverage row, which the command does not read (``runs/drc_draws_1_1.rst``).
 
+Release 1.0 rebuilt from its commit
+-----------------------------------
+
+Run ``rebuild-10`` is a clean clone of the repository checked out at release 1.0's commit ``8399e5b``,
+with an empty build folder, built by that commit's ``make views`` (synthesis, the layout with its ECO
+stage, the GDS and the hand-off views) in 9 min 3 s beside the DRC draws of this release. Nothing in the
+checkout was changed. It gave the figures of ``route-10``:
+
+================================================ ==================== ====================
+Figure                                           ``route-10``         ``rebuild-10``
+================================================ ==================== ====================
+Placed worst setup slack / TNS before repair     -66.2 / -20,524 ps   -66.2 / -20,524.3 ps
+Flow setup / hold after the ECO stage            +6.9 / +9.4 ps       +6.9 / +9.4 ps
+Global-route overflow (gcell edges), router DRC  319, 0               319, 0
+Design area                                      38,417 um2           38,417 um2
+Cells (unit report, SRAMs counted)               137,205              137,205
+Hold buffers / setup and slew repair cells       13,945 / 13,610      13,945 / 13,610
+================================================ ==================== ====================
+
+Then ``signoff run signoff/hsinchu_reg.toml --only slack -j 2`` of that commit's configuration passed its
+42 items with setup +12.9 ps and hold +9.3 ps (``figures: period_ns=0.741 setup_slack_ns=0.012862
+hold_slack_ns=0.009288``), the figures of ``signoff-5``. A first try of it with ``-j 4`` beside eight DRC
+draws was ended by the machine running out of memory and is not counted. The complete sign-off was not
+run on it, and its GDS was not compared with release 1.0's: the build folders of ``signoff-4`` and
+``signoff-5`` had been removed to free disk for the draws.
+
 What was not run
 ----------------
 
 - DRC on every window: fourteen draws and the record run together ran 462 of the 630 windows (73.3%)
   against the 90% aimed at (``runs/drc_draws_1_1.rst``). The release run's own draw added none.
-- The hold buffers on flop data inputs (2,120 against 1.0's 1,331) were counted but not traced to their
-  paths.
-- Release 1.0 was not rebuilt from its commit in this work; ``runs/release_signoff.rst`` records its
-  last clean rebuild.
+- The hold buffers on flop data inputs (2,120 against 1.0's 1,331) were traced later, on this release's
+  database (``trace-11`` in ``runs/hold_repair.rst``), and were not removed.
+- The complete sign-off of release 1.0 rebuilt from its commit (above: synthesis to views and the slack
+  check only).
