@@ -13,7 +13,8 @@
 # violation joins the union. Draws started by an earlier run of this script can be adopted (--adopt):
 # they are followed by their process and their report.
 #
-# The threshold is the given quantile of what the last screened draws would add to the present union,
+# The threshold is the given quantile of what the last screened draws that were not kept would add to the
+# present union,
 # and at least 1 (a fixed start value until five draws were screened). No draw starts once the union with the running draws reaches the target.
 # Every decision is appended to a CSV file.
 
@@ -73,7 +74,11 @@ def main():
     parser.add_argument("--log", required=True, help="CSV file the decisions are appended to")
     parser.add_argument("--adopt", nargs="*", type=int, default=[],
                         help="seeds of kept draws still running from an earlier run of this script")
+    parser.add_argument("--adopt-screens", nargs="*", type=int, default=[],
+                        help="seeds of draws being screened by an earlier run of this script")
     parser.add_argument("--waiting", type=int, default=6, help="most seeds waiting for a free place")
+    parser.add_argument("--screen-first", nargs="*", type=int, default=[],
+                        help="seeds to screen before --first-seed, such as those an earlier run left waiting")
     args = parser.parse_args()
 
     try:
@@ -121,6 +126,8 @@ def main():
             self.start = time.time()
             self.windows = None
             if pid is None:
+                # a stopped draw's folder may still hold what its last jobs wrote; signoff refuses such a folder
+                shutil.rmtree(self.folder, ignore_errors=True)
                 command = ["signoff", "run", args.config, "--only", "drc", "--seed", str(seed),
                            "-j", str(args.jobs), "--out", self.folder]
                 output = open(f"{self.folder}.log", "w")
@@ -158,8 +165,9 @@ def main():
                 return
             for _ in range(60):
                 if not self.running():
-                    return
+                    break
                 time.sleep(1)
+            # end the group's last jobs too, which outlive the run itself
             try:
                 os.killpg(self.pid, signal.SIGKILL)
             except ProcessLookupError:
@@ -189,8 +197,10 @@ def main():
     screening = {}   # seed -> Draw
     kept = {}        # seed -> Draw
     waiting = {}     # seed -> windows of a draw that met the threshold while every place was taken
-    history = []     # window sets of screened draws
+    history = []     # (seed, windows) of screened draws
+    taken = set()    # seeds kept or adopted, left out of the threshold
     next_seed = args.first_seed
+    first_queue = list(args.screen_first)
     failures = 0
 
     def running_windows():
@@ -207,7 +217,9 @@ def main():
     def threshold_now(present):
         if len(history) <= 5:
             return max(1, args.start_threshold)
-        recent = [len(h - present) for h in history[-args.history:]]
+        recent = [len(cells - present) for seed, cells in history if seed not in taken][-args.history:]
+        if not recent:
+            return max(1, args.start_threshold)
         return max(1, quantile(recent, args.quantile))
 
     def stop_all(*_):
@@ -233,7 +245,16 @@ def main():
             stop_all()
         draw.windows = cells
         kept[seed] = draw
+        taken.add(seed)
         record(seed, "adopted", len(cells))
+
+    for seed in args.adopt_screens:
+        pid = find_run(seed)
+        if pid is None:
+            print(f"FAIL seed {seed}: no running draw to adopt", file=sys.stderr)
+            stop_all()
+        screening[seed] = Draw(seed, pid)
+        record(seed, "adopted while screened")
 
     while True:
         stamp = os.stat(args.gds)
@@ -273,6 +294,7 @@ def main():
                 draw = Draw(seed)
                 draw.windows = cells
                 kept[seed] = draw
+                taken.add(seed)
                 record(seed, "started again and kept", len(cells), new, threshold)
             else:
                 record(seed, "no longer waiting", len(cells), new, threshold)
@@ -308,11 +330,12 @@ def main():
                 continue
             present = union | running_windows()
             new = len(cells - present)
-            history.append(cells)
+            history.append((seed, cells))
             threshold = threshold_now(present)
             if new >= threshold and len(kept) < args.running:
                 draw.windows = cells
                 kept[seed] = draw
+                taken.add(seed)
                 record(seed, "kept", len(cells), new, threshold)
             else:
                 draw.stop()
@@ -329,10 +352,15 @@ def main():
                 break
         else:
             screens = min(args.screens, max(2, args.cores - args.jobs * len(kept)))
-            while len(screening) < screens and len(waiting) < args.waiting and next_seed <= args.last_seed:
-                screening[next_seed] = Draw(next_seed)
-                record(next_seed, "started")
-                next_seed += 1
+            while len(screening) < screens and len(waiting) < args.waiting and \
+                    (first_queue or next_seed <= args.last_seed):
+                if first_queue:
+                    seed = first_queue.pop(0)
+                else:
+                    seed = next_seed
+                    next_seed += 1
+                screening[seed] = Draw(seed)
+                record(seed, "started")
         time.sleep(15)
 
     print(f"union {len(union)} of {args.columns * args.rows} windows; {failures} draws failed or could not be screened",
