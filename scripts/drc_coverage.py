@@ -61,6 +61,30 @@ def macro_boxes(places, size):
     return boxes
 
 
+def cells_by_window(def_path, die, columns, rows, skip):
+    """Standard cells of each window by their origin, leaving out the masters that match skip"""
+    with open(def_path) as handle:
+        text = handle.read()
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text)
+    section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not units or not section:
+        raise Unreadable(f"{def_path}: no UNITS line or COMPONENTS section")
+    scale = int(units.group(1))
+    section = section.group(1)
+    pattern = re.compile(r"-\s+(\S+)\s+(\S+)\s.*?\+\s*(?:FIXED|PLACED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.S)
+    pitch_x = (die[2] - die[0]) / columns
+    pitch_y = (die[3] - die[1]) / rows
+    counts = {}
+    for statement in section.split(";"):
+        found = pattern.search(statement)
+        if not found or re.search(skip, found.group(2)):
+            continue
+        column = min(int((int(found.group(3)) / scale - die[0]) // pitch_x), columns - 1)
+        row = min(int((int(found.group(4)) / scale - die[1]) // pitch_y), rows - 1)
+        counts[(column, row)] = counts.get((column, row), 0) + 1
+    return counts
+
+
 def overlap(a, b):
     width = min(a[2], b[2]) - max(a[0], b[0])
     height = min(a[3], b[3]) - max(a[1], b[1])
@@ -135,6 +159,9 @@ def main():
     parser.add_argument("--tolerance", type=float, default=1.2,
                         help="um that a window's vias may reach past its grid cell")
     parser.add_argument("--missing", action="store_true", help="list the windows never run")
+    parser.add_argument("--by-cells", action="store_true",
+                        help="print how often windows were drawn, by the standard cells they hold")
+    parser.add_argument("--skip", default="^(FILLER|TAPCELL|DECAP)", help="masters left out of --by-cells")
     parser.add_argument("--map", action="store_true", help="print the grid, top row first (# run, . not run, S and s over an SRAM)")
     args = parser.parse_args()
 
@@ -161,6 +188,7 @@ def main():
 
         # place each draw's windows
         seen = set()
+        drawn_count = {}
         print(f"{'folder':32} {'files':>5} {'windows':>7} {'new':>4} {'union':>5} {'union %':>7} "
               f"{'SRAM':>5} {'other':>5} {'status':>6} {'judged':>6} {'stock (rules)':>15}")
         for folder in args.folders:
@@ -174,6 +202,8 @@ def main():
                 drawn.add(cell)
             new = drawn - seen
             seen |= drawn
+            for cell in drawn:
+                drawn_count[cell] = drawn_count.get(cell, 0) + 1
             sram = len(seen & over_sram)
             print(f"{folder:32} {len(files):>5} {len(drawn):>7} {len(new):>4} {len(seen):>5} "
                   f"{100.0 * len(seen) / total:>7.1f} {sram:>5} {len(seen) - sram:>5} "
@@ -189,6 +219,26 @@ def main():
           f"SRAM {sram} of {len(over_sram)} ({100.0 * sram / len(over_sram):.1f}%), "
           f"other {len(seen) - sram} of {others} ({100.0 * (len(seen) - sram) / others:.1f}%)")
 
+    if args.by_cells:
+        try:
+            counts = cells_by_window(args.def_path, die, args.columns, args.rows, args.skip)
+        except (Unreadable, OSError) as error:
+            print(f"FAIL {error}", file=sys.stderr)
+            return 1
+        if not counts:
+            print(f"FAIL {args.def_path}: no standard cell outside {args.skip}", file=sys.stderr)
+            return 1
+        runs = len(args.folders)
+        print(f"windows by standard cells held: windows, share of the {runs} runs that drew each, never drawn")
+        for low, high in ((0, 1), (1, 50), (50, 150), (150, 250), (250, 350), (350, None)):
+            members = [(column, row) for column in range(args.columns) for row in range(args.rows)
+                       if counts.get((column, row), 0) >= low and (high is None or counts.get((column, row), 0) < high)]
+            if not members:
+                continue
+            share = sum(drawn_count.get(cell, 0) for cell in members) / (runs * len(members))
+            never = sum(1 for cell in members if cell not in drawn_count)
+            label = f"{low} to {high - 1}" if high is not None else f"{low} or more"
+            print(f"  {label:>12} cells: {len(members):4} windows, {100.0 * share:5.1f}%, {never:4} never")
     if args.map:
         for row in reversed(range(args.rows)):
             marks = ""
