@@ -330,8 +330,10 @@ top-level testbench, and layout runs by the names in the run table
      - More draws on release 1.1's GDS, with their coverage counted by
        ``scripts/drc_coverage.py``.
      - ``drc-21`` to ``drc-34`` and ``signoff-9`` on ``run-r``: 462 of 630
-       windows (73.3%), short of the 90% aimed at and open in
-       ``signoff/pending`` (``runs/drc_draws_1_1.rst``)
+       windows (73.3%); then 35 draws chosen by the windows they add
+       (``scripts/drc_draws.py``), ``drc-39`` to ``drc-140``: 569 of 630
+       (90.3%), 169 of 211 over the SRAMs, no judged violation
+       (``runs/drc_draws_1_1.rst``)
    * - P6
      - No mode timed the capture cycle (``scan_en`` 0, ``test_mode`` 1), so
        paths through the test-mode bypasses were checked in no sign-off

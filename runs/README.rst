@@ -251,6 +251,24 @@ command on the routed design of the run named.
      - 273
      - 0
      - 37,371, core 57,768
+   * - ``rebuild-10``, ``trace-10``
+     - clean clone at ``8399e5b`` (release 1.0)
+     - release 1.0 rebuilt from its commit: synthesis to GDS and views, ``--only slack`` (PASS, +12.9 / +9.3 ps); hold trace
+     - -66.2 / +6.9
+     - -20,524 / 0
+     - +9.4
+     - 319
+     - 0
+     - 38,417, core 57,768
+   * - ``trace-11``
+     - working build of ``run-r`` at ``c35c344``
+     - ``make hold-trace`` on release 1.1's ECO database
+     - see ``hold_repair.rst``
+     -
+     -
+     -
+     -
+     -
 
 The routed design of ``route-8`` holds 138,381 standard cells without
 fill and taps (12.9% SLVT), from a scan netlist of 113,989 cells.
@@ -325,8 +343,13 @@ Records
   output.
 - ``drc_draws.rst``: ``drc-11`` to ``drc-14``, four more draws of the sign-off DRC windows on
   ``route-9``, and how much of the die the five draws covered.
-- ``drc_draws_1_1.rst``: ``drc-21`` to ``drc-26``, six draws of the sign-off DRC windows on release
-  1.1, the script that places each window on the die, and the 60.6% of the windows they covered.
+- ``drc_draws_1_1.rst``: ``drc-21`` to ``drc-34`` and ``signoff-9`` on release 1.1 (73.3% of the
+  windows), then the 35 draws from ``drc-39`` to ``drc-140`` chosen by the windows they add
+  (``scripts/drc_draws.py``, its log ``drc_draws_1_1.csv``), which reached 90.3%; before them the six
+  draws on the first candidate ``run-k`` and the script that places each window on the die.
+- ``hold_repair.rst`` also holds ``trace-10`` and ``trace-11``, the hold chains on flop data inputs of
+  1.0 and 1.1 traced to their paths (``make hold-trace``), and ``release_1_1.rst`` holds
+  ``rebuild-10``, release 1.0 rebuilt from its commit.
 - ``release_signoff.rst``: ``signoff-4`` and ``signoff-5``, the complete sign-off of ``route-10``
   with ``--record`` and under the release bars, both SIGNOFF PASS.
 - ``views_route9.rst``: ``views-1``, the hand-off views and reports of ``route-9``, with the lines of

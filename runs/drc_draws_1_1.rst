@@ -2,7 +2,9 @@ DRC draws on release 1.1
 ========================
 
 Release 1.1 is the routed design of ``run-r`` (GDS sha256 beginning ``ca8777201ca00dfc``), which
-clean checkouts rebuilt byte for byte for ``signoff-9`` and ``signoff-10``. The draws on it are below.
+clean checkouts rebuilt byte for byte for ``signoff-9`` and ``signoff-10``. The draws on it are below:
+fourteen plain draws and the record run (73.3% of the windows), then 35 draws chosen by the windows they
+add, which brought the union to 569 of the 630 windows (90.3%) with no judged violation.
 The six draws on the first candidate's GDS (``run-k``), which no longer is the release, follow under
 their own heading with the description of the check and of ``scripts/drc_coverage.py``.
 
@@ -71,8 +73,141 @@ SRAM)::
 
 Of the 41 other windows never run, 33 lie in the lower right (columns 23 to 29, rows 0 to 7), where the
 coefficient unit's region is, 6 on the die's edge and 2 elsewhere. The windows over the SRAMs hold only the macros'
-LEF pins and the wires above them, because the macros are black boxes. The coverage row in
-``signoff/pending`` gives the figure.
+LEF pins and the wires above them, because the macros are black boxes. The draws that followed are in
+the next section.
+
+Draws chosen by the windows they add
+------------------------------------
+
+The fourteen draws above show why plain draws come slowly: the command does not draw windows evenly.
+``drc_coverage.py --by-cells`` on those fifteen runs counts the standard cells of ``run-r``'s DEF in each
+window (fill and taps left out, each cell in the window of its origin) and how often the windows of each
+class were drawn::
+
+    windows by standard cells held: windows, share of the 15 runs that drew each, never drawn
+            0 to 0 cells:  167 windows,   1.8%,  128 never
+           1 to 49 cells:   46 windows,   6.2%,   19 never
+         50 to 149 cells:   84 windows,  11.7%,   20 never
+        150 to 249 cells:   52 windows,  25.9%,    0 never
+        250 to 349 cells:  124 windows,  31.2%,    1 never
+       350 or more cells:  157 windows,  37.0%,    0 never
+
+The windows with no such cell lie over the SRAMs and in much of the coefficient unit's region in the lower
+right. Plain draws therefore add fewer windows each time, as the last five did. A draw cuts all its
+windows in its first three to four minutes, before most of its deck jobs run, so the second attempt
+screens each seed there and keeps only the draws that add windows.
+
+``scripts/drc_draws.py`` starts each seed's draw as above, with ``-j 3``::
+
+    signoff run signoff/hsinchu_reg.toml --only drc --seed N -j 3 --out build/signoff-drc-N
+
+Once the draw has cut its 126 windows, the script places them (with the functions of
+``scripts/drc_coverage.py``) and counts those that neither the finished draws nor the draws still running
+hold. A draw that adds fewer than the threshold is stopped, its process group ended and its folder
+removed; it counts for nothing. The others run to their end, at most four at a time, beside at most six
+draws being screened (fewer as kept draws take cores). A draw that meets the threshold while four are
+kept is stopped too and waits; when a kept draw ends, the waiting seed that adds most is started again and
+kept if it still meets the threshold. Only a finished draw whose drc check passed with no judged
+violation joins the union, and the script stops with an error if the GDS changes. The threshold is the
+85th percentile of what the last twenty screened draws that were not kept would add now, and at least 1.
+Every start, decision and end is a line of ``runs/drc_draws_1_1.csv``, written by the script (time,
+seed, event, windows cut, windows added, threshold, union, union with the running draws). Given an empty
+folder as a finished draw, the script stopped at once with ``FAIL /tmp/drcempty/report.json: no drc check
+with its figures`` and exit 1.
+
+The script ran from 01:51 to 06:09 UTC, beside the other work of this stop, and was started five times,
+each time after a change to it, adopting the draws that the run before had left (events ``adopted`` and
+``adopted while screened``):
+
+- 01:51: the first version. At 01:57 it was stopped to bound the screens by the free cores; its screens of
+  seeds 38 to 40 were stopped with it and logged by no line, and the seeds were screened again.
+- 01:57: a screen that met the threshold was kept however many ran, and seven came to run at once. At
+  02:25 it was stopped, with its seven draws left running.
+- 02:25: kept draws bounded to four, with the waiting list, and the seven adopted. Its threshold counted
+  the kept draws' own windows, which the union already held, and so fell to 2; at 03:05 it was stopped
+  for that. Seeds 69, 70, 71 and 75 were waiting then and were not screened again.
+- 03:05: kept draws left out of the threshold. At 03:21 seed 88, started again from the waiting list, met
+  files that the deck jobs of its stopped screen had written after its folder was removed, and the command
+  refused the folder (``SIGNOFF ERROR ... holds files that signoff did not write``). At 03:36 it was
+  stopped to end the whole process group of a stopped draw and empty the folder before each start.
+  Seeds 96, 97, 98 and 100, waiting then, were screened again first.
+- 03:37: the version committed, to the end.
+
+Of the 108 seeds from 35 to 142, 35 draws ran to their end and passed, 65 were stopped below the
+threshold, 7 were still waiting at the end, and one (88) was refused as above. A kept draw added 3.1
+windows when it was screened, on average, against 2.3 for all screened draws. The kept draws, in the order
+they finished (``drc_coverage.py`` on the fifteen runs above and then these):
+
+======= ==== ====== ===================== === ===== ======== ==========
+Run     Seed Judged Stock markers (rules) New Union Coverage Over SRAMs
+======= ==== ====== ===================== === ===== ======== ==========
+drc-39  39   0      82,786 (16)           5   467   74.1%    88
+drc-45  45   0      79,995 (14)           5   472   74.9%    91
+drc-48  48   0      78,833 (16)           5   477   75.7%    96
+drc-50  50   0      83,198 (15)           6   483   76.7%    101
+drc-51  51   0      82,741 (16)           4   487   77.3%    104
+drc-53  53   0      83,069 (16)           5   492   78.1%    107
+drc-54  54   0      84,101 (16)           6   498   79.0%    113
+drc-66  66   0      79,220 (15)           4   502   79.7%    115
+drc-62  62   0      80,707 (15)           3   505   80.2%    117
+drc-64  64   0      81,898 (17)           3   508   80.6%    120
+drc-67  67   0      81,788 (17)           2   510   81.0%    121
+drc-84  84   0      81,021 (14)           5   515   81.7%    124
+drc-82  82   0      80,744 (15)           4   519   82.4%    127
+drc-93  93   0      82,752 (16)           3   522   82.9%    130
+drc-78  78   0      81,755 (15)           3   525   83.3%    131
+drc-97  97   0      83,007 (15)           3   528   83.8%    133
+drc-98  98   0      81,059 (15)           3   531   84.3%    136
+drc-104 104  0      82,768 (16)           3   534   84.8%    139
+drc-107 107  0      84,347 (15)           3   537   85.2%    142
+drc-115 115  0      84,058 (14)           3   540   85.7%    144
+drc-100 100  0      78,980 (14)           2   542   86.0%    146
+drc-109 109  0      84,884 (14)           2   544   86.3%    147
+drc-119 119  0      82,277 (16)           3   547   86.8%    149
+drc-123 123  0      84,706 (17)           4   551   87.5%    153
+drc-111 111  0      81,827 (14)           2   553   87.8%    154
+drc-126 126  0      84,126 (16)           2   555   88.1%    156
+drc-130 130  0      82,882 (14)           3   558   88.6%    159
+drc-113 113  0      82,464 (15)           1   559   88.7%    160
+drc-116 116  0      83,086 (14)           1   560   88.9%    161
+drc-131 131  0      77,242 (15)           1   561   89.0%    162
+drc-124 124  0      81,134 (15)           1   562   89.2%    163
+drc-137 137  0      82,696 (15)           2   564   89.5%    165
+drc-140 140  0      82,684 (16)           2   566   89.8%    166
+drc-136 136  0      83,315 (15)           2   568   90.2%    168
+drc-132 132  0      82,582 (16)           1   569   90.3%    169
+======= ==== ====== ===================== === ===== ======== ==========
+
+No draw found a judged violation; the markers are in 14 to 17 of the rules that the command does not
+judge because stock blocks break them too. With the fifteen runs above, the 50 runs hold **569 of the
+630 windows (90.3%)**: 169 of the 211 over the SRAMs (80.1%) and 400 of the other 419 (95.5%). The map of
+the union::
+
+     20 ##############################
+     19 ##############################
+     18 ##############################
+     17 ###sSS####SSS#######SSS#######
+     16 ##SSsS####SSS######SSsS#######
+     15 ##SSsS####sSs######SssS#######
+     14 ##SSsS####Sss######SSSS#######
+     13 ##SsSS####SsS######SssS#######
+     12 ##SSSS####SSS######SsSS#######
+     11 ##SSSS####sss######SSSS#######
+     10 ##SSSS####SSs######SSSS#######
+      9 ##SSSS####SsS######SSSS#######
+      8 ##SSSS#SS#SsS######SSSS#######
+      7 ##SSsS#SS#SSS######SsSS##.####
+      6 ##SSSS#SS#sSS######SSSS.#.####
+      5 ##SSsS#SS#SSS######SssS#..####
+      4 ##SSSS#sS#ssS######SSSS##.####
+      3 ##SSss#SS#SSS######SsSS#.#.###
+      2 ##SSsS#sS#SSS######SssS..#.###
+      1 ##SSSS#sS#SsS######SsSS.#.#...
+      0 ###SSS#S##sSS#######SSS##..#.#
+
+The 19 other windows never run all lie in the lower right (columns 23 to 29, rows 0 to 7), and the 42
+over the SRAMs are spread over the macros. The GDS (sha256 beginning ``ca8777201ca00dfc``) was read only
+and had the same size and date when the script ended.
 
 Draws on the first candidate's GDS (``run-k``)
 ----------------------------------------------
@@ -123,6 +258,7 @@ Window GDS cut at 5,000 bytes                       ``FAIL .../window0.gds: Unex
 Window GDS with an M1 shape and no via              ``FAIL .../window0.gds: no via shapes to place the window by``
 Good window GDS, no ``report.json``                 ``FAIL .../report.json: no drc check with its figures (FileNotFoundError...)``
 One V1 shape across a grid line at 9.95 um          ``FAIL .../window0.gds x: via extent 9.900 to 10.000 um fits 2 grid positions``
+``--by-cells --skip '.*'`` (every master left out)  ``FAIL build/hsinchu_reg/final.def: no standard cell outside .*``
 =================================================== ==========================================================
 
 Results on ``run-k``

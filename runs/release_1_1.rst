@@ -99,8 +99,9 @@ register file, M7 reservation, floorplan), and the command gave under ``--releas
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS hsinchu_reg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Every figure equalled ``signoff-9``'s in ``runs/signoff.csv``. The only row in ``signoff/pending`` is
-the project's own DRC coverage row, which the command does not read (``runs/drc_draws_1_1.rst``).
+Every figure equalled ``signoff-9``'s in ``runs/signoff.csv``. The only row in ``signoff/pending`` was
+then the project's own DRC coverage row, which the command does not read; it was removed once the draws
+reached 90% of the windows (``runs/drc_draws_1_1.rst``).
 
 Release 1.0 rebuilt from its commit
 -----------------------------------
@@ -131,8 +132,9 @@ run on it, and its GDS was not compared with release 1.0's: the build folders of
 What was not run
 ----------------
 
-- DRC on every window: fourteen draws and the record run together ran 462 of the 630 windows (73.3%)
-  against the 90% aimed at (``runs/drc_draws_1_1.rst``). The release run's own draw added none.
+- DRC on every window: 61 of the 630 windows were never run. Fourteen draws and the record run ran 462
+  (73.3%), and 35 more draws, chosen by the windows they add, brought the union to 569 (90.3%), the 90%
+  aimed at (``runs/drc_draws_1_1.rst``). The release run's own draw added none.
 - The hold buffers on flop data inputs (2,120 against 1.0's 1,331) were traced later, on this release's
   database (``trace-11`` in ``runs/hold_repair.rst``), and were not removed.
 - The complete sign-off of release 1.0 rebuilt from its commit (above: synthesis to views and the slack

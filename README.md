@@ -42,7 +42,9 @@ failed the register clock slew at TT on ten flops (60.73 ps against 60); its cau
   repairs both test modes (`runs/capture_mode.rst`).
 - The FF timing view's session agrees with sign-off (`runs/ff_view.rst`).
 - CI prints its step times; it passed in 28.6 minutes in `ci-10` and 23.8 minutes on 1.1 in `ci-12` (`runs/ci_time.rst`).
-- DRC draws on 1.1's GDS are counted window by window (`runs/drc_draws_1_1.rst`).
+- DRC draws on 1.1's GDS are counted window by window, and 50 of them, 35 chosen by the windows they add
+  (`scripts/drc_draws.py`), ran 569 of the 630 windows (90.3%) with no judged violation
+  (`runs/drc_draws_1_1.rst`).
 
 ## Targets and results
 
@@ -120,6 +122,7 @@ Other targets:
 | `make own-checks` | Scan shift through every chain and the chain list against the routed netlist, four-state reset, the pin table against the abstract, Vt mix, register-file report, M7 reservation |
 | `make test-modes` | Capture, shift and func slack of the routed design at SS and FF with the sign-off constraints |
 | `make hold-correlation SIGNOFF_RUN=DIR` | The ECO session's hold slack per endpoint against a complete sign-off run's |
+| `make hold-trace` | Each hold chain on a register data input, traced to its earliest path in the three modes, and the stage that placed it |
 | `make pin-table` | The pin table from a released database, run only when a release changes the pin-out |
 | `make eco` | The ECO stage on the routed database, and `build/hsinchu_reg/final.def` and `final.v` from it |
 | `make signoff` | The whole flow to GDS with the ECO stage, the views, the project's own checks and the complete `signoff run` under the release bars |
@@ -144,15 +147,18 @@ scan inputs against 1,000), the setup and slew repair cells (7,916 against 8,000
 repair (-35.0 ps against -37 ps), the placed cells (119,731 against 125,000), the fixed pin-out, the FF
 view's agreement with sign-off, the capture mode, the CI step times (23.8 minutes in `ci-12`), power
 (146.6 mW against 149.3; standard cells 58.0 against 60.9 mW), sign-off setup (+25.4 ps against 1.0's
-+12.9) and the register clock slew that the first candidate missed (31.4 ps at TT).
++12.9), the register clock slew that the first candidate missed (31.4 ps at TT) and the DRC windows
+(569 of 630 run, 90.3%). Release 1.0 still builds from its commit: `rebuild-10` gave `route-10`'s
+cells and flow figures and sign-off slack of +12.9 / +9.3 ps (`runs/release_1_1.rst`).
 
 Open:
 
-- The DRC windows: the draws on 1.1's GDS have not reached 90% of the 630 windows
-  (`runs/drc_draws_1_1.rst`, own row in `signoff/pending`). Each draw takes about 25 minutes and runs 126
-  windows, of which only 4 to 11 lie over the SRAMs, which are a third of the die.
+- The DRC windows: 61 of the 630 were never run, 42 of them over the SRAMs and 19 in the lower right,
+  which the command draws seldom (`runs/drc_draws_1_1.rst`).
 - Hold at FF is +8.3 ps against 1.0's +9.3 ps, by design of the correlated margin. The hold buffers on
-  flop data inputs rose from 1,331 to 2,120 (not traced further).
+  flop data inputs rose from 1,331 to 2,120. `make hold-trace` shows 1,777 of them placed by the padding
+  of the repair at global route, and 1,481 on paths that keep 4 ps without them (`runs/hold_repair.rst`);
+  they were not removed in 1.1.
 - The design holds about 120,000 placed standard cells against the specification's 85,000. One lane
   would come nearer but cannot meet the nine iterations a subframe (`runs/trial_synthesis.rst`).
 - Mutant survivors: the six of `signoff-3` are argued equivalent (`runs/mutant_survivors.rst`). Of the
@@ -165,4 +171,5 @@ Open:
   clocks listed it does not judge glitches or crossings.
 - The kit's extraction rules have one corner, so the SS, TT and FF SPEF files hold the same wires, and
   the router's extraction reads setup about 6 ps apart from sign-off's.
-- Pending rows are in `signoff/pending`; the DRC coverage row is the project's own.
+- `signoff/pending` holds no row: nothing the sign-off command judges is open, and the project's own DRC
+  coverage row was removed at 90.3%.
