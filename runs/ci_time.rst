@@ -229,10 +229,15 @@ the release sign-off run ``signoff-10`` was in its mutant check on the same mach
 in 23.8 minutes (1,427 s); its critical path was synthesis and the layout stages (5.8 minutes) and
 ``signoff-slack`` (1,079 s).
 
+``ci-13`` ran at ``858c1f4`` from a clean clone, with an empty ``HOME`` and no other variable than
+``PATH`` (``env -i``), with nothing else running. It passed every step in 21.7 minutes (``real
+21m41.9s``); its critical path held 1,301 s of steps, ending in ``signoff-slack`` (1,020 s) after the layout
+stages (the ECO stage ended at 4:40).
+
 What is left
 ------------
 
-- ``ci-10``, ``ci-11`` and ``ci-12`` met the aim with 1.4, 4.4 and 6.2 minutes to spare. The slack half is
+- ``ci-10`` to ``ci-13`` met the aim with 1.4, 4.4, 6.2 and 8.3 minutes to spare. The slack half is
   bound by the sign-off command's own limit of three timing runs at once,
   which no core count changed, and each mode the limits add costs it about
   400 s.
