@@ -300,7 +300,7 @@ ci-9      ``6b187e8``  passed, every step, one step graph, beside other runs    
 ci-10     ``3a9183e``  passed, every step, sign-off split in two, three modes        28.6 min
 ci-11     ``ad4ad36``  passed, every step, the 1.1 candidate, nothing else running     25.6 min
 ci-12     ``1db866e``  passed, every step, release 1.1, beside ``signoff-10``          23.8 min
-ci-13     ``858c1f4``  passed, every step, with 90.3% DRC coverage, nothing else running 21.7 min
+ci-13     ``858c1f4``  passed, every step, 90.3% DRC coverage, alone                21.7 min
 ========= ============ ============================================================ =========
 
 ``ci-4`` to ``ci-6`` ran beside a complete sign-off run (``signoff-4`` or
