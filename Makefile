@@ -42,6 +42,7 @@ all: synth
 include tools/synth.mk
 include $(wildcard tools/pnr.mk flow/layout.mk)
 include flow/checks.mk
+include eco/eco1.mk
 
 # Synthesis
 # The stamp changes only when the RTL, the script, the constraints, LANES or the tool's version do.

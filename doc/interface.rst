@@ -10,6 +10,11 @@ and registers. The arithmetic behind the results is in the Hsinchu-REG
 specification, and the reference model (``model/hsinchu.py``) computes them
 bit-exactly.
 
+This document describes release 1.2, which adds the interrupt on a
+cancelled run and the saturation flag of the coefficient beat to release
+1.1 by a functional ECO. Where 1.2 differs, the text says what 1.1 and
+earlier do.
+
 The only sizing parameter is ``LANES`` (default 2, accepted 1 to 3). It
 changes throughput, never a result.
 
@@ -82,7 +87,8 @@ Port              Dir   Width Description
 ``hreadyout``     out   1     This subordinate's data phase ends
 ``hrdata``        out   32    Read data
 ``hresp``         out   1     Always 0 (OKAY)
-``irq``           out   1     Interrupt, level, ``IRQ_EN`` and ``DONE``
+``irq``           out   1     Interrupt, level, ``IRQ_EN`` and
+                              (``DONE`` or ``START_CANCELLED``)
 ================= ===== ===== ==========================================
 
 ``hburst``, ``hprot`` and ``hmastlock`` are not connected. Bursts work as
@@ -152,8 +158,16 @@ Bits      Content
 124:116   Row number y
 125       Last row of the sweep
 126       The run's final update was skipped
-127       0
+127       The run's sum saturation flag, equal to ``RESULT[20]`` of the
+          same run
 ========= ===============================================================
+
+Bit 127 carries the flag of the run whose sweep the beat belongs to, on
+every beat of that sweep. Beats of an earlier sweep that still wait in the
+coefficient FIFO when the next sweep starts keep their own run's flag.
+The normalization rule of the specification keeps the sums in range, so
+the flag, and with it bit 127, reads 0 in normal operation. It stays as a
+backstop. Release 1.1 and earlier send 0 in bit 127.
 
 Register map
 ------------
@@ -258,8 +272,12 @@ the same edge that sets ``START_CANCELLED``. ``START_IGNORED`` is set by a
 ``IRQ_EN`` from its bit 1. A write of 1 clears ``DONE``,
 ``START_CANCELLED`` or ``START_IGNORED``. A write of 0 leaves them. When a
 bit is set and cleared in the same edge, the set wins. ``irq`` is the
-registered AND of ``IRQ_EN`` and ``DONE``, so it follows a change of either
-one edge later.
+registered AND of ``IRQ_EN`` and the OR of ``DONE`` and
+``START_CANCELLED``, so it follows a change of any of them one ``hclk``
+edge later. A run that a core reset cancels therefore raises ``irq`` when
+``IRQ_EN`` is set, and ``irq`` falls one edge after both bits have been
+cleared. While ``hresetn`` is low, ``irq`` is low. Release 1.1 and earlier
+raise ``irq`` for ``DONE`` alone.
 
 Running the block
 -----------------

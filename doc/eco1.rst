@@ -1,0 +1,146 @@
+ECO1: cancel interrupt and coefficient saturation flag
+=======================================================
+
+Release 1.2 is release 1.1 with one functional ECO, ECO1, made on 1.1's
+routed database. It changes two things that you can see at the ports.
+``irq`` also rises for a run that a core reset cancelled, and bit 127 of
+the coefficient beat carries the run's sum saturation flag. Everything
+else, including the outline, the pin-out, the placement of every 1.1 cell
+and the clock tree, stays as 1.1 has it. The interface text is in the
+Hsinchu-REG interface (sections Coefficient beat and Status bits).
+
+Release 1.1 stays buildable. The RTL, the testbench, the reference model,
+the flow scripts and the constraints of 1.1 are not edited. The ECO's
+changes to the RTL, the model and the testbench are patches in ``eco/``,
+and make applies them to a copy under ``build/``. The ECO's layout steps
+are a script of their own that starts from 1.1's routed database.
+
+Logic change
+------------
+
+Interrupt
+~~~~~~~~~
+
+The fabric side registers ``irq`` in ``u_csr.irq_state``. 1.1 loads it with
+``IRQ_EN AND DONE``, and ECO1 loads it with
+``IRQ_EN AND (DONE OR START_CANCELLED)``. The register keeps its clock
+(``hclk``), its synchronous clear from the synchronized fabric reset and
+its place. The port is still ``irq_state AND hresetn``. The register's
+next-state cone grows by one OR term, and no register is added.
+
+Saturation flag
+~~~~~~~~~~~~~~~
+
+The sweep copies the held result of a run into its own registers when it
+takes the run (``sweep_take``), behind the sweep's clock gate
+(``u_row_warp.u_sweep_gate``). ECO1 adds one register there,
+``u_row_warp.sweep_saturated``, loaded from ``held_saturated``, the
+register that also feeds ``RESULT[20]``. The beat register
+``u_row_warp.beat_data[127]`` is loaded from ``sweep_saturated`` in the
+edge that forms each beat, where 1.1 loads 0.
+
+Each beat therefore carries its flag from the moment it is formed. The
+sweep takes a new run only after the previous sweep has formed its last
+beat, and a new run starts only after the sweep has taken the previous one,
+so ``held_saturated`` and ``sweep_saturated`` never change under a sweep
+that is still forming beats. Beats of one sweep that wait in the FIFO
+while the next sweep forms its own keep their bit, because the FIFO stores
+all 128 bits of every beat. The FIFO's bit 127 registers
+(``u_coef_out.g_entry[*].data[127]`` and ``u_coef_out.out_data[127]``)
+exist in 1.1, where they hold 0, and keep their cones. A core reset
+clears ``sweep_saturated`` with the sweep's other registers and empties
+the FIFO, as in 1.1.
+
+The normalization rule keeps every sum in range, so ``RESULT[20]`` and bit
+127 read 0 in every run that the inputs can produce. The flag stays as a
+backstop. A test of bit 127 with the flag set must therefore force the
+reduction's flag, and such a test can't stand in sign-off's testbench,
+which may not reach inside the design.
+
+Registers that change
+~~~~~~~~~~~~~~~~~~~~~
+
+============================== ============= ================================
+Register                       Clock         Change
+============================== ============= ================================
+``u_csr.irq_state``            ``hclk``      Next state takes
+                                             ``START_CANCELLED`` too
+``u_row_warp.beat_data[127]``  ``clk``       Next state is ``sweep_saturated``
+                                             instead of 0
+``u_row_warp.sweep_saturated`` ``clk``, the  New register
+                               sweep's gate
+============================== ============= ================================
+
+Every other register keeps its next-state function. The equivalence proof
+of the ECO netlist against 1.1's routed netlist, with ``irq``,
+``coef_data[127]`` and these registers left out, shows that.
+
+Verification
+------------
+
+The patched testbench copy is the 1.1 testbench with the checks of ECO1
+added. Its expected coefficient beats hold bit 127 equal to the run's
+``RESULT[20]``, and a new test covers the interrupt and the FIFO cases:
+
+* ``irq`` rising after a cancelled run with ``IRQ_EN`` set, and falling
+  one edge after ``START_CANCELLED`` is cleared;
+* ``irq`` with ``DONE`` and ``START_CANCELLED`` both set, which stays high
+  until both are cleared;
+* bit 127 on every beat of runs without sum saturation;
+* back-to-back runs with ``coef_ready`` held low, so that beats of two
+  sweeps are in the FIFO at once;
+* a core reset in mid-sweep, and a fabric reset while a cancelled run's
+  ``START_CANCELLED`` is pending.
+
+Because the flag can't be set from the inputs, an own testbench outside
+sign-off forces the reduction's flag in one run and not in the next, with
+``coef_ready`` held low so that both sweeps share the FIFO, and checks bit
+127 of every beat against each run's ``RESULT[20]``. The reference model
+is patched to send the flag in bit 127. The locked testbench is unchanged
+and still passes on 1.1. Sign-off's mutants are drawn on the patched
+design.
+
+Layout ECO
+----------
+
+The ECO stage reads 1.1's routed database, the output of 1.1's timing ECO
+stage, and makes these steps in one scripted run:
+
+1. Synthesize the patched RTL with 1.1's synthesis script.
+2. Copy the next-state cones of the changed registers from the new netlist
+   into the database. The cone of a register runs back to register
+   outputs, ports and constants, whose 1.1 names match. Cells whose outputs
+   no longer reach a register or a port are removed.
+3. Place the new cells with every 1.1 cell locked. A new cell of the
+   coefficient unit joins that unit's region.
+4. Connect each new flop's clock to a leaf net of the tree behind its clock
+   gate, the leaf that clocks the nearest flop of that gate.
+5. Insert each new flop into the scan chain of its clock domain, after the
+   chain's flop nearest to it, on that flop's scan enable net. The chain
+   list, its check and the scan shift simulation take the longer chain.
+6. Route globally in incremental mode, repair only the new and changed nets
+   and their endpoints, route the changes, fill and extract.
+7. Write the GDS and every hand-off view from the result.
+
+Its own sign-off configuration holds the ECO to the release's limits, with
+the same three modes, and has a ``[frozen]`` table on 1.1's final DEF. It
+keeps pins, pin order, outline, placement and the clock tree, and the M8
+and M9 power layers with the vias between them. The added cells and each
+removed cell are listed by name under ``except``. The ECO's own targets are
+goals in that file: no cell moved, at most 150 cells added and 20
+removed, and at most 1,500 nets rerouted.
+
+Timing and scan budgets
+-----------------------
+
+The new logic is a few gates on three registers. ``irq_state`` is in
+``hclk`` (2.5 ns), and the two ``clk`` registers sit in the sweep's beat
+logic beside ``beat_data[126]``, whose path the new bit copies. The new
+register is launched and captured on gated branches of the ``clk`` tree,
+so its hold is repaired at the ECO stage to 1.1's margin. Sign-off setup
+must stay at or above +12.9 ps and hold must be met at FF in every mode
+with the 8 ps uncertainty.
+
+One flop joins one of the seven ``clk`` chains, whose lengths were 2,984
+flops each in 1.1. That chain becomes 2,985 flops long, one shift cycle
+longer than the rest.

@@ -1,0 +1,31 @@
+# ECO1 on release 1.1
+# Included by the Makefile. The patches in eco/eco1/ change a copy of the RTL, the model and the testbench
+# under build/, so the 1.1 sources and their build stay as they are.
+
+ECO1 := $(DESIGN)_eco1
+ECO1_DIR := build/$(ECO1)
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+ECO1_RTL_FILES = $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
+
+.PHONY: eco1-sources
+
+# Copy the 1.1 sources and apply the patches
+# The copy is made again only when a source or a patch changes its content.
+eco1-sources: $(ECO1_SRC)/applied.stamp
+
+$(ECO1_DIR)/sources.stamp: FORCE
+	@mkdir -p $(ECO1_DIR)
+	@$(STAMP) $@ "ECO1 sources" $(RTL_FILES) $(wildcard tb/* model/*.py tests/model/*.py) $(ECO1_PATCHES)
+
+$(ECO1_SRC)/applied.stamp: $(ECO1_DIR)/sources.stamp
+	@echo "eco1: copying rtl, tb and model to $(ECO1_SRC)"
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)/tests
+	cp -r rtl tb model $(ECO1_SRC)/
+	cp -r tests/model $(ECO1_SRC)/tests/
+	@for patch in $(ECO1_PATCHES); do \
+	    echo "eco1: applying $$patch"; \
+	    patch -p1 --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || exit 1; \
+	done
+	touch $@
