@@ -29,3 +29,12 @@ $(ECO1_SRC)/applied.stamp: $(ECO1_DIR)/sources.stamp
 	    patch -p1 --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || exit 1; \
 	done
 	touch $@
+
+# Synthesis of the patched RTL
+# The 1.1 synthesis rule runs on the copy, with the ECO's build folder as its own.
+ECO1_SYNTH := $(ECO1_DIR)/synth.v
+ECO1_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO1_DIR) RTL_FILES="$(ECO1_RTL_FILES)"
+
+.PHONY: eco1-synth
+eco1-synth: eco1-sources
+	$(ECO1_MAKE) synth
