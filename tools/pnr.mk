@@ -28,3 +28,9 @@ endef
 define pnr_views
 $(2) $(PNR) -threads 4 -exit $(1) 2>&1 | tee $(3) | { grep -E '^(views|worst slack|Error|\[ERROR)' || true; }
 endef
+
+# Run a stage script that is not a flow stage: $(1) script, $(2) settings, $(3) log file
+# Its own progress lines, which start with the script's prefix $(4), reach the terminal.
+define pnr_run
+$(2) $(PNR) -exit $(1) 2>&1 | tee $(3) | { grep -E '^($(4)|saved|Design area|\[ERROR|Error)' || true; }
+endef
