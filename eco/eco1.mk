@@ -8,6 +8,9 @@ ECO1_SRC := $(ECO1_DIR)/src
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 ECO1_RTL_FILES = $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
 
+# The ECO's own make calls build the copy as their design, and read only the settings above.
+ifneq ($(BUILD_DIR),$(ECO1_DIR))
+
 .PHONY: eco1-sources
 
 # Copy the 1.1 sources and apply the patches
@@ -38,3 +41,47 @@ ECO1_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO1_DIR) RTL_FILES="$(ECO1
 .PHONY: eco1-synth
 eco1-synth: eco1-sources
 	$(ECO1_MAKE) synth
+
+# Layout ECO on the release's routed design
+# The ECO stage copies the changed registers' cones into 1.1's routed database, places and stitches the new
+# cells with every 1.1 cell locked, repairs and routes only what changed, fills and extracts.
+ECO1_LAYOUT := $(ECO1_DIR)/layout
+ECO1_ODB := $(ECO1_LAYOUT)/7_eco1.odb
+ECO1_EDITS := $(ECO1_LAYOUT)/edits.tcl
+ECO1_REGISTERS := eco/eco1/registers.txt
+ECO1_START_ODB := $(LAYOUT_DIR)/6_eco.odb
+ECO1_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+.PHONY: functional-eco
+functional-eco: $(ECO1_ODB) $(ECO1_DIR)/final.def $(ECO1_DIR)/final.v
+
+$(ECO1_EDITS): $(ECO1_SYNTH) $(BUILD_DIR)/final.v $(ECO1_REGISTERS) scripts/eco_cones.py
+	@mkdir -p $(ECO1_LAYOUT)
+	python3 scripts/eco_cones.py --synth $(ECO1_SYNTH) --routed $(BUILD_DIR)/final.v \
+	    $(addprefix --lef ,$(ECO1_CELL_LEFS)) $(addprefix --register ,$(shell cat $(ECO1_REGISTERS))) \
+	    --out $@.partial
+	mv $@.partial $@
+
+$(ECO1_SYNTH): eco1-sources FORCE
+	@$(ECO1_MAKE) synth
+
+$(ECO1_LAYOUT)/7_eco1.stamp: $(ECO1_EDITS) $(ECO1_START_ODB) FORCE
+	@$(STAMP) $@ "$(LAYOUT_SETTINGS)" eco/eco1/layout.tcl flow/setup.tcl flow/test_modes.tcl $(ECO1_EDITS) \
+	    $(ECO1_START_ODB) $(LAYOUT_DIR)/6_eco.spef $(LAYOUT_DIR)/scan_chains.txt
+
+$(ECO1_ODB): $(ECO1_LAYOUT)/7_eco1.stamp
+	@mkdir -p $(ECO1_LAYOUT)/logs
+	@echo "layout: functional ECO1"
+	$(call pnr_run,eco/eco1/layout.tcl,FLOW_DIR=flow INPUT_ODB=$(abspath $(ECO1_START_ODB)) \
+	    INPUT_SPEF=$(abspath $(LAYOUT_DIR)/6_eco.spef) INPUT_CHAINS=$(abspath $(LAYOUT_DIR)/scan_chains.txt) \
+	    ECO_EDITS=$(abspath $(ECO1_EDITS)) ECO_RESULTS_DIR=$(abspath $(ECO1_LAYOUT)) CLOCK_TREE_BUILT=1,\
+	    $(ECO1_LAYOUT)/logs/eco1.log,eco1)
+
+$(ECO1_DIR)/final.def: $(ECO1_ODB)
+	cp $(ECO1_LAYOUT)/7_eco1.def $@
+
+$(ECO1_DIR)/final.v: $(ECO1_ODB)
+	cp $(ECO1_LAYOUT)/7_eco1.v $@
+
+endif

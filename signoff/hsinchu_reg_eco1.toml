@@ -1,0 +1,114 @@
+include = "signoff/hsinchu_reg_eco1.limits.toml"
+design = "eco/eco1/design.json"
+
+[files]
+synth = "build/hsinchu_reg_eco1/synth.v"
+def = "build/hsinchu_reg_eco1/final.def"
+gds = "build/hsinchu_reg_eco1/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+# Sign-off modes hold the test inputs by case analysis
+[[mode]]
+name = "func"
+sdc = ["constraints/hsinchu_reg.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hsinchu_reg.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/hsinchu_reg.sdc"]
+vars = { SIGNOFF_MODE = "capture" }
+
+# Scan chains are stitched in layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+# Ports that the interface defines as ignored or fixed
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "registers are 32-bit words, so the byte address is ignored, and SEQ is decoded like NONSEQ"
+
+[[allow]]
+what = "unread_input"
+names = ["ref_data[61]", "ref_data[62]", "ref_data[63]", "mov_data[61]", "mov_data[62]", "mov_data[63]"]
+reason = "bits 63 to 61 of a stream beat are reserved and ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["hresp"]
+reason = "every transfer completes with OKAY, so the response is tied low"
+
+# Start and result handshakes between clk and hclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.start_toggle", "u_csr.result_seen", "u_csr.u_core.result_toggle", "u_csr.u_core.start_seen"]
+reason = "start and result toggles and their acknowledges, each through four stages of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.shadow_*"]
+reason = "the shadow registers hold still while a start is pending, and the core takes them behind a clock gate enabled from the synchronized start toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.u_core.hold_*", "u_csr.u_core.result_linked"]
+reason = "the core holds its result from the result toggle until the acknowledge, and the fabric takes it on the synchronized toggle"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_csr.u_rst_sync.stage"]
+reason = "asserted at once and released through two stages of clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_csr.u_hreset_sync.stage"]
+reason = "asserted at once and released through two stages of hclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_csr.u_hreset_sync.stage[1]", "u_csr.u_core_reset.reset_out_n"]
+reason = "each domain watches the other's synchronized reset through two stages of its own clock; the fabric side watches the core side's registered copy"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+reason = "The synchronized resets assert with the raw reset through the synchronizers' asynchronous clear and drive the registers' synchronous resets, because the scan flops have no asynchronous reset. Assertion is bounded by one period in the constraints, the reset is held for its minimum length, and release is synchronous."
+
+# ECO1 on release 1.1's routed design
+[frozen]
+start = "build/hsinchu_reg/final.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M8", "V8", "M9"]
+except = []
+reason = "ECO1 adds the cancel interrupt's and the saturation flag's logic to release 1.1 and keeps the rest"
+
+# ECO targets
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_removed"
+max = 20
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1500
