@@ -84,4 +84,23 @@ $(ECO1_DIR)/final.def: $(ECO1_ODB)
 $(ECO1_DIR)/final.v: $(ECO1_ODB)
 	cp $(ECO1_LAYOUT)/7_eco1.v $@
 
+# Hand-off views and reports of release 1.2, written by the 1.1 rules from the ECO's database
+ECO1_VIEW_MAKE = $(ECO1_MAKE) ROUTED_ODB=$(ECO1_ODB) SCAN_CHAINS=$(ECO1_LAYOUT)/7_eco1_scan_chains.txt \
+    PIN_DEF=$(ECO1_DIR)/final.def
+
+.PHONY: eco1-views eco1-checks eco1-check-floorplan
+eco1-views: functional-eco
+	$(ECO1_VIEW_MAKE) views
+
+# Own checks of release 1.2
+# The floorplan and scan check reads the ECO's routed DEF, since the ECO keeps 1.1's floorplan and placement.
+ECO1_OWN_CHECKS := check-pins vt-mix rf-report m7-reserve scan-shift reset-x
+
+eco1-checks: eco1-check-floorplan
+	$(ECO1_VIEW_MAKE) $(ECO1_OWN_CHECKS)
+
+eco1-check-floorplan: functional-eco
+	@mkdir -p $(ECO1_LAYOUT)/logs
+	$(call pnr_check,$(ECO1_DIR)/final.def,eco1)
+
 endif

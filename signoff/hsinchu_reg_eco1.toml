@@ -93,8 +93,30 @@ reason = "The synchronized resets assert with the raw reset through the synchron
 start = "build/hsinchu_reg/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V8", "M9"]
-except = []
-reason = "ECO1 adds the cancel interrupt's and the saturation flag's logic to release 1.1 and keeps the rest"
+except = [
+    # The new register, a clock sink behind the sweep's clock gate, and the inverter that keeps its chain
+    # from inverting end to end
+    "u_row_warp.sweep_saturated$_SDFF_PP0_",
+    "eco1_scan_inverter5",
+    # Next-state logic of irq_state, which now takes START_CANCELLED too
+    "u_csr.eco1_cell0", "u_csr.eco1_cell1", "u_csr.eco1_cell2", "u_csr.eco1_cell6",
+    "eco1_cell3", "eco1_cell4", "eco1_cell5",
+    # Next-state logic of beat_data[127] and sweep_saturated
+    "u_row_warp.eco1_cell7", "u_row_warp.eco1_cell8", "u_row_warp.eco1_cell9", "u_row_warp.eco1_cell10",
+    "u_row_warp.eco1_cell11", "u_row_warp.eco1_cell12", "u_row_warp.eco1_cell13", "u_row_warp.eco1_cell14",
+    "u_row_warp.eco1_cell15", "u_row_warp.eco1_cell16", "u_row_warp.eco1_cell17", "eco1_cell18",
+    "u_row_warp.eco1_cell19", "u_row_warp.eco1_cell20", "u_row_warp.eco1_cell21", "eco1_cell22",
+    # Buffers at the drivers of the 1.1 nets that the new logic reads, so that 1.1's paths keep their slack
+    "eco1_leaf_buffer0", "eco1_leaf_buffer1", "eco1_leaf_buffer2", "eco1_leaf_buffer3",
+    "eco1_leaf_buffer4", "eco1_leaf_buffer5", "eco1_leaf_buffer6", "eco1_leaf_buffer7",
+    "eco1_leaf_buffer8", "eco1_leaf_buffer9", "eco1_leaf_buffer10", "eco1_leaf_buffer11",
+    "eco1_leaf_buffer12", "eco1_leaf_buffer13", "eco1_leaf_buffer14", "eco1_leaf_buffer15",
+    # Removed: irq_state's old AND of IRQ_EN and DONE, and beat_data[127]'s old load of 0, which no longer
+    # drive a load
+    "u_csr._2065_",
+    "u_row_warp._11582_",
+]
+reason = "ECO1 adds the cancel interrupt's and the saturation flag's logic to release 1.1 and removes the two gates that it replaces"
 
 # ECO targets
 [[goal]]

@@ -527,7 +527,7 @@ foreach entry $new_registers {
 global_connect
 
 # Write the chain list with the new registers in their places
-set report [open $eco_results/scan_chains.txt w]
+set report [open $eco_results/7_eco1_scan_chains.txt w]
 puts $report "# chain position instance domain inverted"
 set position 0
 set last_chain -1
