@@ -29,3 +29,36 @@ $(ECO1_SRC)/applied.stamp: $(ECO1_DIR)/sources.stamp
 	    patch -p1 --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || exit 1; \
 	done
 	touch $@
+
+# Equivalence of the ECO netlist with release 1.1
+# The changed registers and the new one become free inputs of both netlists and the two changed outputs are
+# removed, so the proof covers every other output and the next state of every other register. The scan
+# chains are left out as in the check against the RTL: scan_out is removed and scan_en and test_mode are
+# held at 0. Only a proved equivalence passes.
+ECO1_RELEASE_NETLIST ?= $(BUILD_DIR)/final.v
+ECO1_NETLIST ?= $(ECO1_DIR)/final.v
+ECO1_EQUIV_DIR ?= $(ECO1_DIR)/equiv_release
+ECO1_EQUIV_REGISTERS ?= u_csr.irq_state u_row_warp.beat_data[127]
+ECO1_EQUIV_NEW_REGISTERS ?= u_row_warp.sweep_saturated
+ECO1_EQUIV_OUTPUTS ?= irq coef_data[127]
+
+include tools/eco1_equiv.mk
+
+.PHONY: eco1-equiv-release
+eco1-equiv-release:
+	@echo "eco1: $(ECO1_NETLIST) against $(ECO1_RELEASE_NETLIST)"
+	@for netlist in $(ECO1_RELEASE_NETLIST) $(ECO1_NETLIST); do \
+	    test -s $$netlist || { echo "eco1: $$netlist is missing"; exit 1; }; \
+	done
+	rm -rf $(ECO1_EQUIV_DIR)
+	mkdir -p $(ECO1_EQUIV_DIR)/in
+	cp $(ECO1_RELEASE_NETLIST) $(ECO1_EQUIV_DIR)/in/release_final.v
+	cp $(ECO1_NETLIST) $(ECO1_EQUIV_DIR)/in/eco_final.v
+	python3 scripts/free_registers.py --top $(DESIGN) $(addprefix --liberty ,$(EQUIV_LIBS)) \
+	    $(foreach register,$(ECO1_EQUIV_REGISTERS),--register '$(register)') \
+	    $(foreach register,$(ECO1_EQUIV_NEW_REGISTERS),--new-register '$(register)') \
+	    $(foreach port,$(ECO1_EQUIV_OUTPUTS) scan_out,--remove-output '$(port)') \
+	    $(ECO1_EQUIV_DIR)/in/release_final.v $(ECO1_EQUIV_DIR)/in/release.v \
+	    $(ECO1_EQUIV_DIR)/in/eco_final.v $(ECO1_EQUIV_DIR)/in/eco.v
+	$(ECO1_EQUIV_COMMAND)
+
