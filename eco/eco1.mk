@@ -62,3 +62,8 @@ eco1-equiv-release:
 	    $(ECO1_EQUIV_DIR)/in/eco_final.v $(ECO1_EQUIV_DIR)/in/eco.v
 	$(ECO1_EQUIV_COMMAND)
 
+# The same proof on edited copies of the 1.1 netlist, each with the result that it must give
+.PHONY: eco1-equiv-cases
+eco1-equiv-cases:
+	@echo "eco1: equivalence cases on copies of $(ECO1_RELEASE_NETLIST)"
+	python3 tests/eco1_equiv_cases.py --netlist $(ECO1_RELEASE_NETLIST) --work $(ECO1_DIR)/equiv_cases
