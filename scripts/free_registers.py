@@ -363,6 +363,10 @@ def drop_unloaded(netlist, cells):
                         if bit in loads:
                             loads[bit].discard(name)
                             pending.extend(drivers.get(bit, ()))
+    # Name the registers among them, since a register without loads is left out of the proof
+    for name in sorted(dropped):
+        if cells[netlist.cells[name][0]]["sequential"]:
+            print(f"free_registers: {netlist.path}: register {name} has no loads and is dropped", flush=True)
     for name in dropped:
         del netlist.cells[name]
     netlist.order = [name for name in netlist.order if name not in dropped]
@@ -425,6 +429,15 @@ def main():
                     netlist.error(f"name {port} is taken")
                 netlist.ports.append(port)
                 netlist.directions[port] = "input"
+
+        # Require the same register names elsewhere, so that no register is added, lost or renamed
+        names = [{name for name, (kind, pins) in netlist.cells.items() if cells[kind]["sequential"]}
+                 for netlist in (first, second)]
+        for netlist, extra in ((first, names[0] - names[1]), (second, names[1] - names[0])):
+            if extra:
+                shown = ", ".join(sorted(extra)[:10])
+                netlist.error(f"{len(extra)} registers are not in the other netlist: {shown}")
+        print(f"free_registers: {len(names[0])} other registers named alike in both netlists", flush=True)
 
         # Remove the outputs and the logic left without loads
         for netlist in (first, second):

@@ -122,7 +122,7 @@ def main():
         verdict = re.search(r"^eco1-equiv: result: (.*) \(exit (\d+)\)", output, re.M)
         if verdict:
             outcome = verdict.group(1).replace(" ", "-")
-        elif re.search(r"^free_registers: .*(not found|already present)", output, re.M):
+        elif re.search(r"^free_registers: .*(not found|already present|not in the other netlist)", output, re.M):
             outcome = "refused"
         else:
             outcome = "no result"
