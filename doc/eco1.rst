@@ -100,6 +100,53 @@ is patched to send the flag in bit 127. The locked testbench is unchanged
 and still passes on 1.1. Sign-off's mutants are drawn on the patched
 design.
 
+Equivalence with release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once the ECO netlist exists, you run ``make eco1-equiv-release``. It proves
+the ECO netlist (``build/hsinchu_reg_eco1/final.v``) equal to 1.1's routed
+netlist (``build/hsinchu_reg/final.v``) outside the ECO. Set
+``ECO1_RELEASE_NETLIST`` and ``ECO1_NETLIST`` to compare other files.
+
+Both netlists are first rewritten alike by ``scripts/free_registers.py``.
+Each left-out register is removed, and its output becomes an input port
+named after it in both netlists, so both sides read the same free value.
+The new register exists in the ECO netlist alone, and its port is added to
+1.1's netlist, where nothing reads it. The left-out outputs are removed,
+and cells left without loads are dropped.
+
+=============================== ==========================================
+Left out                        Treatment in both netlists
+=============================== ==========================================
+``u_csr.irq_state``             Input port ``u_csr.irq_state.QN``
+``u_row_warp.beat_data[127]``   Input port ``u_row_warp.beat_data[127].QN``
+``u_row_warp.sweep_saturated``  Input port ``u_row_warp.sweep_saturated.QN``
+``irq``, ``coef_data[127]``     Removed
+``scan_out``                    Removed, with ``scan_en`` and ``test_mode``
+                                held at 0
+=============================== ==========================================
+
+The rewrite stops with an error when a named register or port is missing
+from either netlist, when the new register already exists in 1.1, or when
+the other registers of the two netlists differ in name. The equivalence
+checker then pairs every other register with its twin and proves its next
+state and every remaining output equal, for every value of the registers,
+the ports and the free inputs.
+
+Because ``scan_en`` and ``test_mode`` are held at 0, the scan chains, which
+take the new register, are left out as in the check against the RTL, and
+the scan shift simulation covers them. Glitches on clocks and resets and
+clock-domain crossings are not judged. The left-out registers' own
+next-state cones, clocks and clears are not compared, and the ECO's
+testbench covers them. Only a proved equivalence passes. A difference, a
+proof that runs out of its wall-clock budget (30 minutes), a refused input
+or a crash fails the target.
+
+``make eco1-equiv-cases`` runs the same proof on edited copies of 1.1's
+netlist. Each case names its edits and the result that the proof must give,
+and the cases change gates inside and outside the ECO's cones, add a
+stand-in for the new register, rename a register and add an unread one.
+
 Layout ECO
 ----------
 
