@@ -103,6 +103,11 @@ eco1-check-floorplan: functional-eco
 	@mkdir -p $(ECO1_LAYOUT)/logs
 	$(call pnr_check,$(ECO1_DIR)/final.def,eco1)
 
+# Equivalence of the ECO netlist with the patched RTL, by the 1.1 rule
+.PHONY: eco1-equiv
+eco1-equiv: functional-eco
+	$(ECO1_MAKE) equiv EQUIV_NETLIST=$(ECO1_DIR)/final.v
+
 # Equivalence of the ECO netlist with release 1.1
 # The changed registers and the new one become free inputs of both netlists and the two changed outputs are
 # removed, so the proof covers every other output and the next state of every other register. The scan
