@@ -29,3 +29,10 @@ $(ECO1_SRC)/applied.stamp: $(ECO1_DIR)/sources.stamp
 	    patch -p1 --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || exit 1; \
 	done
 	touch $@
+
+.PHONY: eco1-model
+
+# Check the patched reference model
+eco1-model: eco1-sources
+	@echo "eco1: model checks on $(ECO1_SRC)/model"
+	cd $(ECO1_SRC) && python3 -m pytest -q -p no:cacheprovider tests/model
