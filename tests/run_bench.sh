@@ -4,6 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 BENCH_DIR=${BENCH_DIR:-build/bench}
+BENCH_SOURCES=${BENCH_SOURCES:--F tb/bench.f}
 BUILD_JOBS=${BUILD_JOBS:-4}
 RUN_TIMEOUT=${RUN_TIMEOUT:-300}
 
@@ -30,12 +31,18 @@ RUNS=(
   "+test=row_count"
 )
 
+# Add the caller's runs, one plusargs set a line
+while IFS= read -r plusargs; do
+  [ -n "$plusargs" ] && RUNS+=("$plusargs")
+done <<< "${BENCH_EXTRA_RUNS:-}"
+
 # Build the bench once
 mkdir -p "$BENCH_DIR"
 echo "bench: building in $BENCH_DIR"
+# shellcheck disable=SC2086
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
      --top-module hsinchu_reg_tb -Mdir "$BENCH_DIR/obj" -o simv -j "$BUILD_JOBS" \
-     -F tb/bench.f > "$BENCH_DIR/build.log" 2>&1; then
+     $BENCH_SOURCES > "$BENCH_DIR/build.log" 2>&1; then
   grep -m 20 '%Error' "$BENCH_DIR/build.log"
   echo "bench: build failed, see $BENCH_DIR/build.log"
   echo "0 passed, ${#RUNS[@]} failed"
