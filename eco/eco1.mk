@@ -36,3 +36,18 @@ $(ECO1_SRC)/applied.stamp: $(ECO1_DIR)/sources.stamp
 eco1-model: eco1-sources
 	@echo "eco1: model checks on $(ECO1_SRC)/model"
 	cd $(ECO1_SRC) && python3 -m pytest -q -p no:cacheprovider tests/model
+
+# Testbench on the patched sources
+# ECO1_BENCH_RTL picks the RTL under the patched testbench, so that `make eco1-bench ECO1_BENCH_RTL=rtl`
+# runs the new checks on the 1.1 RTL, where they must fail.
+ECO1_BENCH_RTL ?= $(ECO1_SRC)/rtl
+ECO1_BENCH_DIR ?= $(ECO1_DIR)/bench
+ECO1_BENCH_SOURCES = $(ECO1_SRC)/tb/hsinchu_reg_tb.sv $(SIM_MODELS) -y $(ECO1_BENCH_RTL) +libext+.v
+
+.PHONY: eco1-bench
+
+# Run 1.1's list and the ECO's own test
+eco1-bench: eco1-sources
+	@echo "eco1: testbench runs on $(ECO1_BENCH_RTL)"
+	BENCH_DIR=$(ECO1_BENCH_DIR) BENCH_SOURCES="$(ECO1_BENCH_SOURCES)" \
+	    BENCH_EXTRA_RUNS=$$'+test=eco1 +seed=1\n+test=eco1 +seed=2' tests/run_bench.sh
