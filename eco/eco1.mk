@@ -30,6 +30,15 @@ $(ECO1_SRC)/applied.stamp: $(ECO1_DIR)/sources.stamp
 	done
 	touch $@
 
+# Synthesis of the patched RTL
+# The 1.1 synthesis rule runs on the copy, with the ECO's build folder as its own.
+ECO1_SYNTH := $(ECO1_DIR)/synth.v
+ECO1_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO1_DIR) RTL_FILES="$(ECO1_RTL_FILES)"
+
+.PHONY: eco1-synth
+eco1-synth: eco1-sources
+	$(ECO1_MAKE) synth
+
 .PHONY: eco1-model
 
 # Check the patched reference model
