@@ -81,7 +81,7 @@ eco1-flag: eco1-sources
 	    code=0; \
 	    timeout 300 $(ECO1_FLAG_DIR)/obj/simv +test=flag_pair +flag_run=$$run +period_ns=0.741 > $$log 2>&1 || code=$$?; \
 	    grep -E '\] flag: |RESULT\[20\] read' $$log || true; \
-	    if [ $$code -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+	    if [ $$code -eq 0 ] && [ "$$(grep -v '^- \|^\s*$$' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
 	        echo "PASS  flag_run=$$run"; \
 	    else \
 	        echo "FAIL  flag_run=$$run  $$(grep -m 1 'ERROR\|%Error\|BENCH FAIL' $$log)"; failed=1; \
