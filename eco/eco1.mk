@@ -63,28 +63,26 @@ eco1-bench: eco1-sources
 
 # Saturation flag bench
 # The flag bench forces the reduction's flag inside the design, which the sign-off bench may not do, so its
-# top and every reference into the design stay in tests/eco1/flag_tb.sv.
-VERILATOR ?= verilator
+# top and every reference into the design stay in tests/eco1/flag_tb.sv. It runs in the four-state simulator.
 ECO1_FLAG_DIR ?= $(ECO1_DIR)/flag
 ECO1_FLAG_RUNS := 1 2
+ECO1_FLAG_SOURCES = tests/eco1/flag_tb.sv $(ECO1_SRC)/tb/hsinchu_reg_tb.sv $(SIM_MODELS) \
+    $(addprefix $(ECO1_BENCH_RTL)/,$(notdir $(RTL_FILES)))
 
 eco1-flag: eco1-sources
 	@echo "eco1: flag bench on $(ECO1_BENCH_RTL)"
 	@mkdir -p $(ECO1_FLAG_DIR)
-	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -j 4 \
-	    --top-module hsinchu_reg_flag_tb -Mdir $(ECO1_FLAG_DIR)/obj -o simv \
-	    tests/eco1/flag_tb.sv $(ECO1_BENCH_SOURCES) > $(ECO1_FLAG_DIR)/build.log 2>&1 \
-	    || { grep -m 20 '%Error' $(ECO1_FLAG_DIR)/build.log; false; }
 	@failed=0; \
 	for run in $(ECO1_FLAG_RUNS); do \
 	    log=$(ECO1_FLAG_DIR)/run.flag_run=$$run.log; \
 	    code=0; \
-	    timeout 300 $(ECO1_FLAG_DIR)/obj/simv +test=flag_pair +flag_run=$$run +period_ns=0.741 > $$log 2>&1 || code=$$?; \
+	    $(call sim_bench,$(ECO1_FLAG_SOURCES),hsinchu_reg_flag_tb,+test=flag_pair +flag_run=$$run +period_ns=0.741,$$log) \
+	        || code=$$?; \
 	    grep -E '\] flag: |RESULT\[20\] read' $$log || true; \
-	    if [ $$code -eq 0 ] && [ "$$(grep -v '^- \|^\s*$$' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+	    if [ $$code -eq 0 ] && [ "$$(grep -v '^\s*$$' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|ERROR' $$log; then \
 	        echo "PASS  flag_run=$$run"; \
 	    else \
-	        echo "FAIL  flag_run=$$run  $$(grep -m 1 'ERROR\|%Error\|BENCH FAIL' $$log)"; failed=1; \
+	        echo "FAIL  flag_run=$$run  $$(grep -m 1 'ERROR\|BENCH FAIL' $$log)"; failed=1; \
 	    fi; \
 	done; \
 	[ $$failed -eq 0 ]
