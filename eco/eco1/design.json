@@ -69,7 +69,7 @@
       "+test=sweep_start +seed=1",
       "+test=sweep_result +seed=1",
       "+test=reset_random +seed=1",
-      "+test=reset_random +seed=2"
+      "+test=eco1 +seed=1"
     ]
   },
   "spec": "doc/spec.rst",
