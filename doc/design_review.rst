@@ -7,7 +7,7 @@ to S6). The repository at RTL freeze was read once more for closure
 (findings C1 to C6), and the reset change that followed from C2 changes
 the architecture, so its row gives the case that was worked through it.
 The clean rebuild of release 1.0 was read for area and power (findings P1
-to P7, and P8 from the first 1.1 candidate's sign-off), which release 1.1 closes on the same function and outline. Each finding was shown with a failing case. This table keeps the
+to P7, and P8 from the first 1.1 candidate's sign-off), which release 1.1 closes on the same function and outline. The plan of ECO1 (release 1.2) and its interface text were reviewed before its patch was written (findings E1 to E4). Each finding was shown with a failing case. This table keeps the
 case, its severity, the fix now in the specification, and the test or run
 that covers it. Testbench runs are named as ``+test=NAME`` of the
 top-level testbench, and layout runs by the names in the run table
@@ -362,3 +362,52 @@ top-level testbench, and layout runs by the names in the run table
        restores them with the tree's buffers inside; the tree, route and
        ECO stages add each repair buffer inside a region to its group.
      - ``run-r``, ``signoff-quick-r`` (``runs/clock_tree_regions.rst``)
+   * - E1
+     - With ``IRQ_EN`` set, a core reset in mid-run sets ``START_CANCELLED``,
+       and under 1.2 ``irq`` rises one ``hclk`` edge later. The 1.1
+       testbench's ``reset_core`` fails there (``irq rose for a cancelled
+       run``), and so would a sign-off bench that kept 1.1's expectations.
+     - Serious
+     - The patched testbench copy (``eco/eco1/tb.patch``) expects exactly one
+       ``irq`` rise for a cancelled run with ``IRQ_EN`` set in
+       ``reset_core``, ``sweep_start`` and ``sweep_result``. The locked
+       testbench stays as it is for 1.1.
+     - ``make eco1-bench`` (18 runs), the sign-off bench of
+       ``hsinchu_reg_eco1``; on the 1.1 RTL the patched bench fails 5 runs
+   * - E2
+     - Every 1.1 chain has an even length and ends on a buffer. One new flop
+       through its QN makes its chain of 2,985 flops invert end to end, and
+       the scan shift simulation, which expects an inverting port driver on
+       odd chains, miscompares every bit of that chain.
+     - Serious
+     - The ECO stage puts an inverter ahead of the chain's end cell, as the
+       1.1 stitch does on odd chains, and writes the chain list with the new
+       flop in its place.
+     - ``make eco1-checks`` (scan shift and chain list on the ECO netlist,
+       chain 5 of 2,985 flops, inversion 0), the scan view of 1.2
+   * - E3
+     - The plan said ``held_saturated`` never changes under a sweep that is
+       still forming beats. It does: a new run starts once the sweep has
+       taken the previous one. With ``coef_ready`` low, a tall run A with
+       the flag set stalls its sweep, a short run B ends and holds 0, and
+       A's later beats must still carry 1. A design that loads bit 127 from
+       ``held_saturated`` passes every test that the plan listed.
+     - Moderate
+     - The flag goes through ``sweep_saturated``, which the sweep loads when
+       it takes its run. The plan's text is corrected, and the flag bench
+       stalls the tall sweep across the short run's end.
+     - ``make eco1-flag`` (``flag_run=1`` and ``2``); the direct load from
+       ``held_saturated`` fails it at beat 6
+   * - E4
+     - In 1.1, ``beat_data[127]`` stands 129 um from ``held_saturated`` and
+       80 um from ``beat_data[126]``, so the new path does not copy bit
+       126's. Placed toward ``beat_data[127]``, the new register would hang
+       on a gated leaf by a long clock stub.
+     - Minor
+     - The new register is placed beside its leaf's flop, and each 1.1 net
+       that the new logic reads is buffered at its driver. In the first
+       runs, without those buffers, 1.1's own path from ``job_sweep`` to
+       the row sums read -29.2 ps in the flow's timing, against +40.8 ps in
+       1.1 (``eco1-c``).
+     - ``make functional-eco`` (``runs/eco1.rst``), sign-off ``slack`` and
+       ``clocks`` of ``hsinchu_reg_eco1``

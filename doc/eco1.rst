@@ -41,9 +41,13 @@ edge that forms each beat, where 1.1 loads 0.
 
 Each beat therefore carries its flag from the moment it is formed. The
 sweep takes a new run only after the previous sweep has formed its last
-beat, and a new run starts only after the sweep has taken the previous one,
-so ``held_saturated`` and ``sweep_saturated`` never change under a sweep
-that is still forming beats. Beats of one sweep that wait in the FIFO
+beat, so ``sweep_saturated`` never changes under a sweep that is still
+forming beats. ``held_saturated`` can, because a new run may start as soon
+as the sweep has taken the previous one. When a resampler stalls a tall
+sweep, the next run can end and hold its own flag while the tall sweep
+still forms beats, which must keep the earlier run's flag. A design that
+loaded bit 127 from ``held_saturated`` would send the wrong flag on those
+beats, and the flag bench checks exactly that case. Beats of one sweep that wait in the FIFO
 while the next sweep forms its own keep their bit, because the FIFO stores
 all 128 bits of every beat. The FIFO's bit 127 registers
 (``u_coef_out.g_entry[*].data[127]`` and ``u_coef_out.out_data[127]``)
@@ -80,7 +84,10 @@ Verification
 
 The patched testbench copy is the 1.1 testbench with the checks of ECO1
 added. Its expected coefficient beats hold bit 127 equal to the run's
-``RESULT[20]``, and a new test covers the interrupt and the FIFO cases:
+``RESULT[20]``. Three 1.1 tests (``reset_core``, ``sweep_start`` and
+``sweep_result``) required that a cancelled run never raise ``irq``, and
+under 1.2 they expect exactly one rise when ``IRQ_EN`` is set. A new test
+(``+test=eco1``) covers the interrupt and the FIFO cases:
 
 * ``irq`` rising after a cancelled run with ``IRQ_EN`` set, and falling
   one edge after ``START_CANCELLED`` is cleared;
@@ -161,10 +168,15 @@ stage, and makes these steps in one scripted run:
 3. Place the new cells with every 1.1 cell locked. A new cell of the
    coefficient unit joins that unit's region.
 4. Connect each new flop's clock to a leaf net of the tree behind its clock
-   gate, the leaf that clocks the nearest flop of that gate.
-5. Insert each new flop into the scan chain of its clock domain, after the
-   chain's flop nearest to it, on that flop's scan enable net. The chain
-   list, its check and the scan shift simulation take the longer chain.
+   gate and place the flop beside that leaf's flop, so that its clock wire
+   stays short. Each 1.1 net that a new cone reads gets a buffer beside its
+   driver, so that the long wire to the cone does not load 1.1's own paths.
+5. Insert each new flop into the scan chain of its clock leaf, ahead of the
+   nearest chained flop on that leaf, on that flop's scan enable net. The
+   chain then holds an odd number of flops, so an inverter ahead of the
+   chain's end cell keeps it from inverting end to end, as the 1.1 stitch
+   does on odd chains. The chain list is written with the new flop in its
+   place, and the chain check and the scan shift simulation read it.
 6. Route globally in incremental mode, repair only the new and changed nets
    and their endpoints, route the changes, fill and extract.
 7. Write the GDS and every hand-off view from the result.
@@ -181,13 +193,15 @@ Timing and scan budgets
 -----------------------
 
 The new logic is a few gates on three registers. ``irq_state`` is in
-``hclk`` (2.5 ns), and the two ``clk`` registers sit in the sweep's beat
-logic beside ``beat_data[126]``, whose path the new bit copies. The new
-register is launched and captured on gated branches of the ``clk`` tree,
-so its hold is repaired at the ECO stage to 1.1's margin. Sign-off setup
+``hclk`` (2.5 ns). In 1.1, ``beat_data[127]`` stands 129 um from
+``held_saturated`` and 80 um from ``beat_data[126]``, so the new path from
+``held_saturated`` through ``sweep_saturated`` runs across the row-warp
+unit and gets its own buffers where it needs them. The new register is
+launched and captured on gated branches of the ``clk`` tree, so its hold is
+repaired at the ECO stage to 1.1's margin. Sign-off setup
 must stay at or above +12.9 ps and hold must be met at FF in every mode
 with the 8 ps uncertainty.
 
 One flop joins one of the seven ``clk`` chains, whose lengths were 2,984
-flops each in 1.1. That chain becomes 2,985 flops long, one shift cycle
-longer than the rest.
+flops each in 1.1. That chain becomes 2,985 flops long, so a scan load
+takes one shift cycle more than in 1.1 (2,985 at 100 MHz, 29.85 us).
