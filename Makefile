@@ -116,13 +116,18 @@ signoff-routing: $(BUILD_DIR)/final.def
 	signoff run $(SIGNOFF_CONFIG) --only routing -j $(SIGNOFF_JOBS) --out build/signoff/routing
 
 # Complete sign-off from the RTL: layout to GDS with the ECO stage, hand-off views, the own checks and the
-# sign-off command under the release bars, which hold the main figures to runs/signoff.csv.
+# sign-off command under the release bars, which hold the main figures to runs/signoff.csv. Release 1.1 runs
+# first, then release 1.2 (ECO1) on its routed database.
 # Failures here are the next work; signoff/pending lists what is known to miss.
 SIGNOFF_FULL_JOBS ?= 4
 
-signoff: eco gds views own-checks
+signoff: signoff-release-1.1 signoff-eco1
+
+signoff-release-1.1: eco gds views own-checks
 	@echo "signoff: every check on the routed design, with the release bars"
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_FULL_JOBS) --out build/signoff/full
+
+signoff-eco1: signoff-release-1.1
 
 # The same run without the release bars, writing its main figures to runs/signoff.csv
 # A release compares its figures with that record, so a change that moves them is recorded here first.
@@ -130,7 +135,7 @@ signoff-record: eco gds views own-checks
 	@echo "signoff: every check on the routed design, recording its figures"
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_FULL_JOBS) --out build/signoff/record
 
-.PHONY: signoff signoff-record signoff-function signoff-early signoff-layout signoff-slack signoff-routing ci ci-steps
+.PHONY: signoff signoff-release-1.1 signoff-record signoff-function signoff-early signoff-layout signoff-slack signoff-routing ci ci-steps
 
 # Continuous integration
 # The steps form one graph that make runs at most five at a time. Each step is a make call of its own,
@@ -138,8 +143,10 @@ signoff-record: eco gds views own-checks
 # path marked. The thread counts below keep the steps that can run together within 15 cores.
 CI_TIMES := build/ci/steps.tsv
 CI_OWN_CHECKS := check-floorplan check-pins vt-mix rf-report m7-reserve scan-shift reset-x
+CI_ECO1_STEPS := eco1-sources eco1-model eco1-bench eco1-flag signoff-function-eco1 eco1-synth functional-eco \
+    eco1-equiv eco1-equiv-release eco1-scan-shift
 CI_STEPS := model unit bench signoff-function synth floorplan pdn place cts route eco signoff-early \
-    signoff-slack signoff-routing equiv $(CI_OWN_CHECKS)
+    signoff-slack signoff-routing equiv $(CI_OWN_CHECKS) $(CI_ECO1_STEPS)
 
 # Targets and settings of the steps whose make call differs from the step's name
 CI_TARGET_floorplan := $(LAYOUT_DIR)/1_floorplan.odb
@@ -149,6 +156,8 @@ CI_SETTINGS_signoff-early := SIGNOFF_JOBS=2
 CI_SETTINGS_signoff-slack := SIGNOFF_JOBS=4
 CI_SETTINGS_signoff-routing := SIGNOFF_JOBS=4
 CI_SETTINGS_equiv := EQUIV_NETLIST=$(LAYOUT_NETLIST) EQUIV_THREADS=4
+CI_SETTINGS_signoff-function-eco1 := SIGNOFF_JOBS=5
+CI_SETTINGS_eco1-equiv := EQUIV_THREADS=4
 
 ci:
 	@rm -f $(CI_TIMES)
@@ -187,6 +196,19 @@ ci-step-rf-report: ci-step-vt-mix
 ci-step-m7-reserve: ci-step-rf-report
 ci-step-scan-shift: ci-step-m7-reserve
 ci-step-reset-x: ci-step-scan-shift
+
+# ECO1: its function checks follow 1.1's, its synthesis follows 1.1's, and its layout stage waits for
+# 1.1's ECO stage. Every ECO step starts from one copy of the patched sources.
+ci-step-eco1-sources: ci-step-model
+ci-step-eco1-model: ci-step-signoff-function ci-step-eco1-sources
+ci-step-eco1-bench: ci-step-eco1-model
+ci-step-eco1-flag: ci-step-eco1-bench
+ci-step-signoff-function-eco1: ci-step-eco1-flag
+ci-step-eco1-synth: ci-step-synth ci-step-eco1-sources
+ci-step-functional-eco: ci-step-eco ci-step-eco1-synth
+ci-step-eco1-equiv: ci-step-functional-eco ci-step-equiv
+ci-step-eco1-equiv-release: ci-step-eco1-equiv
+ci-step-eco1-scan-shift: ci-step-functional-eco ci-step-reset-x
 
 # Run one step as a make call of its own
 ci-step-%:

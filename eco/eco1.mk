@@ -194,4 +194,26 @@ eco1-flag: eco1-sources
 	done; \
 	[ $$failed -eq 0 ]
 
+# Sign-off runs of release 1.2
+# CI holds the ECO to the function checks, as it does 1.1. make signoff runs the whole command on both
+# releases, one after the other.
+ECO1_SIGNOFF_CONFIG := signoff/$(ECO1).toml
+
+.PHONY: signoff-function-eco1 eco1-scan-shift signoff-eco1 signoff-eco1-record
+signoff-function-eco1: eco1-sources
+	@echo "signoff: lock, design, bench, mutants and coverage of ECO1"
+	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+	    --out build/signoff/function-eco1
+
+eco1-scan-shift: functional-eco
+	$(ECO1_VIEW_MAKE) scan-shift
+
+signoff-eco1: eco1-views eco1-checks eco1-equiv-release
+	@echo "signoff: every check on release 1.2, with the release bars"
+	signoff run $(ECO1_SIGNOFF_CONFIG) --release -j $(SIGNOFF_FULL_JOBS) --out build/signoff/full-eco1
+
+signoff-eco1-record: eco1-views eco1-checks eco1-equiv-release
+	@echo "signoff: every check on release 1.2, recording its figures"
+	signoff run $(ECO1_SIGNOFF_CONFIG) --record -j $(SIGNOFF_FULL_JOBS) --out build/signoff/record-eco1
+
 endif
