@@ -216,4 +216,18 @@ signoff-eco1-record: eco1-views eco1-checks eco1-equiv-release
 	@echo "signoff: every check on release 1.2, recording its figures"
 	signoff run $(ECO1_SIGNOFF_CONFIG) --record -j $(SIGNOFF_FULL_JOBS) --out build/signoff/record-eco1
 
+# Close-up of the ECO's cells and nets beside the routed picture
+.PHONY: eco1-pictures
+eco1-pictures: functional-eco
+	@mkdir -p $(ECO1_LAYOUT)/logs
+	awk '$$1 == "added" { print $$2 }' $(ECO1_LAYOUT)/7_eco1_cells.txt > $(ECO1_LAYOUT)/added_cells.txt
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO1_DIR)/final.def PICTURE_CELLS=$(ECO1_LAYOUT)/added_cells.txt \
+	    PICTURE_NETS='*eco1_*' PICTURE_WIDTH_UM=60 PICTURE_PNG=$(ECO1_LAYOUT)/closeup.png QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -exit scripts/eco_picture.tcl > $(ECO1_LAYOUT)/logs/picture_closeup.log 2>&1
+	@grep '^picture' $(ECO1_LAYOUT)/logs/picture_closeup.log
+	PICTURE_DEF=$(ECO1_DIR)/final.def PICTURE_PNG=$(ECO1_LAYOUT)/routed.png PICTURE_ROUTES=1 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit scripts/layout_picture.tcl > $(ECO1_LAYOUT)/logs/picture_routed.log 2>&1
+	convert $(ECO1_LAYOUT)/closeup.png -resize 800x -colors 64 runs/$(ECO1)_closeup.png
+	convert $(ECO1_LAYOUT)/routed.png -resize 800x -colors 64 runs/$(ECO1)_routed.png
+
 endif

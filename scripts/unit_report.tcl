@@ -30,6 +30,7 @@ set added_groups {
   {input* "port buffers"}
   {output* "port buffers"}
   {port_buffer* "port buffers"}
+  {eco1_* "ECO1 at the top"}
   {_* "(top)"}
 }
 

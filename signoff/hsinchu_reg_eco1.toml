@@ -94,28 +94,23 @@ start = "build/hsinchu_reg/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V8", "M9"]
 except = [
-    # The new register, a clock sink behind the sweep's clock gate, and the inverter that keeps its chain
-    # from inverting end to end
+    # A new clock sink behind the sweep's clock gate: the register that holds the run's saturation flag for
+    # its sweep
     "u_row_warp.sweep_saturated$_SDFF_PP0_",
-    "eco1_scan_inverter5",
-    # Next-state logic of irq_state, which now takes START_CANCELLED too
-    "u_csr.eco1_cell0", "u_csr.eco1_cell1", "u_csr.eco1_cell2", "u_csr.eco1_cell6",
-    "eco1_cell3", "eco1_cell4", "eco1_cell5",
-    # Next-state logic of beat_data[127] and sweep_saturated
-    "u_row_warp.eco1_cell7", "u_row_warp.eco1_cell8", "u_row_warp.eco1_cell9", "u_row_warp.eco1_cell10",
-    "u_row_warp.eco1_cell11", "u_row_warp.eco1_cell12", "u_row_warp.eco1_cell13", "u_row_warp.eco1_cell14",
-    "u_row_warp.eco1_cell15", "u_row_warp.eco1_cell16", "u_row_warp.eco1_cell17", "eco1_cell18",
-    "u_row_warp.eco1_cell19", "u_row_warp.eco1_cell20", "u_row_warp.eco1_cell21", "eco1_cell22",
-    # Buffers at the drivers of the 1.1 nets that the new logic reads, so that 1.1's paths keep their slack
-    "eco1_leaf_buffer0", "eco1_leaf_buffer1", "eco1_leaf_buffer2", "eco1_leaf_buffer3",
-    "eco1_leaf_buffer4", "eco1_leaf_buffer5", "eco1_leaf_buffer6", "eco1_leaf_buffer7",
-    "eco1_leaf_buffer8", "eco1_leaf_buffer9", "eco1_leaf_buffer10", "eco1_leaf_buffer11",
-    "eco1_leaf_buffer12", "eco1_leaf_buffer13", "eco1_leaf_buffer14", "eco1_leaf_buffer15",
     # Removed: irq_state's old AND of IRQ_EN and DONE, and beat_data[127]'s old load of 0, which no longer
     # drive a load
     "u_csr._2065_",
     "u_row_warp._11582_",
 ]
+# The other 40 added cells change no kept item, and the check refuses a name that matches no change, so they
+# are listed here and in build/hsinchu_reg_eco1/layout/7_eco1_cells.txt:
+#   the next-state logic of irq_state, which now takes START_CANCELLED too: u_csr.eco1_cell0, u_csr.eco1_cell1,
+#   u_csr.eco1_cell2, u_csr.eco1_cell6, eco1_cell3, eco1_cell4, eco1_cell5;
+#   the next-state logic of beat_data[127] and sweep_saturated: u_row_warp.eco1_cell7 to u_row_warp.eco1_cell17,
+#   u_row_warp.eco1_cell19 to u_row_warp.eco1_cell21, eco1_cell18, eco1_cell22;
+#   buffers at the drivers of the 1.1 nets that the new logic reads, so that 1.1's paths keep their slack:
+#   eco1_leaf_buffer0 to eco1_leaf_buffer15;
+#   the inverter that keeps chain 5, now of 2,985 flops, from inverting end to end: eco1_scan_inverter5.
 reason = "ECO1 adds the cancel interrupt's and the saturation flag's logic to release 1.1 and removes the two gates that it replaces"
 
 # ECO targets

@@ -330,8 +330,8 @@ proc connected_centre {inst} {
 }
 
 # Buffer each start net that a new cone reads, beside the net's driver
-# A copy placed at its cone's centre would otherwise hang a long wire on the start net, and the start
-# net's own paths, such as job_sweep's into the row sums, would lose the slack that the wire costs.
+# A copy placed at its cone's centre would otherwise hang a long wire on the start net and slow the start
+# net's own paths.
 set new_insts {}
 foreach cell $eco_cells {
   lappend new_insts [$block findInst [lindex $cell 0]]
@@ -632,6 +632,22 @@ foreach inst [$block getInsts] {
 if {$moved > 0} {
   error "eco1: $moved start cells moved"
 }
+
+# List the added and removed cells
+set cell_list [open $eco_results/7_eco1_cells.txt w]
+puts $cell_list "# change instance master"
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $start_places [$inst getName]]} {
+    puts $cell_list "added [$inst getName] [[$inst getMaster] getName]"
+    incr added
+  }
+}
+foreach cell $removed_cells {
+  puts $cell_list "removed [lindex $cell 0] [lindex $cell 1]"
+}
+close $cell_list
+lap "$added cells added, [llength $removed_cells] removed"
 
 # Take the wires off every net whose pins changed, so that the router joins them anew
 set changed_nets [dict create]
