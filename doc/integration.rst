@@ -18,6 +18,34 @@ figures are measurements of this layout,
 not limits. Figures that rest on the SRAM's typical-only timing model or on
 the 3 mW taken for each SRAM are marked as estimates.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with ECO1, a functional change made on 1.1's
+routed database. Two things change at the ports:
+
+* ``irq`` also rises when a core reset cancels a run and ``IRQ_EN`` is
+  set, because it is now the registered AND of ``IRQ_EN`` and (``DONE`` or
+  ``START_CANCELLED``). 1.1 raised it for ``DONE`` alone. Your interrupt
+  handler must read ``STATUS`` and clear both bits.
+* Bit 127 of each coefficient beat carries the run's sum saturation flag,
+  equal to that run's ``RESULT[20]``. 1.1 sent 0. The flag reads 0 in
+  normal operation.
+
+The outline, the pin-out, the placement of every 1.1 cell and the clock
+tree are those of 1.1. ``make check-pins`` holds 1.2's abstract to the
+pin table of 1.0. The ECO adds 41 cells and removes 2, and chain 5 of the
+scan chains holds one flop more (2,985). The figures in the rest of this
+note are those of 1.1 and hold for 1.2 unless the release 1.2 column of
+the README's targets table gives another value.
+
+``make eco1-views`` writes every hand-off view of 1.2 from the ECO's
+database (``build/hsinchu_reg_eco1/layout/7_eco1.odb``) to
+``build/hsinchu_reg_eco1/views/``, under the same names and by the same
+rules as 1.1's views (see `Hand-off views`_). The GDS is
+``build/hsinchu_reg_eco1/final.gds``, and the register-file, clock, pin and
+unit reports lie beside it.
+
 Pins and edges
 --------------
 
@@ -244,9 +272,8 @@ test, set both high and run ``clk`` and ``hclk`` from one 100 MHz test
 clock. With ``test_mode`` high the reset synchronizers are bypassed.
 ``hresetn`` then reaches the fabric domain's flops directly, and
 ``rst_n`` reaches the core domain's registers through their registered
-copies one cycle later. The constraints time only these two modes, so a
-capture cycle with ``scan_en`` low and ``test_mode`` high is not covered
-by them.
+copies one cycle later. The constraints time a third mode, capture, with
+``scan_en`` low and ``test_mode`` high (see `Port budgets by mode`_).
 
 The block has eight scan chains, stitched by location after the first
 placement. Every flop is on a chain except the reset synchronizer stages.
@@ -258,6 +285,10 @@ Chain   Clock      Flops   Scan input      Scan output
 1 to 7  ``clk``    2,984   ``scan_in[N]``  ``scan_out[N]``
                    each
 ======= ========== ======= =============== ================
+
+In release 1.2, chain 5 holds 2,985 flops, because the ECO's new register
+joins it, and a full load takes 2,985 shifts. Its port driver is then
+preceded by an inverter, so that it still does not invert from end to end.
 
 Chains 1 to 7 take the ``clk`` flops in seven strips of equal count from
 west to east. A full load of the longest chain takes 2,984 shifts, about
