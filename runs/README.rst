@@ -269,6 +269,24 @@ command on the routed design of the run named.
      -
      -
      -
+   * - ``eco1-c`` to ``eco1-f``
+     - working builds between ``750e18d`` and ``436ca0a``
+     - functional ECO1 on ``run-r``'s ECO database, each a fix of the one before (``eco1.rst``)
+     - - / -29.2 to -12.9
+     -
+     - +8.4
+     - -
+     - 0
+     - not read
+   * - ``eco1-g``, ``signoff-eco1-quick``
+     - ``c9bce15``
+     - functional ECO1 (release 1.2): 41 cells added, 2 removed, 90 nets rerouted; ``--only`` lock to slack (every check passed but ``frozen``, whose list of exceptions named added cells, and ``goals``, which had no bench figures)
+     - - / +19.2
+     - - / 0
+     - +8.4
+     - -
+     - 0
+     - 37,374, core 57,768
 
 The routed design of ``route-8`` holds 138,381 standard cells without
 fill and taps (12.9% SLVT), from a scan netlist of 113,989 cells.
@@ -351,6 +369,11 @@ Records
 - ``hold_repair.rst`` also holds ``trace-10`` and ``trace-11``, the hold chains on flop data inputs of
   1.0 and 1.1 traced to their paths (``make hold-trace``), and ``release_1_1.rst`` holds
   ``rebuild-10``, release 1.0 rebuilt from its commit.
+- ``eco1.rst``: ``eco1-c`` to ``eco1-g`` and ``signoff-eco1-quick``, the functional ECO1 on release 1.1,
+  its added and removed cells, the figures before and after, its run time and the close-up picture
+  (``make eco1-pictures`` writes ``hsinchu_reg_eco1_closeup.png`` and ``hsinchu_reg_eco1_routed.png``).
+- ``eco1_equiv.rst``: ``eco1-equiv-cases``, the proof of the ECO1 netlist against release 1.1 on edited
+  copies of the 1.1 netlist, each with the result that it must give.
 - ``release_signoff.rst``: ``signoff-4`` and ``signoff-5``, the complete sign-off of ``route-10``
   with ``--record`` and under the release bars, both SIGNOFF PASS.
 - ``views_route9.rst``: ``views-1``, the hand-off views and reports of ``route-9``, with the lines of

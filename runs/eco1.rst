@@ -1,0 +1,196 @@
+ECO1 on release 1.1 (release 1.2)
+==================================
+
+ECO1 adds the interrupt on a cancelled run and the saturation flag in bit
+127 of the coefficient beat to release 1.1 (``doc/eco1.rst``). It was made
+by ``make functional-eco`` on 1.1's routed database (``6_eco.odb`` of
+``run-r``), with the patched RTL synthesized by 1.1's script and the
+changed registers' cones copied into the database. The runs below are
+named ``eco1-a`` to ``eco1-g``; ``eco1-g`` is release 1.2.
+
+Development of the stage
+------------------------
+
+The first runs stopped in the script itself (``eco1-a``: no placed
+neighbour for the new register; ``eco1-b``: the escaped names of the chain
+list). ``eco1-c`` was the first complete run, and it broke 1.1's timing:
+
+.. code-block:: text
+
+   eco1: after the ECO, setup -29.2 ps, hold 8.4 ps
+   u_row_warp.sum_v[33]$_DFFE_PP_/D (SDFHx2_ASAP7_75t_L)  977.78 1006.98  -29.20 (VIOLATED)
+
+The path starts at ``u_row_warp.job_sweep``, whose output net had one load
+of 0.7 fF in 1.1. The copied cone of ``beat_data[127]`` hung a second load
+on it, 64 um away, and the net rose to 14.0 fF, so the flop's clock-to-output
+delay went from 51 to 112 ps. The copies also kept synthesis's drive
+strengths, an ``INVx8`` and a ``BUFx24`` among them.
+
+The fixes, one run each:
+
+========== ================================================= ========= ===== ========= ======
+Run        Change                                            Flow      Cone  Start-net Repair
+                                                             setup     cells buffers   cells
+                                                             (ps)
+========== ================================================= ========= ===== ========= ======
+``eco1-c`` Copies as synthesized                             -29.2     25    0         6
+``eco1-d`` Copies at the smallest drive, buffers left out    -32.8     24    0         6
+``eco1-e`` A buffer at the driver of each 1.1 net that a     -12.9     24    16        14
+           cone reads
+``eco1-f`` Those buffers held, so that the repair can't      -14.2     24    16        1
+           move them
+``eco1-g`` Free sites found in every piece of a row that     +19.2     24    16        0
+           the SRAMs cut
+========== ================================================= ========= ===== ========= ======
+
+Cone cells count the new register. Each run also added the inverter at
+chain 5's end. The figures are the flow's own timing on the ECO's
+extraction, as the stage's log prints them.
+
+In ``eco1-e`` the timing repair replaced the new buffer on ``job_sweep``'s
+net by one of its own, placed where the repair had put it. In ``eco1-f``
+the buffer stayed, but it stood at (163.8, 34.3) um, 64 um from its driver
+at (162.9, 98.8) um, because the placement search took the row list as one
+row a level. The SRAMs cut each row into pieces, so the search read the
+wrong row. ``eco1-g`` places each new cell in the nearest free gap of the
+right piece, and 1.1's flow timing came back unchanged (setup +19.2 ps,
+hold +8.4 ps). The ECO's own repairs then had nothing to do: no setup miss,
+no hold miss, and no cell added by them.
+
+Added and removed cells
+-----------------------
+
+The stage writes the list to ``build/hsinchu_reg_eco1/layout/7_eco1_cells.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Masters
+     - Count
+   * - ``u_row_warp.sweep_saturated$_SDFF_PP0_``
+     - ``SDFHx1``
+     - 1
+   * - ``u_csr.eco1_cell0``, ``1``, ``2``, ``6``, ``eco1_cell3``, ``4``, ``5``
+       (next state of ``irq_state``)
+     - ``OA211x2``, ``OA222x2``, ``INVx1``
+     - 7
+   * - ``u_row_warp.eco1_cell7`` to ``17`` and ``19`` to ``21``,
+       ``eco1_cell18``, ``eco1_cell22`` (next state of ``beat_data[127]``
+       and ``sweep_saturated``)
+     - ``AO32x1``, ``AND5x1``, ``AND2x2``, ``OR2x2``, ``INVx1``
+     - 16
+   * - ``eco1_leaf_buffer0`` to ``15``, at the drivers of the 1.1 nets that
+       the cones read
+     - ``BUFx2``
+     - 16
+   * - ``eco1_scan_inverter5``, ahead of chain 5's end cell
+     - ``INVx2``
+     - 1
+   * - Removed: ``u_csr._2065_`` (``irq_state``'s old AND) and
+       ``u_row_warp._11582_`` (``beat_data[127]``'s old load of 0)
+     - ``AND3x1``, ``AND2x2``
+     - 2
+
+The new register hangs on ``clknet_leaf_6_u_row_warp__01330_`` of the
+sweep gate's tree, beside ``u_row_warp.sweep_pose[99]``, and joins chain 5
+ahead of that flop. Chain 5 then holds 2,985 flops, and the inverter ahead
+of its end cell keeps it from inverting end to end.
+
+Before and after
+----------------
+
+Sign-off figures are from ``signoff-eco1-quick`` (``--only
+lock,design,frozen,goals,structure,placement,macros,grid,routing,slack`` on
+``eco1-g``) and, for 1.1, from ``signoff-10``. Timing through the SRAMs is
+an estimate, as the SRAMs have a typical-only view.
+
+============================ ============== ==============
+Figure                       1.1            1.2
+============================ ============== ==============
+Cells added / removed         -             41 / 2
+Cells resized / moved         -             0 / 0
+Nets rerouted                 -             90
+Placed cells                  119,731       119,770
+Cell area (um2)               18,884.6      18,887.6
+Wire length (um)              1,100,004     1,101,203
+Setup, func SS (ps)           +25.4         +25.4
+Setup, shift and capture SS   +413.1        +405.4
+(ps)
+Hold, func, shift, capture    +8.3          +8.3
+FF (ps)
+Hold, every mode SS (ps)      +24.1         +24.1
+============================ ============== ==============
+
+The frozen figures' goals are at most 150 added, 20 removed, 0 moved and
+1,500 rerouted nets. The shift and capture setup slack at SS lost 7.7 ps on
+the crossing bound from ``u_csr.u_hreset_sync.stage[1]`` to
+``u_csr.u_core.u_fabric_reset_sync.stage[0]``, whose start net now also
+drives the buffer that feeds ``irq_state``'s new cone. That path has 405
+ps left at the 100 MHz test clock.
+
+Cells by class, counted in the final DEF by master and name:
+
+============================= ======= =======
+Class                         1.1     1.2
+============================= ======= =======
+Flops                         21,866  21,867
+Clock gates                   125     125
+Clock tree buffers            1,456   1,456
+Hold buffers and delay cells  3,678   3,678
+Other buffers and inverters   25,408  25,439
+Logic gates                   67,198  67,205
+SRAMs                         13      13
+============================= ======= =======
+
+The new paths, as the ECO session times them: setup at SS +87.6 ps into
+``beat_data[127]``, +331.6 ps into ``sweep_saturated`` and 1,877 ps into
+``irq_state``; hold at FF +48.8 ps on the new scan path into
+``sweep_pose[99]``, +56.0 ps into ``sweep_saturated``, +58.9 ps into
+``irq_state`` and +62.8 ps into ``beat_data[127]``
+(``layout/eco1_new_paths.rpt``).
+
+Run time
+--------
+
+========================================= ===================
+Step                                      Time
+========================================= ===================
+Synthesis of the patched RTL              3.5 min
+Cone copy (``scripts/eco_cones.py``)      5 s
+ECO stage, of which detailed routing 3 s  36 s
+1.1's layout flow, floorplan to ECO stage 9.7 min (``run-r``'s
+                                          working build)
+========================================= ===================
+
+Running the stage twice gave the same DEF and netlist byte for byte.
+
+Pictures
+--------
+
+``make eco1-pictures`` draws both pictures from the ECO's DEF. The close-up
+shows the 60 um window around the median added cell with the ECO's new
+nets highlighted and the routing layers hidden, so that the cells stay in
+view. 17 of the 41 added cells lie in it; the others are the buffers at
+the drivers of the nets that the cones read, and the logic of
+``irq_state`` in the fabric unit.
+
+.. image:: hsinchu_reg_eco1_closeup.png
+
+.. image:: hsinchu_reg_eco1_routed.png
+
+Equivalence
+-----------
+
+``make eco1-equiv`` proved the ECO netlist equal to the patched RTL
+(eqcheck, ``scan_en`` held at 0), and ``make eco1-equiv-release`` proved
+it equal to 1.1's routed netlist with ``irq``, ``coef_data[127]``, the two
+changed registers and the new one left out (``runs/eco1_equiv.rst``).
+
+What was not checked
+--------------------
+
+- The sign-off bench cannot set the saturation flag, so it only ever
+  checks bit 127 at 0. The flag bench outside sign-off forces it.
+- The equivalence proofs hold ``scan_en`` (and, against 1.1, ``test_mode``)
+  at 0. The new scan path is covered by the scan shift simulation alone.
