@@ -234,6 +234,28 @@ in 23.8 minutes (1,427 s); its critical path was synthesis and the layout stages
 21m41.9s``); its critical path held 1,301 s of steps, ending in ``signoff-slack`` (1,020 s) after the layout
 stages (the ECO stage ended at 4:40).
 
+``ci-14`` ran at ``401be74``, the first with ECO1's steps, from a clean clone with an empty ``HOME`` and
+only ``PATH`` (``env -i``), with nothing else running. It passed every step in 23.6 minutes (``real
+23m33.1s``), 1.9 minutes more than ``ci-13``. The ECO's steps stay off the critical path, which is again
+synthesis, the layout stages and ``signoff-slack`` (1,411 s in all):
+
+========================== ======= ======= ========
+ECO1 step                  Start   End     Seconds
+========================== ======= ======= ========
+``eco1-synth``             1:52    4:30    158.1
+``functional-eco``         4:59    5:48    48.9
+``eco1-bench``             8:58    10:39   100.5
+``eco1-flag``              10:44   10:45   1.3
+``eco1-equiv``             10:11   11:08   56.4
+``eco1-equiv-release``     11:18   11:58   40.0
+``eco1-scan-shift``        12:12   12:24   12.6
+``signoff-function-eco1``  10:47   19:00   493.4
+========================== ======= ======= ========
+
+The ECO's function sign-off, with its mutants, ends at 19:00, 4.5 minutes before ``signoff-slack``.
+The clone's DEF of 1.1 (``final.def``) and of ECO1 equal the working build's byte for byte (sha256
+``e02b74ad9266b9af`` and ``d47ce508324cec77``).
+
 What is left
 ------------
 
