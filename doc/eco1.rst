@@ -202,6 +202,17 @@ repaired at the ECO stage to 1.1's margin. Sign-off setup
 must stay at or above +12.9 ps and hold must be met at FF in every mode
 with the 8 ps uncertainty.
 
+Release 1.1 holds ``scan_en`` constant in all three sign-off modes, so no
+mode times its edges into the scan multiplexers and the clock gates' test
+enables, and only the flow's 2.5 ns bound covers them. ECO1's sign-off
+configuration times capture with ``scan_en`` free
+(``eco/eco1/capture_scan_enable.sdc``), at the 100 MHz test clock and from
+its clk-referenced input delay of 2.5 ns. In the test modes one test clock
+drives ``clk`` and ``hclk``, so the paths from ``scan_en`` into the 988
+``hclk`` registers are bounded by the test period instead of the 741 ps
+bound that the functional crossings keep. Without that bound, capture at SS
+missed by 2.94 ns on exactly those paths.
+
 One flop joins one of the seven ``clk`` chains, whose lengths were 2,984
 flops each in 1.1. That chain becomes 2,985 flops long, so a scan load
 takes one shift cycle more than in 1.1 (2,985 at 100 MHz, 29.85 us).

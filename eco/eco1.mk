@@ -89,8 +89,15 @@ ECO1_VIEW_MAKE = $(ECO1_MAKE) ROUTED_ODB=$(ECO1_ODB) SCAN_CHAINS=$(ECO1_LAYOUT)/
     PIN_DEF=$(ECO1_DIR)/final.def
 
 .PHONY: eco1-views eco1-checks eco1-check-floorplan
+# The capture view is written again from the ECO's capture constraints, which leave scan_en free.
+ECO1_CAPTURE_SDC := eco/eco1/capture_scan_enable.sdc
+
 eco1-views: functional-eco
 	$(ECO1_VIEW_MAKE) views
+	$(call pnr_views,flow/views_sdc.tcl,PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(abspath $(ECO1_DIR)/views) \
+	    DESIGN_TOP=$(DESIGN) INPUT_ODB=$(abspath $(ECO1_ODB)) SIGNOFF_MODE=capture \
+	    VIEW_SDC=$(abspath $(ECO1_CAPTURE_SDC)) INPUT_SPEF=$(abspath $(ECO1_DIR)/views/$(DESIGN)_ss.spef),\
+	    $(ECO1_LAYOUT)/logs/views_capture_scan_enable.log)
 
 # Own checks of release 1.2
 # The floorplan and scan check reads the ECO's routed DEF, since the ECO keeps 1.1's floorplan and placement.

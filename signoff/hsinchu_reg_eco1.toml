@@ -21,9 +21,11 @@ name = "shift"
 sdc = ["constraints/hsinchu_reg.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# Capture leaves scan_en free, so that its paths into the scan multiplexers and the clock gates' test
+# enables are timed at the test clock
 [[mode]]
 name = "capture"
-sdc = ["constraints/hsinchu_reg.sdc"]
+sdc = ["eco/eco1/capture_scan_enable.sdc"]
 vars = { SIGNOFF_MODE = "capture" }
 
 # Scan chains are stitched in layout

@@ -6,9 +6,10 @@ flat ASAP7 hard macro, `hsinchu_reg`, with a 1.35 GHz core clock (`clk`) and a 4
 photometric residual against a reference amplitude image, and sends one set of warp coefficients per row
 to the full-resolution resampler. Two lanes take one pixel per cycle each, so a 640-pixel row takes 320
 cycles and nine iterations fit one 1.04 ms subframe. Thirteen `fakeram_256x128` macros hold the moving
-band and the reference strip.
+band and the reference strip. Release 1.2 adds an interrupt on a cancelled run and the saturation flag
+in the coefficient beat by a functional ECO on release 1.1's routed design.
 
-![Routed layout of release 1.1 (run-r)](runs/hsinchu_reg_routed.png)
+![Routed layout of release 1.2 (eco1-g)](runs/hsinchu_reg_eco1_routed.png)
 
 ## Releases
 
@@ -16,6 +17,19 @@ band and the reference strip.
 |---|---|---|---|---|
 | 1.0 | `8399e5b` | `route-10` | `signoff-5`, SIGNOFF PASS under `--release` | First release (`runs/release_signoff.rst`) |
 | 1.1 | `9aede56` | `run-r` | `signoff-10`, SIGNOFF PASS under `--release` (record run `signoff-9`) | Same RTL, function, outline, floorplan and pin-out; fewer repair and hold cells, capture mode, clock trees inside the regions |
+| 1.2 | @COMMIT12@ | `eco1-g`, ECO1 on `run-r` | @SIGNOFF12@ | ECO1: `irq` also for a cancelled run, the run's saturation flag in coefficient bit 127; 41 cells added, 2 removed, no cell moved (`runs/eco1.rst`) |
+
+Release 1.2 is release 1.1 with ECO1, made as an ECO on 1.1's routed database (`doc/eco1.rst`). The RTL,
+testbench, model, flow scripts and constraints of 1.1 are unchanged, so `make` still rebuilds 1.1 byte
+for byte (`ci-14`), and the ECO's changes to the RTL, the model and the testbench are patches in `eco/eco1/`
+that make applies to a copy under `build/`. `make functional-eco` synthesizes the patched RTL, copies the
+changed registers' next-state cones into 1.1's database, places the 41 new cells with every 1.1 cell
+locked, hangs the new register on its gate's clock leaf and stitches it into chain 5, and repairs and
+routes only what changed, in 36 s. Its sign-off configuration, `signoff/hsinchu_reg_eco1.toml`, has the
+release's limits, the same three modes, a `[frozen]` table on 1.1's final DEF and the ECO's own goals.
+@ECO_SIGNOFF_TEXT@ The equivalence checker proved the ECO netlist equal to the patched RTL (`make
+eco1-equiv`) and to 1.1's routed netlist outside `irq`, `coef_data[127]` and the three changed or new
+registers (`make eco1-equiv-release`, `runs/eco1_equiv.rst`).
 
 Release 1.1 is the routed design of run `run-r`, which a clean checkout rebuilds byte for byte. Its
 complete sign-off run with `--record`, `signoff-9`, gave SIGNOFF PASS with 28 checks passed, and
@@ -104,7 +118,9 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the reference model's tests, the unit benches, the top-level testbench and `signoff run --only
 lock,design,bench,mutants,coverage`, and beside them the layout flow at full size through detailed
-routing and the ECO stage. `signoff run --early` runs on the placed DEF while the clock tree and routing
+routing and the ECO stage. For release 1.2 it adds the patched model, testbench and flag bench, the
+ECO's own `signoff run --only lock,design,bench,mutants,coverage`, the synthesis of the patched RTL, the
+functional ECO stage, both equivalence proofs of the ECO netlist and the scan shift through its chains. `signoff run --early` runs on the placed DEF while the clock tree and routing
 are built. Once the ECO stage has saved the routed design, the routed layout's sign-off checks start, and
 after the function checks the equivalence check of the routed netlist against the RTL, the floorplan and
 scan check and the project's own layout checks follow. Each step prints its start, end and duration, and
@@ -125,8 +141,16 @@ Other targets:
 | `make hold-trace` | Each hold chain on a register data input, traced to its earliest path in the three modes, and the stage that placed it |
 | `make pin-table` | The pin table from a released database, run only when a release changes the pin-out |
 | `make eco` | The ECO stage on the routed database, and `build/hsinchu_reg/final.def` and `final.v` from it |
-| `make signoff` | The whole flow to GDS with the ECO stage, the views, the project's own checks and the complete `signoff run` under the release bars |
-| `make signoff-record` | The same without the release bars, writing the run's main figures to `runs/signoff.csv`, which a release compares with |
+| `make signoff` | Release 1.1 and then release 1.2: for each, the flow to GDS (1.2 through the functional ECO), the views, the project's own checks and the complete `signoff run` under the release bars |
+| `make signoff-record` | Release 1.1's run without the release bars, writing its main figures to `runs/signoff.csv`, which a release compares with |
+| `make eco1-sources` | The 1.1 RTL, testbench and model copied to `build/hsinchu_reg_eco1/src/` with the patches of `eco/eco1/` applied |
+| `make eco1-model`, `make eco1-bench`, `make eco1-flag` | The patched model's tests; the patched testbench's runs (1.1's list and `+test=eco1`); the saturation flag bench, which forces the flag inside the design and so stays outside sign-off |
+| `make eco1-synth` | The patched RTL synthesized by 1.1's script to `build/hsinchu_reg_eco1/synth.v` |
+| `make functional-eco` | ECO1's layout stage on 1.1's routed database, writing `build/hsinchu_reg_eco1/layout/7_eco1.odb`, `final.def`, `final.v`, the chain list and the list of added and removed cells |
+| `make eco1-views`, `make eco1-checks` | Release 1.2's hand-off views and reports, and the project's own checks on them, by 1.1's rules |
+| `make eco1-equiv`, `make eco1-equiv-release` | The ECO netlist against the patched RTL, and against 1.1's routed netlist outside the ECO |
+| `make signoff-eco1`, `make signoff-eco1-record` | The complete sign-off of release 1.2, under the release bars or writing its figures to `runs/signoff.csv` |
+| `make eco1-pictures` | The close-up of the ECO's cells and nets and the routed picture of 1.2, in `runs/` |
 
 Build results go to `build/`, which you can make a link to a larger disk.
 
@@ -134,7 +158,8 @@ Build results go to `build/`, which you can make a link to a larger disk.
 
 From a clean checkout, `make signoff` rebuilds synthesis, the layout with its ECO stage, the GDS, every
 hand-off view and report, runs the project's own checks and then the sign-off command under the release
-bars. `make views` alone builds the hand-off views from the routed database: GDS, LEF, Liberty and SPEF
+bars, first for release 1.1 and then for release 1.2, which it builds from 1.1's routed database with the
+functional ECO and checks with `signoff/hsinchu_reg_eco1.toml`. `make views` alone builds the hand-off views from the routed database: GDS, LEF, Liberty and SPEF
 at SS, TT and FF, SDC by mode, the scan-inserted netlist (the routed netlist that `make equiv` proves),
 the scan chain list, and the register-file, clock, pin and unit reports. `doc/integration.rst` lists each
 view with the target and stage that write it. Nothing outside the checkout is read except the installed
