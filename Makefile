@@ -121,13 +121,13 @@ signoff-routing: $(BUILD_DIR)/final.def
 # Failures here are the next work; signoff/pending lists what is known to miss.
 SIGNOFF_FULL_JOBS ?= 4
 
-signoff: signoff-release-1.1 signoff-eco1
+signoff:
+	$(MAKE) --no-print-directory signoff-release-1.1
+	$(MAKE) --no-print-directory signoff-eco1
 
 signoff-release-1.1: eco gds views own-checks
 	@echo "signoff: every check on the routed design, with the release bars"
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_FULL_JOBS) --out build/signoff/full
-
-signoff-eco1: signoff-release-1.1
 
 # The same run without the release bars, writing its main figures to runs/signoff.csv
 # A release compares its figures with that record, so a change that moves them is recorded here first.

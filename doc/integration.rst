@@ -44,7 +44,11 @@ database (``build/hsinchu_reg_eco1/layout/7_eco1.odb``) to
 ``build/hsinchu_reg_eco1/views/``, under the same names and by the same
 rules as 1.1's views (see `Hand-off views`_). The GDS is
 ``build/hsinchu_reg_eco1/final.gds``, and the register-file, clock, pin and
-unit reports lie beside it.
+unit reports lie beside it. The capture SDC of 1.2 leaves ``scan_en`` free,
+as its sign-off does, so that a top-level run times ``scan_en`` into the
+scan multiplexers and the clock gates' test enables at the test clock. It
+bounds ``scan_en``'s paths into the ``hclk`` registers by the 10 ns test
+period, because one test clock drives both clock ports in the test modes.
 
 Pins and edges
 --------------

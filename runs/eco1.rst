@@ -187,6 +187,79 @@ Equivalence
 it equal to 1.1's routed netlist with ``irq``, ``coef_data[127]``, the two
 changed registers and the new one left out (``runs/eco1_equiv.rst``).
 
+scan_en in capture
+------------------
+
+Release 1.1 holds ``scan_en`` by case analysis in every sign-off mode.
+``signoff-capture-a`` ran ``--only sdc,constrained,exceptions,slack,
+crossings,clocks,electrical`` on ``eco1-g`` with capture's ``scan_en`` left
+free (``eco/eco1/capture_scan_enable.sdc``, first form). Crossings and
+electrical passed, and capture setup failed on 988 endpoints at every
+corner:
+
+.. code-block:: text
+
+   fail setup/capture/SS: -2.9432 ns (at least 0), scan_en to u_csr.clamp_shift[29]$_DFF_P_/SE;
+        988 of 67312 endpoints miss, by 2599 ns in all
+
+``scan_en``'s input delay is referenced to ``clk`` (2.5 ns, a quarter of
+the test period), and its paths into the ``hclk`` registers took the 741 ps
+bound that the constraints keep between the two clocks for the functional
+crossings. In the test modes one 100 MHz test clock drives both clock
+ports, so the ECO's capture constraints bound ``scan_en`` into ``hclk`` by
+the test period instead. ``signoff-capture-b`` passed ``slack`` in every
+mode with that bound; its ``sdc``, ``constrained`` and ``exceptions``
+checks were stopped before they ended, and run in ``signoff-11``:
+
+============================================ ==========
+Figure (``signoff-capture-b``)               Slack
+============================================ ==========
+Worst ``scan_en`` setup, capture SS          +5,901.7 ps
+Worst ``scan_en`` hold, capture FF           +46.7 ps
+Capture setup SS / hold FF, all endpoints    +405.4 / +8.3 ps
+============================================ ==========
+
+Checks seen failing
+-------------------
+
+- ``scripts/eco_cones.py`` stopped with ``cones: FAIL register
+  u_csr.irq_pending is not in build/hsinchu_reg_eco1/synth.v`` for a
+  register that the new netlist lacks, and with ``cones: FAIL register
+  u_row_warp.held_saturated$_SDFF_PP0_ feeds a cone but is not in the
+  routed design`` on a copy of 1.1's netlist with that register renamed.
+- The stage's own stops were met in ``eco1-a`` (a new register with no
+  placed neighbour) and ``eco1-b`` (``no chained flop on
+  clknet_leaf_6_u_row_warp__01330_``, when the chain list's escaped names
+  were not matched). Its check that no start cell moved was not seen
+  failing; the sign-off ``frozen`` check measures the same figure.
+- The scan chain check rejected the list of the first views run
+  (``chain 5 position 2312: listed u_row_warp.sweep_pose[99]$_SDFF_PP0_,
+  netlist u_row_warp.sweep_saturated$_SDFF_PP0_``), because the views'
+  make call had rebuilt 1.1's chain list in the ECO's folder. The ECO now
+  writes its list under its own name.
+- On the 1.1 RTL (``make eco1-bench ECO1_BENCH_RTL=rtl``), the patched
+  testbench failed 5 of 18 runs, ``reset_core``, ``sweep_start``,
+  ``sweep_result`` and ``eco1`` with both seeds, for instance ``irq rose 0
+  times for a cancelled run with IRQ_EN set``. The flag bench failed both
+  runs (``bit 127 is 0, the run's RESULT[20] is 1``), and the patched model
+  test failed on the 1.1 model.
+- Five faults made by hand in a scratch copy of the patched RTL each
+  failed: ``irq`` not gated by ``hresetn``, the FIFO count kept through a
+  core reset, ``irq`` from ``DONE`` XOR ``START_CANCELLED``, ``irq`` not
+  registered, and bit 127 loaded from ``held_saturated`` (the flag bench,
+  at beat 6).
+
+Mutants
+-------
+
+The ECO's function sign-off in ``ci-14`` (``signoff-function-eco1``) drew
+its mutants on the patched RTL and caught 27 of 30 and 17 of 20 in control
+logic. The six survivors are the six of 1.1, all in unchanged logic and
+argued equivalent in ``mutant_survivors.rst``. No mutant was drawn in
+ECO1's own logic. A mutant that held ``sweep_saturated`` or
+``beat_data[127]`` at 0 would survive the sign-off bench, which can't set
+the flag, and is caught only by ``make eco1-flag``.
+
 What was not checked
 --------------------
 

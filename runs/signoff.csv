@@ -15,3 +15,19 @@ hsinchu_reg,subframe_iterations,9.12743
 hsinchu_reg,synth_cells,109133
 hsinchu_reg,timed_endpoints,136499
 hsinchu_reg,wire_length_um,1.1e+06
+hsinchu_reg_eco1,bench_row_cycles,320
+hsinchu_reg_eco1,bench_turnaround_cycles,222
+hsinchu_reg_eco1,cell_area_um2,18887.6
+hsinchu_reg_eco1,core_area_um2,57768.1
+hsinchu_reg_eco1,die_area_um2,59906.2
+hsinchu_reg_eco1,excepted_endpoints,13474
+hsinchu_reg_eco1,exceptions,13
+hsinchu_reg_eco1,hold_slack_ns,0.008325
+hsinchu_reg_eco1,max_delays_ns,13.241
+hsinchu_reg_eco1,period_ns,0.741
+hsinchu_reg_eco1,power_mw,146.58
+hsinchu_reg_eco1,setup_slack_ns,0.025403
+hsinchu_reg_eco1,subframe_iterations,9.12743
+hsinchu_reg_eco1,synth_cells,111083
+hsinchu_reg_eco1,timed_endpoints,158494
+hsinchu_reg_eco1,wire_length_um,1.1012e+06
