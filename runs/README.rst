@@ -287,6 +287,24 @@ command on the routed design of the run named.
      - -
      - 0
      - 37,374, core 57,768
+   * - ``signoff-capture-a``, ``signoff-capture-b``
+     - working build of ``eco1-g`` at ``c9bce15``
+     - ``--only`` timing checks with capture's ``scan_en`` free: 988 ``hclk`` endpoints missed on the crossing bound, then slack passed in every mode with ``scan_en`` bounded by the test period (``eco1.rst``)
+     - - / +25.4 (sign-off)
+     -
+     - +8.3 (sign-off)
+     -
+     -
+     -
+   * - ``signoff-11``, ``signoff-12``
+     - ``e90936c`` (record), ``e90936c`` (release)
+     - release 1.2: ``--record`` with the checks of the recorded figures (10 passed), then the complete run under the release bars (SIGNOFF PASS, 30 checks passed)
+     - - / +25.4 (sign-off)
+     -
+     - +8.3 (sign-off)
+     -
+     - 0
+     - cell area 18,887.6
 
 The routed design of ``route-8`` holds 138,381 standard cells without
 fill and taps (12.9% SLVT), from a scan netlist of 113,989 cells.

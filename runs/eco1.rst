@@ -102,8 +102,9 @@ Before and after
 
 Sign-off figures are from ``signoff-eco1-quick`` (``--only
 lock,design,frozen,goals,structure,placement,macros,grid,routing,slack`` on
-``eco1-g``) and, for 1.1, from ``signoff-10``. Timing through the SRAMs is
-an estimate, as the SRAMs have a typical-only view.
+``eco1-g``), power and IR drop from ``signoff-11``, and, for 1.1, from
+``signoff-10``. Timing, power and IR drop through the SRAMs are estimates,
+as the SRAMs have a typical-only view.
 
 ============================ ============== ==============
 Figure                       1.1            1.2
@@ -120,6 +121,10 @@ Setup, shift and capture SS   +413.1        +405.4
 Hold, func, shift, capture    +8.3          +8.3
 FF (ps)
 Hold, every mode SS (ps)      +24.1         +24.1
+Power at TT, ``workload``     146.58        146.58
+(mW)
+Standard cells' share (mW)    58.02         58.02
+IR drop VDD / VSS             1.56 / 1.72%  1.56 / 1.72%
 ============================ ============== ==============
 
 The frozen figures' goals are at most 150 added, 20 removed, 0 moved and
@@ -178,6 +183,31 @@ the drivers of the nets that the cones read, and the logic of
 .. image:: hsinchu_reg_eco1_closeup.png
 
 .. image:: hsinchu_reg_eco1_routed.png
+
+Sign-off
+--------
+
+``signoff-11`` ran ``--record`` with the checks that give the recorded
+figures (bench, size, placement, routing, slack, power, ir, sdc,
+constrained, exceptions) on ``eco1-g`` at ``e90936c``. All ten passed, and
+it wrote 1.2's 16 main figures to ``signoff.csv`` under
+``hsinchu_reg_eco1``. ``signoff-12`` then ran ``make signoff-eco1``, the
+complete command under the release bars, on the same design:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 346 s
+   PASS  frozen       9 of 9 items passed, 487 s
+   PASS  mutants      2 of 2 items passed, 4028 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS hsinchu_reg_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The mutant check caught 27 of 30 and 17 of 20 in control logic. The
+register clock slew at TT rose from 31.4 to 32.0 ps at
+``u_csr.u_core.hold_outside[24]``, against 60 ps; the port skew stayed at
+8.5 ps at SS. ``signoff-12`` ran in the working build, whose DEFs equal a
+clean clone's byte for byte (``ci-14``), and not from a clean checkout.
 
 Equivalence
 -----------

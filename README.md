@@ -17,7 +17,7 @@ in the coefficient beat by a functional ECO on release 1.1's routed design.
 |---|---|---|---|---|
 | 1.0 | `8399e5b` | `route-10` | `signoff-5`, SIGNOFF PASS under `--release` | First release (`runs/release_signoff.rst`) |
 | 1.1 | `9aede56` | `run-r` | `signoff-10`, SIGNOFF PASS under `--release` (record run `signoff-9`) | Same RTL, function, outline, floorplan and pin-out; fewer repair and hold cells, capture mode, clock trees inside the regions |
-| 1.2 | @COMMIT12@ | `eco1-g`, ECO1 on `run-r` | @SIGNOFF12@ | ECO1: `irq` also for a cancelled run, the run's saturation flag in coefficient bit 127; 41 cells added, 2 removed, no cell moved (`runs/eco1.rst`) |
+| 1.2 | `e90936c` | `eco1-g`, ECO1 on `run-r` | `signoff-12`, SIGNOFF PASS under `--release` (record run `signoff-11`) | ECO1: `irq` also for a cancelled run, the run's saturation flag in coefficient bit 127; 41 cells added, 2 removed, no cell moved (`runs/eco1.rst`) |
 
 Release 1.2 is release 1.1 with ECO1, made as an ECO on 1.1's routed database (`doc/eco1.rst`). The RTL,
 testbench, model, flow scripts and constraints of 1.1 are unchanged, so `make` still rebuilds 1.1 byte
@@ -27,7 +27,9 @@ changed registers' next-state cones into 1.1's database, places the 41 new cells
 locked, hangs the new register on its gate's clock leaf and stitches it into chain 5, and repairs and
 routes only what changed, in 36 s. Its sign-off configuration, `signoff/hsinchu_reg_eco1.toml`, has the
 release's limits, the same three modes, a `[frozen]` table on 1.1's final DEF and the ECO's own goals.
-@ECO_SIGNOFF_TEXT@ The equivalence checker proved the ECO netlist equal to the patched RTL (`make
+Its record run, `signoff-11`, passed every check it ran and wrote 1.2's figures to `runs/signoff.csv`,
+and the complete run under the release bars on the same design, `signoff-12`, gave SIGNOFF PASS with 30
+checks passed, the `frozen` and `goals` checks among them. The equivalence checker proved the ECO netlist equal to the patched RTL (`make
 eco1-equiv`) and to 1.1's routed netlist outside `irq`, `coef_data[127]` and the three changed or new
 registers (`make eco1-equiv-release`, `runs/eco1_equiv.rst`).
 
@@ -62,35 +64,48 @@ failed the register clock slew at TT on ten flops (60.73 ps against 60); its cau
 
 ## Targets and results
 
-Figures are from the runs named in the last column (see `runs/README.rst`). `signoff-9` is the complete
-run of the sign-off command with `--record` on the routed design of `run-r`, from a clean checkout at
-`5b83cce`, whose DEF and GDS equal the working build's byte for byte. Timing is sign-off's, on extracted
-parasitics. Figures through the SRAMs rest on their typical-only timing view and the 3 mW taken for
-each, so they are estimates.
+This table is for release 1.2. Figures are from the runs named in the last column (see
+`runs/README.rst`). `signoff-11` is the run of the sign-off command with `--record` on the routed design
+of `eco1-g`, with the checks that give the recorded figures, and `signoff-12` the complete run under the
+release bars on the same design. Timing is sign-off's, on extracted parasitics. Figures through the SRAMs
+rest on their typical-only timing view and the 3 mW taken for each, so they are estimates. Release 1.1's
+figures are in `runs/release_1_1.rst`, and every figure below equals 1.1's unless the row says otherwise
+(`runs/eco1.rst`).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 1.35 GHz (741 ps) at SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty | setup slack +25.4 ps (estimate), from `u_input.ref_word_index[2]` to `u_ref_strip.word_queue[1][99]` | `signoff-9` |
-| Hold at FF, 8 ps uncertainty | +8.3 ps in `func`, `shift` and `capture` | `signoff-9` |
-| Fabric clock 400 MHz, 75 ps setup uncertainty | met, in the same check | `signoff-9` |
-| Scan shift and capture at 100 MHz | setup +413.1 ps at SS, hold +8.3 ps at FF in each | `signoff-9` |
-| Register clock slew at most 60 ps | 31.4 ps at TT, worst of 21,866 flops | `signoff-9` |
-| Port budgets: streams 300 ps, coefficients 330 ps, AHB-Lite 1.25 ns | met (`sdc`, `constrained`, `clocks`); port skew 8.5 ps at SS against 37.1 ps | `signoff-9` |
-| Outline 3:2 at 63% starting utilization, fixed at RTL freeze | core 294.300 x 196.290 um (1.499); die 298.620 x 200.610 um, 59,906.2 um2 (goal 59,905 to 59,907) | frozen at `4db6ee2`, `signoff-9` |
-| Edges: streams west, coefficients east, AHB-Lite north; pin-out of 1.0 | met (`make check-floorplan`, `make check-pins`) | `run-r` |
-| Signal on M1 to M7, a third of M7 reserved, M8 and M9 for power | 1,568 of 4,666 M7 tracks reserved (33.6%), none used (`make m7-reserve`); no signal above M7 | `run-r` |
-| SLVT at most 28% of cells | 7.80% (`make vt-mix`) | `run-r` |
-| Static IR drop at most 3% per rail, each SRAM at 3 mW | 1.56% VDD, 1.72% VSS (estimate) | `signoff-9` |
+| Core clock 1.35 GHz (741 ps) at SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty | setup slack +25.4 ps (estimate), from `u_input.ref_word_index[2]` to `u_ref_strip.word_queue[1][99]` | `signoff-11` |
+| Hold at FF, 8 ps uncertainty | +8.3 ps in `func`, `shift` and `capture` | `signoff-11` |
+| Fabric clock 400 MHz, 75 ps setup uncertainty | met, in the same check | `signoff-11` |
+| Scan shift and capture at 100 MHz | setup +405.4 ps at SS (1.1: +413.1), hold +8.3 ps at FF in each; capture times `scan_en` free, its worst paths +5.90 ns setup and +46.7 ps hold | `signoff-11` |
+| Register clock slew at most 60 ps | 32.0 ps at TT, worst of 21,867 flops (1.1: 31.4 ps) | `signoff-12` |
+| Port budgets: streams 300 ps, coefficients 330 ps, AHB-Lite 1.25 ns | met (`sdc`, `constrained`, `clocks`); port skew 8.5 ps at SS against 37.1 ps | `signoff-11`, `signoff-12` |
+| Outline 3:2 at 63% starting utilization, fixed at RTL freeze | core 294.300 x 196.290 um (1.499); die 298.620 x 200.610 um, 59,906.2 um2 (goal 59,905 to 59,907) | frozen at `4db6ee2`, `signoff-11` |
+| Edges: streams west, coefficients east, AHB-Lite north; pin-out of 1.0 | met (`make eco1-check-floorplan`, `make check-pins` on 1.2's DEF and LEF) | `eco1-g` |
+| Signal on M1 to M7, a third of M7 reserved, M8 and M9 for power | 1,568 of 4,666 M7 tracks reserved (33.6%), none used (`make m7-reserve`); no signal above M7; M8, V8 and M9 unchanged from 1.1 (`frozen`) | `eco1-g`, `signoff-12` |
+| SLVT at most 28% of cells | 7.80% (`make vt-mix`) | `eco1-g` |
+| Static IR drop at most 3% per rail, each SRAM at 3 mW | 1.56% VDD, 1.72% VSS (estimate) | `signoff-11` |
 | Iteration turnaround at most 360 cycles | 222 cycles (`FIGURE turnaround_cycles`) | testbench `workload` |
 | Nine iterations a subframe with two lanes | 9.13 (320 cycles a row) | testbench `workload` |
-| Register file flops under 15% of the core | 1.97% | `make rf-report`, `run-r` |
-| Worst slack of each register-file port | setup at SS: reads +146.4 to +207.9 ps, writes +49.1 to +277.4 ps; hold at FF: reads +35.9 to +59.6 ps, writes +42.7 to +54.0 ps | `make rf-report`, `run-r` |
-| About 85,000 placed cells | 119,731 standard cells after routing (109,133 synthesized) | `signoff-9` |
-| Placed worst slack within about 5% of the period before repair | -35.0 ps | `run-r` |
+| Register file flops under 15% of the core | 1.97% | `make rf-report`, `eco1-g` |
+| Worst slack of each register-file port | setup at SS: reads +146.4 to +207.9 ps, writes +49.1 to +277.4 ps; hold at FF: reads +35.9 to +59.6 ps, writes +42.7 to +54.0 ps | `make rf-report`, `eco1-g` |
+| About 85,000 placed cells | 119,770 standard cells after routing (1.1: 119,731) | `signoff-11` |
+| Placed worst slack within about 5% of the period before repair | -35.0 ps, 1.1's placement, which the ECO keeps | `run-r` |
 
 Power on the `workload` run at TT is 146.6 mW, of which 88.6 mW is in the SRAMs and 58.0 mW in the
-standard cells (estimate, from the SRAMs' typical-only Liberty view); release 1.0 had 149.3 mW and
-60.9 mW.
+standard cells (estimate, from the SRAMs' typical-only Liberty view), as in 1.1; release 1.0 had 149.3 mW
+and 60.9 mW.
+
+ECO1's own targets, as goals of its sign-off configuration:
+
+| Target | Measured | Run |
+|---|---|---|
+| Cells moved 0 | 0 | `signoff-12` |
+| Cells added at most 150 | 41 | `signoff-12` |
+| Cells removed at most 20 | 2 | `signoff-12` |
+| Nets rerouted at most 1,500 | 90 | `signoff-12` |
+| Sign-off setup slack not below +12.9 ps | +25.4 ps | `signoff-11` |
+| CI at or under 30 minutes, with the ECO's function checks, layout stage and equivalence proofs | 23.6 minutes | `ci-14` |
 
 The block is one level, so flat timing across a hierarchy does not apply to it.
 
@@ -167,6 +182,13 @@ tools and the ASAP7 platform.
 
 ## Closed and open
 
+Closed for 1.2 (`runs/eco1.rst`): the interrupt on a cancelled run and the saturation flag in coefficient
+bit 127, made as an ECO on 1.1's routed database with 1.1's RTL and scripts unchanged; 41 cells added, 2
+removed, none moved, 90 nets rerouted; sign-off setup +25.4 ps and hold +8.3 ps at FF in every mode, as
+in 1.1; `scan_en` timed in capture at the test clock; the patched testbench, flag bench and model; the
+ECO netlist proved against the patched RTL and against 1.1's netlist outside the ECO; 1.2's hand-off views
+with the pin-out of 1.0; CI with the ECO's steps in 23.6 minutes; 1.1 rebuilt byte for byte in `ci-14`.
+
 Closed for 1.1 (each with its record in `runs/`): the hold buffers (3,408 against a target of 4,000, 645 on
 scan inputs against 1,000), the setup and slew repair cells (7,916 against 8,000), the placed slack before
 repair (-35.0 ps against -37 ps), the placed cells (119,731 against 125,000), the fixed pin-out, the FF
@@ -178,23 +200,38 @@ cells and flow figures and sign-off slack of +12.9 / +9.3 ps (`runs/release_1_1.
 
 Open:
 
-- The DRC windows: 61 of the 630 were never run, 42 of them over the SRAMs and 19 in the lower right,
-  which the command draws seldom (`runs/drc_draws_1_1.rst`).
+- The saturation flag can't be set from the ports, because the normalization rule keeps every sum in
+  range, so the sign-off bench checks bit 127 only at 0. The flag bench (`make eco1-flag`) forces the
+  flag inside the design, outside sign-off, and a mutant that held the new register at 0 would survive
+  sign-off's mutant check.
+- The [frozen] table's `except` names only the three cells that change a kept item (the new clock sink
+  and the two removed gates). The check refuses a name that matches no change, so the other 40 added
+  cells are listed in a comment beside it and in the stage's cell list.
+- `make signoff` was not run end to end from a clean checkout for 1.2, which takes about three hours.
+  Release 1.1's configuration was not run again in full: its database rebuilt byte for byte in `ci-14`,
+  whose checks on it passed, and `signoff-10` gave SIGNOFF PASS on that database. `signoff-12` ran in
+  the working build, whose DEFs of both releases equal a clean clone's byte for byte.
+- The equivalence proofs hold `scan_en` at 0 (and `test_mode` too against 1.1), so the new scan path is
+  covered by the scan shift simulation alone.
+- The DRC windows: 61 of the 630 were never run on 1.1's GDS, 42 of them over the SRAMs and 19 in the lower
+  right, which the command draws seldom (`runs/drc_draws_1_1.rst`). 1.2's GDS was drawn only by its own
+  sign-off run.
 - Hold at FF is +8.3 ps against 1.0's +9.3 ps, by design of the correlated margin. The hold buffers on
   flop data inputs rose from 1,331 to 2,120. `make hold-trace` shows 1,777 of them placed by the padding
   of the repair at global route, and 1,481 on paths that keep 4 ps without them (`runs/hold_repair.rst`);
-  they were not removed in 1.1.
+  they were not removed in 1.1 or 1.2.
 - The design holds about 120,000 placed standard cells against the specification's 85,000. One lane
   would come nearer but cannot meet the nine iterations a subframe (`runs/trial_synthesis.rst`).
-- Mutant survivors: the six of `signoff-3` are argued equivalent (`runs/mutant_survivors.rst`). Of the
-  eight of `mutants-7`, five are caught by `make bench` runs that the sign-off command does not take,
-  because it takes at most twelve runs, two are equivalent, and one (a fill read in the reference strip)
-  only moves `ref_ready` by a few cycles, which the specification leaves free.
+- Mutant survivors: the six of `signoff-3` are argued equivalent (`runs/mutant_survivors.rst`), and the
+  ECO's mutant check left the same six. Of the eight of `mutants-7`, five are caught by `make bench` runs
+  that the sign-off command does not take, because it takes at most twelve runs, two are equivalent, and
+  one (a fill read in the reference strip) only moves `ref_ready` by a few cycles, which the
+  specification leaves free.
 - Sign-off judges the crossings from `rst_n` and `hresetn` into the synchronous resets on their written
   reason alone, as scheme `other`, and does not search the `shift` mode for crossings.
 - The equivalence check compares with `scan_en` and `test_mode` at 0 and `scan_out` removed, and with both
   clocks listed it does not judge glitches or crossings.
+- Release 1.1's sign-off modes still hold `scan_en` constant; only 1.2's configuration times it in capture.
 - The kit's extraction rules have one corner, so the SS, TT and FF SPEF files hold the same wires, and
   the router's extraction reads setup about 6 ps apart from sign-off's.
-- `signoff/pending` holds no row: nothing the sign-off command judges is open, and the project's own DRC
-  coverage row was removed at 90.3%.
+- `signoff/pending` holds no row.
