@@ -338,6 +338,7 @@ ci-11     ``ad4ad36``  passed, every step, the 1.1 candidate, nothing else runni
 ci-12     ``1db866e``  passed, every step, release 1.1, beside ``signoff-10``          23.8 min
 ci-13     ``858c1f4``  passed, every step, 90.3% DRC coverage, alone                21.7 min
 ci-14     ``401be74``  passed, every step, ECO1's steps added, alone                 23.6 min
+ci-15     ``2cf92ad``  passed, every step, release 1.2 signed off, alone            21.3 min
 ========= ============ ============================================================ =========
 
 ``ci-4`` to ``ci-6`` ran beside a complete sign-off run (``signoff-4`` or
@@ -346,7 +347,7 @@ longer than ``ci-6``, so the spread between runs is several minutes and
 the 30-minute aim is not met reliably. The log has no step times, so
 where the spread comes from was not found. ``ci-4`` led to keeping the sign-off command's twelve
 runs in ``design.json`` and ``ci-5`` to stamps written through a file of
-each process's own. ``ci-8`` to ``ci-14`` are recorded in ``ci_time.rst``
+each process's own. ``ci-8`` to ``ci-15`` are recorded in ``ci_time.rst``
 with their step times.
 
 Records

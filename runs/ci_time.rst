@@ -256,6 +256,12 @@ The ECO's function sign-off, with its mutants, ends at 19:00, 4.5 minutes before
 The clone's DEF of 1.1 (``final.def``) and of ECO1 equal the working build's byte for byte (sha256
 ``e02b74ad9266b9af`` and ``d47ce508324cec77``).
 
+``ci-15`` ran at ``2cf92ad``, after the ECO's capture constraints and the split of ``make signoff``,
+from a clean clone with an empty ``HOME`` and only ``PATH``, with nothing else running. It passed every
+step in 21.3 minutes (``real 21m18.8s``); ``functional-eco`` ended at 5:19 and
+``signoff-function-eco1`` at 17:49, and the critical path ended in ``signoff-slack`` (1,007 s). The
+clone's DEFs of 1.1 and ECO1 again equal the working build's byte for byte.
+
 What is left
 ------------
 

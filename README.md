@@ -105,7 +105,7 @@ ECO1's own targets, as goals of its sign-off configuration:
 | Cells removed at most 20 | 2 | `signoff-12` |
 | Nets rerouted at most 1,500 | 90 | `signoff-12` |
 | Sign-off setup slack not below +12.9 ps | +25.4 ps | `signoff-11` |
-| CI at or under 30 minutes, with the ECO's function checks, layout stage and equivalence proofs | 23.6 minutes | `ci-14` |
+| CI at or under 30 minutes, with the ECO's function checks, layout stage and equivalence proofs | 23.6 and 21.3 minutes | `ci-14`, `ci-15` |
 
 The block is one level, so flat timing across a hierarchy does not apply to it.
 
@@ -187,7 +187,8 @@ bit 127, made as an ECO on 1.1's routed database with 1.1's RTL and scripts unch
 removed, none moved, 90 nets rerouted; sign-off setup +25.4 ps and hold +8.3 ps at FF in every mode, as
 in 1.1; `scan_en` timed in capture at the test clock; the patched testbench, flag bench and model; the
 ECO netlist proved against the patched RTL and against 1.1's netlist outside the ECO; 1.2's hand-off views
-with the pin-out of 1.0; CI with the ECO's steps in 23.6 minutes; 1.1 rebuilt byte for byte in `ci-14`.
+with the pin-out of 1.0; CI with the ECO's steps in 23.6 and 21.3 minutes (`ci-14`, `ci-15`); 1.1 rebuilt
+byte for byte in both.
 
 Closed for 1.1 (each with its record in `runs/`): the hold buffers (3,408 against a target of 4,000, 645 on
 scan inputs against 1,000), the setup and slew repair cells (7,916 against 8,000), the placed slack before
