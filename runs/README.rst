@@ -305,6 +305,15 @@ command on the routed design of the run named.
      -
      - 0
      - cell area 18,887.6
+   * - ``signoff-13``, ``lock-13``
+     - clean clone at ``4c7e76d``
+     - ``make signoff``: 1.1 and 1.2 rebuilt byte for byte from the RTL, own checks, complete runs under the release bars (SIGNOFF PASS, 28 and 30 checks passed; 1.1's lock check run apart, passed) (``eco1.rst``)
+     - - / +25.4 (sign-off, both)
+     -
+     - +8.3 (sign-off, both)
+     -
+     - 0
+     - cell area 18,884.6 and 18,887.6
 
 The routed design of ``route-8`` holds 138,381 standard cells without
 fill and taps (12.9% SLVT), from a scan netlist of 113,989 cells.
@@ -324,22 +333,23 @@ CI (``bash .ci/run`` in a clean clone with an empty ``HOME``) ran 37 to
 beside the layout and the routed design's checks three at a time
 (``ci-4`` to ``ci-8``), then as one step graph (``ci-9``):
 
-========= ============ ============================================================ =========
-Run       Commit       Result                                                       Time
-========= ============ ============================================================ =========
-ci-4      ``6a74a46``  failed: the design check takes at most twelve bench runs     13 min
-ci-5      ``8399e5b``  failed: two parallel makes stamped synthesis at once          36.2 min
-ci-6      ``b2d013d``  passed, every step                                           31.9 min
-ci-7      ``b329a6e``  passed, every step, with nothing else running                39.2 min
-ci-8      ``6aa065d``  passed, every step, timed, beside other runs                 50.5 min
-ci-9      ``6b187e8``  passed, every step, one step graph, beside other runs        33.1 min
-ci-10     ``3a9183e``  passed, every step, sign-off split in two, three modes        28.6 min
-ci-11     ``ad4ad36``  passed, every step, the 1.1 candidate, nothing else running     25.6 min
-ci-12     ``1db866e``  passed, every step, release 1.1, beside ``signoff-10``          23.8 min
-ci-13     ``858c1f4``  passed, every step, 90.3% DRC coverage, alone                21.7 min
-ci-14     ``401be74``  passed, every step, ECO1's steps added, alone                 23.6 min
-ci-15     ``2cf92ad``  passed, every step, release 1.2 signed off, alone            21.3 min
-========= ============ ============================================================ =========
+===== =========== =========================================================== ========
+Run   Commit      Result                                                      Time
+===== =========== =========================================================== ========
+ci-4  ``6a74a46`` failed: the design check takes at most twelve bench runs    13 min
+ci-5  ``8399e5b`` failed: two parallel makes stamped synthesis at once        36.2 min
+ci-6  ``b2d013d`` passed, every step                                          31.9 min
+ci-7  ``b329a6e`` passed, every step, with nothing else running               39.2 min
+ci-8  ``6aa065d`` passed, every step, timed, beside other runs                50.5 min
+ci-9  ``6b187e8`` passed, every step, one step graph, beside other runs       33.1 min
+ci-10 ``3a9183e`` passed, every step, sign-off split in two, three modes      28.6 min
+ci-11 ``ad4ad36`` passed, every step, the 1.1 candidate, nothing else running 25.6 min
+ci-12 ``1db866e`` passed, every step, release 1.1, beside ``signoff-10``      23.8 min
+ci-13 ``858c1f4`` passed, every step, 90.3% DRC coverage, alone               21.7 min
+ci-14 ``401be74`` passed, every step, ECO1's steps added, alone               23.6 min
+ci-15 ``2cf92ad`` passed, every step, release 1.2 signed off, alone           21.3 min
+ci-16 ``4c7e76d`` passed, every step, new session, after ``signoff-13``       23.3 min
+===== =========== =========================================================== ========
 
 ``ci-4`` to ``ci-6`` ran beside a complete sign-off run (``signoff-4`` or
 ``signoff-5``) on the same machine. ``ci-7`` ran alone and still took
@@ -347,7 +357,7 @@ longer than ``ci-6``, so the spread between runs is several minutes and
 the 30-minute aim is not met reliably. The log has no step times, so
 where the spread comes from was not found. ``ci-4`` led to keeping the sign-off command's twelve
 runs in ``design.json`` and ``ci-5`` to stamps written through a file of
-each process's own. ``ci-8`` to ``ci-15`` are recorded in ``ci_time.rst``
+each process's own. ``ci-8`` to ``ci-16`` are recorded in ``ci_time.rst``
 with their step times.
 
 Records

@@ -262,6 +262,13 @@ step in 21.3 minutes (``real 21m18.8s``); ``functional-eco`` ended at 5:19 and
 ``signoff-function-eco1`` at 17:49, and the critical path ended in ``signoff-slack`` (1,007 s). The
 clone's DEFs of 1.1 and ECO1 again equal the working build's byte for byte.
 
+``ci-16`` ran at ``4c7e76d`` in a new session of the machine, after ``make signoff`` from a clean clone
+(``signoff-13``) had ended, in the same way, beside one single-threaded GDS comparison
+(``scripts/gds_change_windows.py``) for its first 21 minutes. It passed every step in 23.3 minutes
+(``real 23m17.7s``), with the critical path again ending in ``signoff-slack`` (1,076 s). The clone's DEFs
+of 1.1 and ECO1 equal the working build's byte for byte. The commits after ``4c7e76d`` change only run
+records, documents and the DRC scripts, which CI does not run.
+
 What is left
 ------------
 

@@ -207,7 +207,77 @@ The mutant check caught 27 of 30 and 17 of 20 in control logic. The
 register clock slew at TT rose from 31.4 to 32.0 ps at
 ``u_csr.u_core.hold_outside[24]``, against 60 ps; the port skew stayed at
 8.5 ps at SS. ``signoff-12`` ran in the working build, whose DEFs equal a
-clean clone's byte for byte (``ci-14``), and not from a clean checkout.
+clean clone's byte for byte (``ci-14``), and not from a clean checkout;
+``signoff-13`` below is that run.
+
+Both releases from a clean checkout
+-----------------------------------
+
+``signoff-13`` is ``make signoff`` in a clean clone of main at ``4c7e76d``
+with an empty build folder: release 1.1 from the RTL (synthesis, the layout
+flow with its ECO stage, GDS, views, the project's own checks, then the
+complete command on ``hsinchu_reg.toml`` under the release bars), then
+release 1.2 from 1.1's rebuilt database (patches, synthesis of the patched
+RTL, ``make functional-eco``, views, own checks, the proof against 1.1's
+netlist, then the complete command on ``hsinchu_reg_eco1.toml`` under the
+release bars). It ran with ``-j 4`` and nothing else on the machine but a
+one-minute timing session at its start, and took 152.2 minutes:
+
+=================================================== =========
+Part                                                Time
+=================================================== =========
+1.1: synthesis to GDS, views and own checks         7.0 min
+1.1: complete sign-off (``--release``)              68.6 min
+1.2: patches to ECO stage, views, own checks, proof 6.8 min
+1.2: complete sign-off (``--release``)              69.4 min
+=================================================== =========
+
+The clone rebuilt both releases byte for byte: 1.1's ``final.def``
+(sha256 beginning ``e02b74ad9266b9af``) and ``final.gds``
+(``ca8777201ca00dfc``), 1.2's ``final.def`` (``d47ce508324cec77``) and
+``final.gds`` (``294ab82f6f2e2429``), and all twelve files of each
+release's ``views/`` equal the working build's. The own checks passed on
+both builds before the command started (chain list and scan shift through
+8 chains, 21,862 flops in 1.1 and 21,863 in 1.2; four-state reset on the
+RTL and the netlist; the pin table against the DEF and the LEF; Vt mix
+7.80%; register-file ports; M7 reservation; floorplan), and the proof
+against 1.1's netlist gave ``equivalent``. The command gave:
+
+.. code-block:: text
+
+   signoff 1.6d: hsinchu_reg (block, asap7)
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  mutants      2 of 2 items passed, 4115 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS hsinchu_reg: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+   signoff 1.6d: hsinchu_reg_eco1 (block, asap7)
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       9 of 9 items passed, 448 s
+   PASS  mutants      2 of 2 items passed, 4166 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS hsinchu_reg_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The lock check compares the signoff folder with the locked originals beside
+the checkout, and the clone had none beside it when 1.1's run started, so
+that check did not apply there. The originals were then placed beside the
+clone: 1.2's run passed the lock check (0 of 104 locked files missing or
+changed), and ``signoff run signoff/hsinchu_reg.toml --only lock`` in the
+same clone passed for 1.1 (``lock-13``, 3 of 3 items). Every figure that
+both runs record equals ``signoff.csv``: setup +25.4 ps at SS and hold
++8.3 ps at FF for both releases, power 146.58 mW, register clock slew at TT
+31.4 ps (1.1) and 32.0 ps (1.2), cell area 18,884.6 and 18,887.6 um2. The
+mutant checks caught 27 of 30 and 17 of 20 in control logic for each
+release. The frozen figures are those of ``signoff-12``: 0 changes to pins,
+pin order, outline, placement, clock tree, M8, V8 and M9; 41 cells added,
+2 removed, 0 moved, 90 nets rerouted.
+
+Both runs' ``rtl`` check notes that it is not a full proof: 1,206 of
+67,565 compare points in 1.1 and 1,202 of 67,568 in 1.2 (the lanes'
+``bottom_1`` registers among them) rest on 20,000 random cycles. The
+project's own proofs of the same netlists, ``make equiv`` and ``make
+eco1-equiv``, each end in a checked certificate with ``scan_en`` at 0.
 
 Equivalence
 -----------

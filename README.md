@@ -16,8 +16,8 @@ in the coefficient beat by a functional ECO on release 1.1's routed design.
 | Release | Commit | Layout run | Sign-off | What changed |
 |---|---|---|---|---|
 | 1.0 | `8399e5b` | `route-10` | `signoff-5`, SIGNOFF PASS under `--release` | First release (`runs/release_signoff.rst`) |
-| 1.1 | `9aede56` | `run-r` | `signoff-10`, SIGNOFF PASS under `--release` (record run `signoff-9`) | Same RTL, function, outline, floorplan and pin-out; fewer repair and hold cells, capture mode, clock trees inside the regions |
-| 1.2 | `e90936c` | `eco1-g`, ECO1 on `run-r` | `signoff-12`, SIGNOFF PASS under `--release` (record run `signoff-11`) | ECO1: `irq` also for a cancelled run, the run's saturation flag in coefficient bit 127; 41 cells added, 2 removed, no cell moved (`runs/eco1.rst`) |
+| 1.1 | `9aede56` | `run-r` | `signoff-10`, SIGNOFF PASS under `--release` (record run `signoff-9`); again in `signoff-13` | Same RTL, function, outline, floorplan and pin-out; fewer repair and hold cells, capture mode, clock trees inside the regions |
+| 1.2 | `e90936c` | `eco1-g`, ECO1 on `run-r` | `signoff-12`, SIGNOFF PASS under `--release` (record run `signoff-11`); `signoff-13` from a clean checkout | ECO1: `irq` also for a cancelled run, the run's saturation flag in coefficient bit 127; 41 cells added, 2 removed, no cell moved (`runs/eco1.rst`) |
 
 Release 1.2 is release 1.1 with ECO1, made as an ECO on 1.1's routed database (`doc/eco1.rst`). The RTL,
 testbench, model, flow scripts and constraints of 1.1 are unchanged, so `make` still rebuilds 1.1 byte
@@ -32,6 +32,12 @@ and the complete run under the release bars on the same design, `signoff-12`, ga
 checks passed, the `frozen` and `goals` checks among them. The equivalence checker proved the ECO netlist equal to the patched RTL (`make
 eco1-equiv`) and to 1.1's routed netlist outside `irq`, `coef_data[127]` and the three changed or new
 registers (`make eco1-equiv-release`, `runs/eco1_equiv.rst`).
+
+`make signoff` from a clean checkout at `4c7e76d`, `signoff-13`, rebuilt both releases byte for byte
+(DEF, GDS and every hand-off view), the project's own checks passed on both builds, and the command gave
+SIGNOFF PASS under the release bars for both: `hsinchu_reg` with 28 checks passed and `hsinchu_reg_eco1`
+with 30, in 152 minutes in all (`runs/eco1.rst`). No locked originals stood beside that clone when 1.1's
+run started, so its lock check did not apply there; run apart in the same clone (`lock-13`), it passed.
 
 Release 1.1 is the routed design of run `run-r`, which a clean checkout rebuilds byte for byte. Its
 complete sign-off run with `--record`, `signoff-9`, gave SIGNOFF PASS with 28 checks passed, and
@@ -67,7 +73,8 @@ failed the register clock slew at TT on ten flops (60.73 ps against 60); its cau
 This table is for release 1.2. Figures are from the runs named in the last column (see
 `runs/README.rst`). `signoff-11` is the run of the sign-off command with `--record` on the routed design
 of `eco1-g`, with the checks that give the recorded figures, and `signoff-12` the complete run under the
-release bars on the same design. Timing is sign-off's, on extracted parasitics. Figures through the SRAMs
+release bars on the same design. `signoff-13`, from a clean checkout, gave the same figures for both
+releases. Timing is sign-off's, on extracted parasitics. Figures through the SRAMs
 rest on their typical-only timing view and the 3 mW taken for each, so they are estimates. Release 1.1's
 figures are in `runs/release_1_1.rst`, and every figure below equals 1.1's unless the row says otherwise
 (`runs/eco1.rst`).
@@ -188,7 +195,8 @@ removed, none moved, 90 nets rerouted; sign-off setup +25.4 ps and hold +8.3 ps 
 in 1.1; `scan_en` timed in capture at the test clock; the patched testbench, flag bench and model; the
 ECO netlist proved against the patched RTL and against 1.1's netlist outside the ECO; 1.2's hand-off views
 with the pin-out of 1.0; CI with the ECO's steps in 23.6 and 21.3 minutes (`ci-14`, `ci-15`); 1.1 rebuilt
-byte for byte in both.
+byte for byte in both; `make signoff` from a clean checkout, which rebuilt both releases byte for byte and
+gave SIGNOFF PASS for both with the project's own checks passing (`signoff-13`).
 
 Closed for 1.1 (each with its record in `runs/`): the hold buffers (3,408 against a target of 4,000, 645 on
 scan inputs against 1,000), the setup and slew repair cells (7,916 against 8,000), the placed slack before
@@ -208,10 +216,10 @@ Open:
 - The [frozen] table's `except` names only the three cells that change a kept item (the new clock sink
   and the two removed gates). The check refuses a name that matches no change, so the other 40 added
   cells are listed in a comment beside it and in the stage's cell list.
-- `make signoff` was not run end to end from a clean checkout for 1.2, which takes about three hours.
-  Release 1.1's configuration was not run again in full: its database rebuilt byte for byte in `ci-14`,
-  whose checks on it passed, and `signoff-10` gave SIGNOFF PASS on that database. `signoff-12` ran in
-  the working build, whose DEFs of both releases equal a clean clone's byte for byte.
+- Sign-off's `rtl` check is not a full proof: in `signoff-13` 1,206 of 67,565 compare points of 1.1 and
+  1,202 of 67,568 of 1.2 (the lanes' `bottom_1` registers among them) rest on 20,000 random cycles. The
+  project's own proofs of the same netlists (`make equiv`, `make eco1-equiv`) end in a checked
+  certificate, with `scan_en` at 0.
 - The equivalence proofs hold `scan_en` at 0 (and `test_mode` too against 1.1), so the new scan path is
   covered by the scan shift simulation alone.
 - The DRC windows: 61 of the 630 were never run on 1.1's GDS, 42 of them over the SRAMs and 19 in the lower
