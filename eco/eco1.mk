@@ -237,4 +237,26 @@ eco1-pictures: functional-eco
 	convert $(ECO1_LAYOUT)/closeup.png -resize 800x -colors 64 runs/$(ECO1)_closeup.png
 	convert $(ECO1_LAYOUT)/routed.png -resize 800x -colors 64 runs/$(ECO1)_routed.png
 
+# Sign-off DRC windows that ECO1 changed, from the two releases' GDS, and which of them the draws on 1.2
+# ran. ECO1_DRC_DRAWS names the folders of finished draws on 1.2's GDS (sign-off runs or --only drc).
+ECO1_DRC_WINDOWS := $(ECO1_DIR)/eco1_drc_windows.txt
+ECO1_DRC_DRAWS ?=
+ECO1_DRC_SEED ?= 143
+.PHONY: eco1-drc-windows eco1-drc-draws drc-window-cases
+eco1-drc-windows: $(BUILD_DIR)/final.gds $(ECO1_DIR)/final.gds
+	$(PYTHON_EXE) scripts/gds_change_windows.py $(BUILD_DIR)/final.gds $(ECO1_DIR)/final.gds \
+	    --def $(ECO1_DIR)/final.def --write $(ECO1_DRC_WINDOWS) $(if $(ECO1_DRC_DRAWS),--draws $(ECO1_DRC_DRAWS))
+
+# Draws of the sign-off DRC check on 1.2's GDS, kept only when they run changed windows not yet drawn
+eco1-drc-draws:
+	@test -s $(ECO1_DRC_WINDOWS) || { echo "Error: no $(ECO1_DRC_WINDOWS); run make eco1-drc-windows"; exit 1; }
+	$(PYTHON_EXE) scripts/drc_draws.py --config $(ECO1_SIGNOFF_CONFIG) --def $(ECO1_DIR)/final.def \
+	    --gds $(ECO1_DIR)/final.gds --want $(ECO1_DRC_WINDOWS) --target $$(wc -l < $(ECO1_DRC_WINDOWS)) \
+	    $(if $(ECO1_DRC_DRAWS),--done $(ECO1_DRC_DRAWS)) --out build/drc-eco1 --first-seed $(ECO1_DRC_SEED) \
+	    --log build/drc-eco1/draws.csv
+
+# The window script's own cases, good and bad
+drc-window-cases:
+	$(PYTHON_EXE) tests/gds_change_windows_cases.py
+
 endif

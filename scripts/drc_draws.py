@@ -17,6 +17,9 @@
 # present union,
 # and at least 1 (a fixed start value until five draws were screened). No draw starts once the union with the running draws reaches the target.
 # Every decision is appended to a CSV file.
+#
+# With --want, only the listed windows count: the union, what a draw adds and the target are taken over
+# them alone (for instance the windows that an ECO changed, from scripts/gds_change_windows.py --write).
 
 import argparse
 import csv
@@ -56,6 +59,7 @@ def main():
     parser.add_argument("--first-seed", type=int, required=True)
     parser.add_argument("--last-seed", type=int, default=10000)
     parser.add_argument("--target", type=int, default=567, help="windows in the union to aim at")
+    parser.add_argument("--want", help="file of the windows that count, one 'column row' a line")
     parser.add_argument("--windows", type=int, default=126, help="windows that one draw cuts")
     parser.add_argument("--columns", type=int, default=30)
     parser.add_argument("--rows", type=int, default=21)
@@ -86,6 +90,32 @@ def main():
     except (coverage.Unreadable, OSError) as error:
         print(f"FAIL {error}", file=sys.stderr)
         return 1
+    want = None
+    if args.want:
+        want = set()
+        try:
+            for number, line in enumerate(open(args.want), 1):
+                words = line.split()
+                if len(words) != 2 or not all(word.isdigit() for word in words):
+                    raise ValueError(f"line {number} is not 'column row': {line.strip()!r}")
+                column, row = int(words[0]), int(words[1])
+                if column >= args.columns or row >= args.rows:
+                    raise ValueError(f"line {number}: window ({column}, {row}) lies outside the grid")
+                want.add((column, row))
+        except (OSError, ValueError) as error:
+            print(f"FAIL {args.want}: {error}", file=sys.stderr)
+            return 1
+        if not want:
+            print(f"FAIL {args.want}: no window listed", file=sys.stderr)
+            return 1
+        if args.target > len(want):
+            print(f"FAIL --target {args.target} is more than the {len(want)} windows of {args.want}",
+                  file=sys.stderr)
+            return 1
+
+    def counted(cells):
+        return cells & want if want is not None else cells
+
     gds_stamp = os.stat(args.gds)
     gds_stamp = (gds_stamp.st_size, gds_stamp.st_mtime_ns)
 
@@ -100,8 +130,9 @@ def main():
         if status != "pass" or judged:
             print(f"FAIL {folder}: drc {status} with {judged} judged violations", file=sys.stderr)
             return 1
-        union |= cells
-    print(f"union of {len(args.done)} finished draws: {len(union)} windows", flush=True)
+        union |= counted(cells)
+    print(f"union of {len(args.done)} finished draws: {len(union)} windows"
+          + (f" of the {len(want)} wanted" if want is not None else ""), flush=True)
 
     new_log = not os.path.exists(args.log)
     log_file = open(args.log, "a", newline="")
@@ -243,7 +274,7 @@ def main():
         if draw is None or len(cells) != args.windows:
             print(f"FAIL seed {seed}: no running draw with {args.windows} windows to adopt", file=sys.stderr)
             stop_all()
-        draw.windows = cells
+        draw.windows = counted(cells)
         kept[seed] = draw
         taken.add(seed)
         record(seed, "adopted", len(cells))
@@ -328,6 +359,7 @@ def main():
                 draw.stop()
                 record(seed, f"{len(cells)} distinct windows, stopped", len(cells))
                 continue
+            cells = counted(cells)
             present = union | running_windows()
             new = len(cells - present)
             history.append((seed, cells))
@@ -363,8 +395,9 @@ def main():
                 record(seed, "started")
         time.sleep(15)
 
-    print(f"union {len(union)} of {args.columns * args.rows} windows; {failures} draws failed or could not be screened",
-          flush=True)
+    total = len(want) if want is not None else args.columns * args.rows
+    print(f"union {len(union)} of {total} {'wanted ' if want is not None else ''}windows; "
+          f"{failures} draws failed or could not be screened", flush=True)
     return 0 if failures == 0 and len(union) >= args.target else 1
 
 
