@@ -314,6 +314,15 @@ command on the routed design of the run named.
      -
      - 0
      - cell area 18,884.6 and 18,887.6
+   * - ``eco1-drc-windows``, ``drc-eco1``
+     - working build of ``eco1-g`` at ``065c4f0`` and ``57a3e49``
+     - the 74 DRC windows that ECO1 changed (XOR of 1.1's and 1.2's GDS); 12 draws of the DRC check on 1.2's GDS chosen by those windows, all passed with no judged violation; 61 of the 74 run, 471 of the 630 windows in all (``eco1.rst``)
+     -
+     -
+     -
+     -
+     - 0
+     -
 
 The routed design of ``route-8`` holds 138,381 standard cells without
 fill and taps (12.9% SLVT), from a scan netlist of 113,989 cells.
@@ -401,7 +410,10 @@ Records
   ``rebuild-10``, release 1.0 rebuilt from its commit.
 - ``eco1.rst``: ``eco1-c`` to ``eco1-g`` and ``signoff-eco1-quick``, the functional ECO1 on release 1.1,
   its added and removed cells, the figures before and after, its run time and the close-up picture
-  (``make eco1-pictures`` writes ``hsinchu_reg_eco1_closeup.png`` and ``hsinchu_reg_eco1_routed.png``).
+  (``make eco1-pictures`` writes ``hsinchu_reg_eco1_closeup.png`` and ``hsinchu_reg_eco1_routed.png``);
+  ``signoff-13``, both releases from a clean checkout; ``eco1-drc-windows`` and ``drc-eco1``, the DRC
+  windows that ECO1 changed and the draws on 1.2's GDS that ran 61 of the 74 (``scripts/drc_draws.py``,
+  its log ``drc_draws_eco1.csv``).
 - ``eco1_equiv.rst``: ``eco1-equiv-cases``, the proof of the ECO1 netlist against release 1.1 on edited
   copies of the 1.1 netlist, each with the result that it must give.
 - ``release_signoff.rst``: ``signoff-4`` and ``signoff-5``, the complete sign-off of ``route-10``

@@ -279,11 +279,86 @@ Both runs' ``rtl`` check notes that it is not a full proof: 1,206 of
 project's own proofs of the same netlists, ``make equiv`` and ``make
 eco1-equiv``, each end in a checked certificate with ``scan_en`` at 0.
 
+DRC of the changed windows
+--------------------------
+
+The sign-off DRC check runs the deck on 126 of the die's 630 windows a
+run, drawn by seed. ``scripts/gds_change_windows.py``, which ``make
+eco1-drc-windows`` runs, compares 1.1's and 1.2's GDS layer by layer, as
+the XOR of the flattened shapes, and lists the windows that a difference
+touches. Run ``eco1-drc-windows`` ran it on the working build's GDS of both
+releases (those of ``signoff-13``), once on one thread in 18.5 minutes and
+once on two, with the same list:
+
+.. code-block:: text
+
+   changes: 4112 shapes on 21 layers 10/0: 46, 11/0: 97, 16/0: 127, 17/0: 335, 18/0: 615, 19/0: 163,
+            20/0: 246, 21/0: 175, 25/0: 353, 30/0: 303, 35/0: 269, 40/0: 235, 45/0: 214, 50/0: 178,
+            55/0: 177, 60/0: 124, 65/0: 70, 70/0: 35, 88/0: 342, 97/0: 4, 98/0: 4
+   changes: 74 of 630 windows touched
+
+The 74 windows lie in columns 16 to 24, from the bottom row to the top.
+``signoff-13``'s draw on 1.2 (the default seed, as in
+``signoff-12``) ran 13 of them.
+
+``scripts/drc_draws.py`` now takes ``--want``, a list of windows that
+alone count: the union, what a screened draw adds and the target are taken
+over them. ``make eco1-drc-draws`` runs it on 1.2's GDS with the list. Run
+``drc-eco1`` started it by hand with the same arguments (``--done`` naming
+``signoff-13``'s folder, seeds from 143, the log ``drc_draws_eco1.csv``)
+at 17:07 UTC. It screened 54 seeds (143 to 196) and kept 12 draws, and was
+stopped by hand at 18:05, since the threshold had fallen to one new window
+a draw. Its four kept draws were left to run to their end; the screens of
+seeds 194 to 196 were stopped with it and have no line of their end in the
+log. Every finished draw
+passed its three items with no judged violation:
+
+================ ======= ======= === ===== ====== ============= =========
+Run              Seed    Changed New Union Judged Stock markers Die union
+                         windows           viol.  (rules)       (of 630)
+================ ======= ======= === ===== ====== ============= =========
+``signoff-13``   default 13      13  13    0      80,665 (14)   126
+``drc-eco1-143`` 143     12      11  24    0      80,988 (14)   216
+``drc-eco1-146`` 146     16      7   31    0      83,517 (14)   277
+``drc-eco1-148`` 148     14      4   35    0      82,809 (16)   318
+``drc-eco1-153`` 153     12      6   41    0      83,872 (14)   353
+``drc-eco1-151`` 151     18      5   46    0      82,516 (15)   378
+``drc-eco1-167`` 167     15      2   48    0      82,916 (14)   397
+``drc-eco1-169`` 169     16      2   50    0      83,258 (15)   418
+``drc-eco1-170`` 170     16      3   53    0      83,789 (14)   429
+``drc-eco1-173`` 173     12      3   56    0      79,177 (15)   443
+``drc-eco1-190`` 190     16      3   59    0      84,470 (16)   455
+``drc-eco1-179`` 179     15      1   60    0      79,747 (13)   464
+``drc-eco1-191`` 191     15      1   61    0      82,799 (17)   471
+================ ======= ======= === ===== ====== ============= =========
+
+Release 1.2's GDS has thus been checked by the sign-off deck in 61
+of the 74 windows that ECO1 changed. ``make eco1-drc-windows
+ECO1_DRC_DRAWS="..."`` with the thirteen folders gave the same count
+(``changes: 61 of 74 touched windows drawn by 13 draws``). The other 13
+were not run: columns 19 to 22 of rows 0 to 4 (eight windows), rows 8 and
+9 of column 21, and three in rows 15 and 16. Each of the last two draws
+added one, so more draws would add little each. The router's own check after
+the ECO stage's detailed routing found no violation
+(``layout/eco1_drc.rpt``).
+
+The window script was seen failing on bad inputs, and
+``make drc-window-cases`` (``tests/gds_change_windows_cases.py``) runs its
+cases on small layouts that it writes: a shape added and one removed, one
+across a grid line, a passed draw that ran one of two windows, and as bad
+inputs the same layout twice, a difference outside the die, a truncated
+GDS, a draw with judged violations and a draw folder without a report.
+All eight give what they expect. With the window search shifted by 1 um in
+a scratch copy of the script, two of the cases failed. ``drc_draws.py``
+stopped with exit 1 before any draw on a ``--want`` file with a line that
+is not two numbers, one with a window outside the grid, an empty one, and
+a target above the list's length.
+
 Equivalence
 -----------
 
 ``make eco1-equiv`` proved the ECO netlist equal to the patched RTL
-(eqcheck, ``scan_en`` held at 0), and ``make eco1-equiv-release`` proved
+(the equivalence checker, ``scan_en`` held at 0), and ``make eco1-equiv-release`` proved
 it equal to 1.1's routed netlist with ``irq``, ``coef_data[127]``, the two
 changed registers and the new one left out (``runs/eco1_equiv.rst``).
 

@@ -112,7 +112,7 @@ ECO1's own targets, as goals of its sign-off configuration:
 | Cells removed at most 20 | 2 | `signoff-12` |
 | Nets rerouted at most 1,500 | 90 | `signoff-12` |
 | Sign-off setup slack not below +12.9 ps | +25.4 ps | `signoff-11` |
-| CI at or under 30 minutes, with the ECO's function checks, layout stage and equivalence proofs | 23.6 and 21.3 minutes | `ci-14`, `ci-15` |
+| CI at or under 30 minutes, with the ECO's function checks, layout stage and equivalence proofs | 23.6, 21.3 and 23.3 minutes | `ci-14`, `ci-15`, `ci-16` |
 
 The block is one level, so flat timing across a hierarchy does not apply to it.
 
@@ -173,6 +173,8 @@ Other targets:
 | `make eco1-equiv`, `make eco1-equiv-release` | The ECO netlist against the patched RTL, and against 1.1's routed netlist outside the ECO |
 | `make signoff-eco1`, `make signoff-eco1-record` | The complete sign-off of release 1.2, under the release bars or writing its figures to `runs/signoff.csv` |
 | `make eco1-pictures` | The close-up of the ECO's cells and nets and the routed picture of 1.2, in `runs/` |
+| `make eco1-drc-windows`, `make eco1-drc-draws` | The sign-off DRC windows that ECO1 changed, from the XOR of the two releases' GDS, and draws of the sign-off DRC check on 1.2's GDS kept only when they run such windows (`ECO1_DRC_DRAWS` names finished draws) |
+| `make drc-window-cases` | The window script's cases, good and bad, on small layouts that it writes |
 
 Build results go to `build/`, which you can make a link to a larger disk.
 
@@ -194,8 +196,8 @@ bit 127, made as an ECO on 1.1's routed database with 1.1's RTL and scripts unch
 removed, none moved, 90 nets rerouted; sign-off setup +25.4 ps and hold +8.3 ps at FF in every mode, as
 in 1.1; `scan_en` timed in capture at the test clock; the patched testbench, flag bench and model; the
 ECO netlist proved against the patched RTL and against 1.1's netlist outside the ECO; 1.2's hand-off views
-with the pin-out of 1.0; CI with the ECO's steps in 23.6 and 21.3 minutes (`ci-14`, `ci-15`); 1.1 rebuilt
-byte for byte in both; `make signoff` from a clean checkout, which rebuilt both releases byte for byte and
+with the pin-out of 1.0; CI with the ECO's steps in 23.6, 21.3 and 23.3 minutes (`ci-14` to `ci-16`); 1.1
+rebuilt byte for byte in each; `make signoff` from a clean checkout, which rebuilt both releases byte for byte and
 gave SIGNOFF PASS for both with the project's own checks passing (`signoff-13`).
 
 Closed for 1.1 (each with its record in `runs/`): the hold buffers (3,408 against a target of 4,000, 645 on
@@ -223,8 +225,9 @@ Open:
 - The equivalence proofs hold `scan_en` at 0 (and `test_mode` too against 1.1), so the new scan path is
   covered by the scan shift simulation alone.
 - The DRC windows: 61 of the 630 were never run on 1.1's GDS, 42 of them over the SRAMs and 19 in the lower
-  right, which the command draws seldom (`runs/drc_draws_1_1.rst`). 1.2's GDS was drawn only by its own
-  sign-off run.
+  right, which the command draws seldom (`runs/drc_draws_1_1.rst`). ECO1 changed 74 windows; on 1.2's GDS
+  the sign-off deck ran 61 of them with no judged violation (`signoff-13` and the draws of `drc-eco1`,
+  `runs/eco1.rst`), and 13 were not run.
 - Hold at FF is +8.3 ps against 1.0's +9.3 ps, by design of the correlated margin. The hold buffers on
   flop data inputs rose from 1,331 to 2,120. `make hold-trace` shows 1,777 of them placed by the padding
   of the repair at global route, and 1,481 on paths that keep 4 ps without them (`runs/hold_repair.rst`);
