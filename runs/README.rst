@@ -358,6 +358,7 @@ ci-13 ``858c1f4`` passed, every step, 90.3% DRC coverage, alone               21
 ci-14 ``401be74`` passed, every step, ECO1's steps added, alone               23.6 min
 ci-15 ``2cf92ad`` passed, every step, release 1.2 signed off, alone           21.3 min
 ci-16 ``4c7e76d`` passed, every step, new session, after ``signoff-13``       23.3 min
+ci-17 ``4479fc6`` passed, every step, DRC window scripts added, alone          19.4 min
 ===== =========== =========================================================== ========
 
 ``ci-4`` to ``ci-6`` ran beside a complete sign-off run (``signoff-4`` or
@@ -366,7 +367,7 @@ longer than ``ci-6``, so the spread between runs is several minutes and
 the 30-minute aim is not met reliably. The log has no step times, so
 where the spread comes from was not found. ``ci-4`` led to keeping the sign-off command's twelve
 runs in ``design.json`` and ``ci-5`` to stamps written through a file of
-each process's own. ``ci-8`` to ``ci-16`` are recorded in ``ci_time.rst``
+each process's own. ``ci-8`` to ``ci-17`` are recorded in ``ci_time.rst``
 with their step times.
 
 Records

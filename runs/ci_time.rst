@@ -264,10 +264,14 @@ clone's DEFs of 1.1 and ECO1 again equal the working build's byte for byte.
 
 ``ci-16`` ran at ``4c7e76d`` in a new session of the machine, after ``make signoff`` from a clean clone
 (``signoff-13``) had ended, in the same way, beside one single-threaded GDS comparison
-(``scripts/gds_change_windows.py``) for its first 21 minutes. It passed every step in 23.3 minutes
+(``scripts/gds_change_windows.py``) from its third to its 21st minute. It passed every step in 23.3 minutes
 (``real 23m17.7s``), with the critical path again ending in ``signoff-slack`` (1,076 s). The clone's DEFs
 of 1.1 and ECO1 equal the working build's byte for byte. The commits after ``4c7e76d`` change only run
-records, documents and the DRC scripts, which CI does not run.
+records, documents and the DRC scripts with their make targets, which CI does not run.
+
+``ci-17`` ran at ``4479fc6``, after the DRC scripts and their make targets, in the same way, alone. It
+passed every step in 19.4 minutes (``real 19m22.7s``), and the clone's DEFs of 1.1 and ECO1 again equal
+the working build's byte for byte.
 
 What is left
 ------------

@@ -221,7 +221,8 @@ release 1.2 from 1.1's rebuilt database (patches, synthesis of the patched
 RTL, ``make functional-eco``, views, own checks, the proof against 1.1's
 netlist, then the complete command on ``hsinchu_reg_eco1.toml`` under the
 release bars). It ran with ``-j 4`` and nothing else on the machine but a
-one-minute timing session at its start, and took 152.2 minutes:
+one-minute timing session at its start and the few seconds of ``lock-13``
+(below), and took 152.2 minutes:
 
 =================================================== =========
 Part                                                Time

@@ -112,7 +112,7 @@ ECO1's own targets, as goals of its sign-off configuration:
 | Cells removed at most 20 | 2 | `signoff-12` |
 | Nets rerouted at most 1,500 | 90 | `signoff-12` |
 | Sign-off setup slack not below +12.9 ps | +25.4 ps | `signoff-11` |
-| CI at or under 30 minutes, with the ECO's function checks, layout stage and equivalence proofs | 23.6, 21.3 and 23.3 minutes | `ci-14`, `ci-15`, `ci-16` |
+| CI at or under 30 minutes, with the ECO's function checks, layout stage and equivalence proofs | 23.6, 21.3, 23.3 and 19.4 minutes | `ci-14` to `ci-17` |
 
 The block is one level, so flat timing across a hierarchy does not apply to it.
 
@@ -196,7 +196,7 @@ bit 127, made as an ECO on 1.1's routed database with 1.1's RTL and scripts unch
 removed, none moved, 90 nets rerouted; sign-off setup +25.4 ps and hold +8.3 ps at FF in every mode, as
 in 1.1; `scan_en` timed in capture at the test clock; the patched testbench, flag bench and model; the
 ECO netlist proved against the patched RTL and against 1.1's netlist outside the ECO; 1.2's hand-off views
-with the pin-out of 1.0; CI with the ECO's steps in 23.6, 21.3 and 23.3 minutes (`ci-14` to `ci-16`); 1.1
+with the pin-out of 1.0; CI with the ECO's steps in 23.6, 21.3, 23.3 and 19.4 minutes (`ci-14` to `ci-17`); 1.1
 rebuilt byte for byte in each; `make signoff` from a clean checkout, which rebuilt both releases byte for byte and
 gave SIGNOFF PASS for both with the project's own checks passing (`signoff-13`).
 
