@@ -1,0 +1,18 @@
+# ECO2 checks on inputs of the kit and of the releases
+
+ECO2_CASES_DIR ?= build/$(DESIGN)_eco2/cases
+VT_LEF_DIR := $(PLATFORM_DIR)/lef
+VT_LEFS := $(foreach flavour,R L SL,$(VT_LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+
+.PHONY: eco2-vt-lefs vt-lef-cases
+
+# Compare the three flavours' cell LEFs
+# A threshold swap keeps the routing only if each flavour has the same outline, pins and obstructions.
+eco2-vt-lefs: $(VT_LEFS) scripts/check_vt_lefs.py
+	@echo "eco2: cell LEFs of the three flavours in $(VT_LEF_DIR)"
+	python3 scripts/check_vt_lefs.py --rvt $(word 1,$(VT_LEFS)) --lvt $(word 2,$(VT_LEFS)) --slvt $(word 3,$(VT_LEFS))
+
+# Run the flavour check on edited copies
+vt-lef-cases:
+	@echo "eco2: flavour LEF check on edited copies in $(ECO2_CASES_DIR)/vt_lef"
+	python3 tests/vt_lef_cases.py --lef-dir $(VT_LEF_DIR) --work $(ECO2_CASES_DIR)/vt_lef
