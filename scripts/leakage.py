@@ -70,14 +70,21 @@ def read_def(path):
     clock_drivers = set()
     section = None
     net_lines = []
+    declared = None
+    closed = False
     with open(path) as handle:
         for line in handle:
             stripped = line.strip()
             if stripped.startswith("COMPONENTS "):
                 section = "components"
+                fields = stripped.split()
+                if len(fields) < 2 or not fields[1].isdigit():
+                    fail(f"{path}: component count not understood: {stripped}")
+                declared = int(fields[1])
                 continue
             if stripped.startswith("END COMPONENTS"):
                 section = None
+                closed = True
                 continue
             if stripped.startswith("NETS "):
                 section = "nets"
@@ -102,6 +109,10 @@ def read_def(path):
                                 clock_drivers.add(inst)
     if not components:
         fail(f"{path}: no components read")
+    # A file cut inside the section would otherwise give a smaller sum
+    if not closed or len(components) != declared:
+        fail(f"{path}: {len(components)} components read, {declared} declared, "
+             f"END COMPONENTS {'seen' if closed else 'missing'}")
     return components, clock_drivers
 
 
