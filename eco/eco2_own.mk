@@ -16,3 +16,9 @@ eco2-vt-lefs: $(VT_LEFS) scripts/check_vt_lefs.py
 vt-lef-cases:
 	@echo "eco2: flavour LEF check on edited copies in $(ECO2_CASES_DIR)/vt_lef"
 	python3 tests/vt_lef_cases.py --lef-dir $(VT_LEF_DIR) --work $(ECO2_CASES_DIR)/vt_lef
+
+# Run the leakage script on small DEFs and on edited Liberty copies
+.PHONY: leakage-cases
+leakage-cases:
+	@echo "eco2: leakage script on the cases in tests/cases/leakage"
+	python3 tests/leakage_cases.py --lib-dir $(LIB_DIR) --work $(ECO2_CASES_DIR)/leakage
