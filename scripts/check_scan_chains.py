@@ -14,6 +14,9 @@ BUFFER = re.compile(r"(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"(INV|CKINV)")
 CLOCK_GATE = re.compile(r"ICG")
 SCAN_PINS = ("SI", "SE", "D", "CLK", "QN")
+SPARE_PINS = ("SI", "SE", "D", "CLK")
+TIE_CELL = re.compile(r"TIE(LO|HI)")
+ORIENTS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW", "R0", "R90", "R180", "R270", "MX", "MY", "MXR90", "MYR90")
 MAX_DEPTH = 10000
 SHOWN = 4
 
@@ -276,6 +279,31 @@ def read_chain_list(path):
     return chains
 
 
+# Spare cell list of the ECO stage
+def read_spare_list(path):
+    spares = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.split("#", 1)[0].strip()
+            if not text:
+                continue
+            fields = text.split()
+            try:
+                if len(fields) != 6 or fields[5] not in ORIENTS:
+                    raise ValueError
+                float(fields[3])
+                float(fields[4])
+            except ValueError:
+                raise CheckError(f"line {number} of {path} not understood: {text}")
+            name = unescape(fields[0])
+            if name in spares:
+                raise CheckError(f"line {number} of {path} lists {name} a second time")
+            spares[name] = (fields[1], fields[2])
+    if not spares:
+        raise CheckError(f"{path} lists no spare cell")
+    return spares
+
+
 # Remove the backslash that the layout database puts before brackets
 def unescape(name):
     return re.sub(r"\\(.)", r"\1", name)
@@ -367,10 +395,14 @@ def main():
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--test-mode", help="test mode port and its shift value, as PORT=VALUE")
     parser.add_argument("--view", help="write the hand-off chain list here")
+    parser.add_argument("--spares", help="spare cell list; its scan flops must be tied and on no chain")
     arguments = parser.parse_args()
 
     # Require every input
-    for path in [arguments.netlist, arguments.chains] + arguments.lef:
+    inputs = [arguments.netlist, arguments.chains] + arguments.lef
+    if arguments.spares:
+        inputs.append(arguments.spares)
+    for path in inputs:
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             raise CheckError(f"missing or empty input {path}")
     test_mode = None
@@ -392,6 +424,41 @@ def main():
     say(f"module {netlist.name}: {len(instances)} instances, {len(flops)} scan flops")
     problems = []
 
+    # Hold each listed spare to the netlist, and its scan flops to their ties
+    spares = {}
+    if arguments.spares:
+        say(f"reading {arguments.spares}")
+        spares = read_spare_list(arguments.spares)
+        spare_flops = []
+        for name, (master, group) in sorted(spares.items()):
+            if name not in instances:
+                problems.append(f"spare {name} of group {group} is not in the netlist")
+            elif instances[name][0] != master:
+                problems.append(f"spare {name} is listed as {master}, the netlist has {instances[name][0]}")
+            elif SCAN_FLOP.match(master):
+                spare_flops.append(name)
+                pins = instances[name][1]
+                for pin in SPARE_PINS:
+                    net = pins.get(pin)
+                    if net is None:
+                        problems.append(f"spare {name}: {pin} is not connected")
+                        continue
+                    sources = design.drivers.get(net, [])
+                    if len(sources) == 1 and sources[0][0] in instances:
+                        driver, output = sources[0]
+                        if TIE_CELL.match(instances[driver][0]):
+                            continue
+                        source = f"{instances[driver][0]} {driver} pin {output}"
+                    elif len(sources) == 1:
+                        kind = "port" if sources[0][0] is None else "an assign from"
+                        source = f"{kind} {sources[0][1]}"
+                    elif net.startswith("constant"):
+                        source = "a constant of the netlist"
+                    else:
+                        source = "several drivers" if sources else "nothing"
+                    problems.append(f"spare {name}: {pin} is on net {net}, driven by {source}, not by a tie cell")
+        say(f"{len(spares)} spare cells listed, {len(spare_flops)} of them scan flops")
+
     # Find each flop's predecessor, clock and scan enable
     heads = {}
     successors = {}
@@ -399,6 +466,15 @@ def main():
     enable_inversions = set()
     for flop in flops:
         cell, pins = instances[flop]
+
+        # Link a spare only where its scan input joins a chain, which the walk then reports
+        if flop in spares:
+            kind, name, pin, inversions = design.trace(pins["SI"]) if "SI" in pins else ("open", flop, None, 0)
+            if kind == "port" and name.startswith(arguments.scan_in + "["):
+                heads.setdefault(name, []).append((flop, inversions))
+            elif kind == "cell" and pin == "QN" and SCAN_FLOP.match(instances[name][0]):
+                successors.setdefault(name, []).append((flop, inversions))
+            continue
         absent = [pin for pin in SCAN_PINS if pin not in pins]
         if absent:
             problems.append(f"{flop} has no connection on {' '.join(absent)}")
@@ -409,6 +485,8 @@ def main():
             heads.setdefault(name, []).append((flop, inversions))
         elif kind == "cell" and pin == "QN" and SCAN_FLOP.match(instances[name][0]):
             successors.setdefault(name, []).append((flop, inversions))
+            if name in spares:
+                problems.append(f"SI of {flop} comes from spare {name}")
         else:
             problems.append(f"SI of {flop} comes from {design.describe(source)}")
         source = design.trace(pins["SE"])
@@ -447,6 +525,8 @@ def main():
                 break
             seen.add(flop)
             order.append((flop, state))
+            if flop in spares:
+                problems.append(f"spare {flop} is reached by chain {chain} at position {len(order) - 1}")
             following = successors.get(flop, [])
             if len(following) > 1:
                 problems.append(f"chain {chain}: QN of {flop} feeds {len(following)} scan inputs")
@@ -470,7 +550,7 @@ def main():
         chains[chain] = (order, output_inversion, domains[0])
         say(f"chain {chain}: {len(order)} flops from {arguments.scan_in}[{chain}] to {port}, "
             f"clock {domains[0][0]} {domains[0][1]}, inversion {output_inversion}")
-    unchained = [flop for flop in flops if flop not in seen]
+    unchained = [flop for flop in flops if flop not in seen and flop not in spares]
     if unchained:
         problems.append(f"{len(unchained)} scan flops are on no chain, such as {unchained[0]}")
 
