@@ -22,3 +22,13 @@ vt-lef-cases:
 leakage-cases:
 	@echo "eco2: leakage script on the cases in tests/cases/leakage"
 	python3 tests/leakage_cases.py --lib-dir $(LIB_DIR) --work $(ECO2_CASES_DIR)/leakage
+
+# Run the chain check with spare flops on copies of the 1.2 netlist
+SPARE_CASE_NETLIST ?= $(ECO1_DIR)/final.v
+SPARE_CASE_CHAINS ?= $(ECO1_LAYOUT)/7_eco1_scan_chains.txt
+
+.PHONY: scan-spare-cases
+scan-spare-cases: $(SPARE_CASE_NETLIST) $(SPARE_CASE_CHAINS)
+	@echo "eco2: chain check with spare flops on copies of $(SPARE_CASE_NETLIST)"
+	python3 tests/scan_spare_cases.py --netlist $(SPARE_CASE_NETLIST) --chains $(SPARE_CASE_CHAINS) \
+	    $(addprefix --lef ,$(GDS_LEFS)) --top $(DESIGN) --work $(ECO2_CASES_DIR)/scan_spares
