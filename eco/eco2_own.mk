@@ -32,3 +32,19 @@ scan-spare-cases: $(SPARE_CASE_NETLIST) $(SPARE_CASE_CHAINS)
 	@echo "eco2: chain check with spare flops on copies of $(SPARE_CASE_NETLIST)"
 	python3 tests/scan_spare_cases.py --netlist $(SPARE_CASE_NETLIST) --chains $(SPARE_CASE_CHAINS) \
 	    $(addprefix --lef ,$(GDS_LEFS)) --top $(DESIGN) --work $(ECO2_CASES_DIR)/scan_spares
+
+# Kit cell models under their RVT names
+# The primitives are defined once, in the LVT copy, so this copy takes only the modules, as the SLVT copy does.
+$(CHECKS_DIR)/cells_R.v: $(KIT_MODELS)
+	@mkdir -p $(CHECKS_DIR)
+	awk '/^module/ { keep = 1 } /^module ICG/ { keep = 0 } keep { print } /^endmodule/ { keep = 0 }' $(KIT_MODELS) > $@
+
+# Simulate a netlist with cells of all three flavours
+THREE_FLAVOUR_MODELS := $(CELL_MODELS) $(CHECKS_DIR)/cells_R.v
+
+.PHONY: three-flavour-cells
+three-flavour-cells: $(THREE_FLAVOUR_MODELS)
+	@echo "checks: netlist of three flavours with $(THREE_FLAVOUR_MODELS)"
+	$(call sim_run,$(SIM_NETLIST_OPTIONS) $(THREE_FLAVOUR_MODELS) tests/cases/cells/three_flavours.v \
+	    tests/cells/three_flavours_tb.sv,three_flavours_tb,,$(CHECKS_DIR)/three_flavours.log)
+	@grep '^cells:' $(CHECKS_DIR)/three_flavours.log
