@@ -27,6 +27,10 @@ KINDS = [
 ]
 TIE = re.compile(r"^(TIELO|TIEHI)")
 
+# Clock tree cells and the pins that carry the clock through them
+LEAF_DRIVERS = [(re.compile(r"^(BUF|INV|CKINV)"), "A", "Y"), (re.compile(r"^ICG"), "CLK", "GCLK")]
+MAX_TREE_DEPTH = 100
+
 # Fast path for the usual one-line component
 COMPONENT_LINE = re.compile(
     r"^- (\S+) (\S+) (?:\+ SOURCE \w+ )?\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+) ;$")
@@ -123,7 +127,8 @@ def parse_component(tokens, text):
 
 
 def read_def(path, is_spare):
-    """Components in order, and the connections of every net that reaches a spare"""
+    """Components in order, the connections of every net that reaches a spare or is marked USE CLOCK,
+    and the names of the clock nets"""
     if not os.path.isfile(path):
         raise CheckError(f"DEF {path} not found")
     units = None
@@ -131,6 +136,8 @@ def read_def(path, is_spare):
     spare_names = None
     declared = {}
     nets = {}
+    clock_nets = set()
+    net_use = None
     net_count = 0
     section = None
     statement = []
@@ -193,9 +200,12 @@ def read_def(path, is_spare):
                 tokens = tokens[2:]
                 connections = []
                 in_attributes = False
+                net_use = None
                 net_count += 1
             elif in_attributes:
-                if not (stripped.startswith("+") or stripped.startswith("NEW")):
+                if stripped.startswith("+"):
+                    net_use = net_use or attribute_use(stripped.split())
+                elif not stripped.startswith("NEW"):
                     raise CheckError(f"{path}:{line_number}: line not understood: {stripped}")
                 tokens = []
             else:
@@ -204,6 +214,7 @@ def read_def(path, is_spare):
             while index < len(tokens) and tokens[index] != ";":
                 if tokens[index] == "+":
                     in_attributes = True
+                    net_use = net_use or attribute_use(tokens[index:])
                     break
                 end = index + 3
                 if end < len(tokens) and tokens[end] == "+" and tokens[end + 1:end + 2] == ["SYNTHESIZED"]:
@@ -213,7 +224,9 @@ def read_def(path, is_spare):
                 connections.append((tokens[index + 1], tokens[index + 2]))
                 index = end + 1
             if stripped.endswith(";"):
-                if any(instance in spare_names for instance, pin in connections):
+                if net_use == "CLOCK":
+                    clock_nets.add(net_name)
+                if net_use == "CLOCK" or any(instance in spare_names for instance, pin in connections):
                     nets[net_name] = connections
                 connections = None
 
@@ -228,7 +241,15 @@ def read_def(path, is_spare):
         raise CheckError(f"{path}: COMPONENTS declares {declared['COMPONENTS']}, {len(components)} read")
     if net_count != declared["NETS"]:
         raise CheckError(f"{path}: NETS declares {declared['NETS']}, {net_count} read")
-    return units, components, nets, net_count
+    return units, components, nets, clock_nets, net_count
+
+
+def attribute_use(tokens):
+    """Value of a '+ USE' attribute among a net's attribute tokens"""
+    for index in range(len(tokens) - 2):
+        if tokens[index] == "+" and tokens[index + 1] == "USE":
+            return tokens[index + 2]
+    return None
 
 
 # Geometry
@@ -360,7 +381,45 @@ def check_mix(report, groups, components):
                   f"({', '.join(kind for kind, pattern in KINDS)})")
 
 
-def check_state(report, spares, components, masters, nets):
+def clock_leaf_problem(net, nets, clock_nets, clock_pin_net, master_of_all, masters, spare_group, clock):
+    """Why a spare flop's clock net is no clock leaf of the clock port, or None where it is one"""
+    leaf = True
+    for _ in range(MAX_TREE_DEPTH):
+        connections = nets.get(net, [])
+        drivers = [(instance, pin) for instance, pin in connections
+                   if instance == "PIN" or (instance in master_of_all and masters[master_of_all[instance]]
+                                            ["pins"].get(pin, {}).get("direction") == "OUTPUT")]
+        described = ", ".join(f"port {pin}" if instance == "PIN"
+                              else f"{base_name(master_of_all[instance])} {instance} {pin}"
+                              for instance, pin in drivers) or "nothing"
+        if net not in clock_nets:
+            where = "which" if leaf else f"whose tree reaches net {net}, which"
+            return f"{where} is not marked USE CLOCK (driven by {described})"
+        if len(drivers) != 1:
+            return f"and clock net {net} is driven by {described}"
+        instance, pin = drivers[0]
+        if instance == "PIN":
+            if leaf:
+                return f"which is driven by port {pin} directly"
+            if pin != clock:
+                return f"whose tree reaches port {pin}, not {clock}"
+            return None
+        master = base_name(master_of_all[instance])
+        through = [input_pin for pattern, input_pin, output_pin in LEAF_DRIVERS
+                   if pattern.match(master) and pin == output_pin]
+        if instance in spare_group or not through:
+            kind = "spare " if instance in spare_group else ""
+            where = "which" if leaf else f"whose tree reaches net {net}, which"
+            return f"{where} is driven by {kind}{master} {instance} {pin}, not by a clock buffer, inverter " \
+                   f"or clock gate"
+        net = clock_pin_net.get((instance, through[0]))
+        if net is None:
+            return f"whose tree reaches {master} {instance}, with {through[0]} on no USE CLOCK net"
+        leaf = False
+    return f"whose tree is deeper than {MAX_TREE_DEPTH} cells"
+
+
+def check_state(report, spares, components, masters, nets, clock_nets, clock):
     if not spares:
         report.result("state", False, "no spare cells")
         return
@@ -371,6 +430,10 @@ def check_state(report, spares, components, masters, nets):
         for instance, pin in connections:
             if instance in spare_group:
                 pin_net[(instance, pin)] = net
+    clock_pin_net = {connection: name for name in clock_nets for connection in nets[name]}
+    members = {instance for connections in nets.values() for instance, pin in connections}
+    master_of_all = {component["name"]: component["master"] for component in components
+                     if component["name"] in members}
 
     def direction(instance, pin):
         if instance == "PIN":
@@ -427,6 +490,17 @@ def check_state(report, spares, components, masters, nets):
             if net is None:
                 problems.append(f"{name} {pin} ({lef_pin['direction'].lower()}) is on no net, so it floats")
                 continue
+
+            # Put a flop's clock on a clock leaf, since a tied clock pin leaves an unclocked register
+            if lef_pin["use"] == "CLOCK" or pin == "CLK":
+                problem = clock_leaf_problem(net, nets, clock_nets, clock_pin_net, master_of_all, masters,
+                                             spare_group, clock)
+                if problem:
+                    problems.append(f"{name} {pin} is on net {net}, {problem}, so it is on no clock leaf "
+                                    f"of {clock}")
+                else:
+                    clocks += 1
+                continue
             drivers = [connection for connection in others if direction(*connection) == "OUTPUT"]
             by_tie = len(drivers) == 1 and spare_group.get(drivers[0][0]) == group \
                 and TIE.match(base_name(master_of[drivers[0][0]]))
@@ -437,12 +511,10 @@ def check_state(report, spares, components, masters, nets):
                                 f"alone (drivers and other cells: {', '.join(sources[:4]) or 'none'})")
                 continue
             tied += 1
-            if lef_pin["use"] == "CLOCK" or pin == "CLK":
-                clocks += 1
     report.detail("state", problems)
     report.result("state", not problems,
-                  f"{number(tied)} spare inputs on their group's tie nets ({clocks} flop clock pins among them), "
-                  f"{number(open_outputs)} outputs open, {len(tie_nets)} tie nets")
+                  f"{number(tied)} spare inputs on their group's tie nets, {clocks} flop clock pins on clock "
+                  f"leaf nets of {clock}, {number(open_outputs)} outputs open, {len(tie_nets)} tie nets")
 
 
 def check_place(report, spares, components, masters, units, macro_names, halo):
@@ -492,9 +564,10 @@ def run(args):
     def is_spare(name):
         return bool(SPARE_NAME.search(unescape(name)))
 
-    units, components, nets, net_count = read_def(args.def_file, is_spare)
+    units, components, nets, clock_nets, net_count = read_def(args.def_file, is_spare)
     print(f"check_spares: {args.def_file}: {number(len(components))} components, {number(net_count)} nets, "
-          f"{number(len(nets))} of them on spare pins", flush=True)
+          f"{number(len(clock_nets))} of them marked USE CLOCK, {number(len(nets))} read on spare pins or clock "
+          f"nets", flush=True)
 
     # Sort the cells into spares, function cells and the rest
     spares = {}
@@ -545,7 +618,7 @@ def run(args):
     check_count(report, spares, function_cells, args.min_share, args.max_share)
     check_distance(report, centres, measured, unplaced, units, args.max_distance)
     check_mix(report, groups, components)
-    check_state(report, spares, components, masters, nets)
+    check_state(report, spares, components, masters, nets, clock_nets, args.clock)
     check_place(report, spares, components, masters, units, set(args.macro), args.halo)
 
     if report.failed:
@@ -567,6 +640,7 @@ def main():
     parser.add_argument("--min-share", type=float, default=0.8, help="percent of function cells")
     parser.add_argument("--max-share", type=float, default=1.2, help="percent of function cells")
     parser.add_argument("--max-distance", type=float, default=25.0, help="um, Manhattan")
+    parser.add_argument("--clock", default="clk", help="clock port whose leaf nets take the spare flops' clocks")
     parser.add_argument("--list", help="spare list written when every check passes")
     args = parser.parse_args()
     args.macro = args.macro or ["fakeram_256x128"]

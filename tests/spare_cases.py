@@ -25,6 +25,11 @@ GROUP = [("nand2_0", "NAND2x1"), ("nand2_1", "NAND2x1"), ("nor2_0", "NOR2x1"), (
 GROUP_CENTRES = {1: (35000, 40000), 2: (70000, 40000)}
 SRAM_ORIGIN = (100000, 8000)
 
+# Clock tree cells in the spare rows, between the groups
+CLOCK_CELLS = [("clkbuf_0_clk", "BUFx4", 50004, 39690, "FS"), ("clkbuf_leaf_0_clk", "BUFx4", 45036, 39960, "N"),
+               ("u_icg", "ICGx1", 55026, 39960, "N")]
+LEAF_OF_GROUP = {1: "clknet_leaf_0_clk", 2: "clknet_gated_0"}
+
 
 def read_lef_cells(lef_dir):
     """Size and signal pin directions of each master"""
@@ -93,7 +98,19 @@ def base_design(cells):
     for number in range(40):
         nets[f"f_net_{number}"] = [(f"f_{number}", "Y"), (f"f_{number + 1}", "A")]
 
+    # Build a clock tree with a buffered leaf and a gated leaf
+    for name, master, x, y, orient in CLOCK_CELLS:
+        components.append({"name": name, "master": lvt(master), "status": "PLACED", "x": x, "y": y,
+                           "orient": orient})
+    nets["clk"] = [("PIN", "clk"), ("clkbuf_0_clk", "A")]
+    nets["clknet_0_clk"] = [("clkbuf_0_clk", "Y"), ("clkbuf_leaf_0_clk", "A"), ("u_icg", "CLK")]
+    nets["clknet_leaf_0_clk"] = [("clkbuf_leaf_0_clk", "Y")]
+    nets["clknet_gated_0"] = [("u_icg", "GCLK")]
+    nets["clock_enable"] = [("PIN", "clock_enable"), ("u_icg", "ENA")]
+    nets["scan_en"] = [("PIN", "scan_en"), ("u_icg", "SE")]
+
     # Place each group in two rows around its centre and tie every input to the group's TIELO
+    # The flop's clock goes to a clock leaf instead.
     for group, (centre_x, centre_y) in GROUP_CENTRES.items():
         tie_net = [(spare_name(group, "tielo_0"), "L")]
         rows = [GROUP[:7], GROUP[7:]]
@@ -106,9 +123,11 @@ def base_design(cells):
                 components.append({"name": name, "master": lvt(master), "status": "PLACED", "x": x, "y": y,
                                    "orient": "FS" if row_index == 0 else "N"})
                 x += cells[lvt(master)]["size"][0]
+                if master.startswith("SDF"):
+                    nets[LEAF_OF_GROUP[group]].append((name, "CLK"))
                 if not master.startswith("TIE"):
                     tie_net += [(name, pin) for pin, direction in sorted(cells[lvt(master)]["pins"].items())
-                                if direction == "INPUT"]
+                                if direction == "INPUT" and not (master.startswith("SDF") and pin == "CLK")]
         nets[f"spare_{group}_tie_lo"] = tie_net
     return components, nets
 
@@ -156,6 +175,13 @@ def write_def(path, components, nets, garbage=None, without_nets=False):
                 if name.endswith("tie_lo"):
                     handle.write(" + USE SIGNAL\n      + ROUTED M2 ( 30000 39825 ) ( 31000 * )\n"
                                  "      NEW M1 ( 30000 39825 ) VIA12 ;\n")
+
+                # Mark the clock nets both on the connection line and on a line of their own
+                elif name in ("clk", "hclk") or name.startswith("clknet_0"):
+                    handle.write(" + USE CLOCK + NONDEFAULTRULE CTS_NDR_0\n      + ROUTED M2 ( 50000 39825 ) "
+                                 "( 51000 * )\n      NEW M1 ( 50000 39825 ) VIA12 ;\n")
+                elif name.startswith("clknet_"):
+                    handle.write("\n      + ROUTED M2 ( 45000 40095 ) ( 46000 * )\n      + USE CLOCK ;\n")
                 else:
                     handle.write(" + USE SIGNAL ;\n")
             handle.write("END NETS\n")
@@ -181,7 +207,7 @@ def cases(cells):
         extra = [dict(component, name=f"x_{number}") for number, component in
                  enumerate(c for c in components if c["name"].startswith("f_"))][:1000]
         components.extend(extra)
-    yield "too few spares", too_few, "count", r"26 spare cells against 3,480 function cells, 0\.75%"
+    yield "too few spares", too_few, "count", r"26 spare cells against 3,483 function cells, 0\.75%"
 
     def far_cell(components, nets):
         centre_x, centre_y = group_centre(components, cells, 1)
@@ -211,11 +237,42 @@ def cases(cells):
     yield "spare input tied by another group", input_other_group, "state", \
         r"spare_2_oai21_0 B is on net spare_1_tie_lo, which no tie cell of group 2 drives"
 
-    def clock_on_clock_net(components, nets):
-        move_pin(nets, ("spare_1_sdfh_0", "CLK"), None)
-        nets["clk"] = [("PIN", "clk"), ("spare_1_sdfh_0", "CLK")]
-    yield "spare flop clock on the clock port", clock_on_clock_net, "state", \
-        r"spare_1_sdfh_0 CLK is on net clk, which no tie cell of group 1 drives"
+    def clock_on_clock_port(components, nets):
+        move_pin(nets, ("spare_1_sdfh_0", "CLK"), "clk")
+    yield "spare flop clock on the clock port", clock_on_clock_port, "state", \
+        r"spare_1_sdfh_0 CLK is on net clk, which is driven by port clk directly, so it is on no clock leaf of clk"
+
+    def clock_tied_low(components, nets):
+        move_pin(nets, ("spare_1_sdfh_0", "CLK"), "spare_1_tie_lo")
+    yield "spare flop clock tied low", clock_tied_low, "state", \
+        r"spare_1_sdfh_0 CLK is on net spare_1_tie_lo, which is not marked USE CLOCK " \
+        r"\(driven by TIELOx1 spare_1_tielo_0 L\)"
+
+    # Net f_net_5 is driven by an inverter, so only its USE SIGNAL mark tells it from a clock leaf
+    def clock_on_data_net(components, nets):
+        move_pin(nets, ("spare_2_sdfh_0", "CLK"), "f_net_5")
+    yield "spare flop clock on a data net", clock_on_data_net, "state", \
+        r"spare_2_sdfh_0 CLK is on net f_net_5, which is not marked USE CLOCK \(driven by INVx1 f_5 Y\)"
+
+    def clock_of_other_port(components, nets):
+        components.append({"name": "clkbuf_leaf_0_hclk", "master": lvt("BUFx4"), "status": "PLACED",
+                           "x": 40014, "y": 39960, "orient": "N"})
+        nets["hclk"] = [("PIN", "hclk"), ("clkbuf_leaf_0_hclk", "A")]
+        nets["clknet_leaf_0_hclk"] = [("clkbuf_leaf_0_hclk", "Y")]
+        move_pin(nets, ("spare_1_sdfh_0", "CLK"), "clknet_leaf_0_hclk")
+    yield "spare flop clock on a leaf of another clock", clock_of_other_port, "state", \
+        r"spare_1_sdfh_0 CLK is on net clknet_leaf_0_hclk, whose tree reaches port hclk, not clk"
+
+    def clock_from_spare(components, nets):
+        move_pin(nets, ("spare_1_sdfh_0", "CLK"), "clknet_spare_1")
+        nets["clknet_spare_1"].insert(0, ("spare_1_buf_0", "Y"))
+    yield "spare flop clock from a spare buffer", clock_from_spare, "state", \
+        r"spare_1_sdfh_0 CLK is on net clknet_spare_1, which is driven by spare BUFx4 spare_1_buf_0 Y"
+
+    def enable_on_clock(components, nets):
+        move_pin(nets, ("spare_2_sdfh_0", "SE"), "clknet_gated_0")
+    yield "spare flop SE on a clock leaf", enable_on_clock, "state", \
+        r"spare_2_sdfh_0 SE is on net clknet_gated_0, which no tie cell of group 2 drives"
 
     def output_drives_function(components, nets):
         nets["spare_fix"] = [("spare_2_buf_0", "Y"), ("f_100", "A")]
