@@ -16,6 +16,7 @@ CLOCK_GATE = re.compile(r"ICG")
 SCAN_PINS = ("SI", "SE", "D", "CLK", "QN")
 SPARE_PINS = ("SI", "SE", "D", "CLK")
 TIE_CELL = re.compile(r"TIE(LO|HI)")
+LEAF_DRIVERS = ((re.compile(r"(BUF|INV|CKINV)"), "Y"), (re.compile(r"ICG"), "GCLK"))
 ORIENTS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW", "R0", "R90", "R180", "R270", "MX", "MY", "MXR90", "MYR90")
 MAX_DEPTH = 10000
 SHOWN = 4
@@ -395,7 +396,9 @@ def main():
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--test-mode", help="test mode port and its shift value, as PORT=VALUE")
     parser.add_argument("--view", help="write the hand-off chain list here")
-    parser.add_argument("--spares", help="spare cell list; its scan flops must be tied and on no chain")
+    parser.add_argument("--spares", help="spare cell list; its scan flops must be tied, clocked from a leaf of "
+                        "--clock and on no chain")
+    parser.add_argument("--clock", default="clk", help="clock port whose tree takes the spare flops' clocks")
     arguments = parser.parse_args()
 
     # Require every input
@@ -446,9 +449,24 @@ def main():
                     sources = design.drivers.get(net, [])
                     if len(sources) == 1 and sources[0][0] in instances:
                         driver, output = sources[0]
-                        if TIE_CELL.match(instances[driver][0]):
+                        driver_cell = instances[driver][0]
+
+                        # Put the clock on a leaf of the clock tree, since a tied clock leaves an unclocked register
+                        if pin == "CLK":
+                            leaf = driver not in spares and any(pattern.match(driver_cell) and output == leaf_pin
+                                                                for pattern, leaf_pin in LEAF_DRIVERS)
+                            root = design.trace(net, through_clock_gates=True)
+                            if not leaf:
+                                kind = "spare " if driver in spares else ""
+                                problems.append(f"spare {name}: CLK is on net {net}, driven by {kind}{driver_cell} "
+                                                f"{driver} pin {output}, not by a clock buffer, inverter or clock gate")
+                            elif root[0] != "port" or root[1] != arguments.clock:
+                                problems.append(f"spare {name}: CLK is on net {net}, whose clock tree starts at "
+                                                f"{design.describe(root)}, not at port {arguments.clock}")
                             continue
-                        source = f"{instances[driver][0]} {driver} pin {output}"
+                        if TIE_CELL.match(driver_cell):
+                            continue
+                        source = f"{driver_cell} {driver} pin {output}"
                     elif len(sources) == 1:
                         kind = "port" if sources[0][0] is None else "an assign from"
                         source = f"{kind} {sources[0][1]}"
@@ -456,7 +474,8 @@ def main():
                         source = "a constant of the netlist"
                     else:
                         source = "several drivers" if sources else "nothing"
-                    problems.append(f"spare {name}: {pin} is on net {net}, driven by {source}, not by a tie cell")
+                    wanted = "a clock buffer, inverter or clock gate" if pin == "CLK" else "a tie cell"
+                    problems.append(f"spare {name}: {pin} is on net {net}, driven by {source}, not by {wanted}")
         say(f"{len(spares)} spare cells listed, {len(spare_flops)} of them scan flops")
 
     # Find each flop's predecessor, clock and scan enable
