@@ -10,9 +10,9 @@ if {$corner ni {SS FF}} {
 
 # Read this corner's cells alone
 set lib_dir $platform/lib/NLDM
-foreach vt {LVT SLVT} {
+foreach vt [lmap flavour [expr {[info exists ::env(CELL_FLAVOURS)] ? $::env(CELL_FLAVOURS) : {L SL}}] {string cat $flavour VT}] {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
   }
 }
 read_liberty $lib_dir/fakeram_256x128.lib

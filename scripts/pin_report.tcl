@@ -6,8 +6,9 @@ set report_file $::env(PIN_REPORT)
 # Read the routed layout
 set source $::env(CHECK_DEF)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach flavour [expr {[info exists ::env(CELL_FLAVOURS)] ? $::env(CELL_FLAVOURS) : {L SL}}] {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
 read_lef $platform/lef/fakeram_256x128.lef
 read_def $source
 set block [ord::get_db_block]

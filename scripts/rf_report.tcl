@@ -17,8 +17,9 @@ if {[info exists ::env(CHECK_ODB)]} {
 } else {
   set source $::env(CHECK_DEF)
   read_lef $platform/lef/asap7_tech_1x_201209.lef
-  read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-  read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  foreach flavour [expr {[info exists ::env(CELL_FLAVOURS)] ? $::env(CELL_FLAVOURS) : {L SL}}] {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
   read_lef $platform/lef/fakeram_256x128.lef
   read_def $source
 }
@@ -40,9 +41,9 @@ if {$corner eq "SS"} {
   exit 1
 }
 set lib_dir $platform/lib/NLDM
-foreach vt {LVT SLVT} {
+foreach vt [lmap flavour [expr {[info exists ::env(CELL_FLAVOURS)] ? $::env(CELL_FLAVOURS) : {L SL}}] {string cat $flavour VT}] {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
   }
 }
 read_liberty $lib_dir/fakeram_256x128.lib
