@@ -43,6 +43,7 @@ include tools/synth.mk
 include $(wildcard tools/pnr.mk flow/layout.mk)
 include flow/checks.mk
 include eco/eco1.mk
+include eco/eco2_own.mk eco/eco2_checks.mk eco/eco2_equiv.mk eco/eco2.mk
 
 # Synthesis
 # The stamp changes only when the RTL, the script, the constraints, LANES or the tool's version do.
@@ -117,13 +118,14 @@ signoff-routing: $(BUILD_DIR)/final.def
 
 # Complete sign-off from the RTL: layout to GDS with the ECO stage, hand-off views, the own checks and the
 # sign-off command under the release bars, which hold the main figures to runs/signoff.csv. Release 1.1 runs
-# first, then release 1.2 (ECO1) on its routed database.
+# first, then release 1.2 (ECO1) on its routed database, then release 1.3 (ECO2) on 1.2's.
 # Failures here are the next work; signoff/pending lists what is known to miss.
 SIGNOFF_FULL_JOBS ?= 4
 
 signoff:
 	$(MAKE) --no-print-directory signoff-release-1.1
 	$(MAKE) --no-print-directory signoff-eco1
+	$(MAKE) --no-print-directory signoff-eco2
 
 signoff-release-1.1: eco gds views own-checks
 	@echo "signoff: every check on the routed design, with the release bars"
@@ -145,8 +147,11 @@ CI_TIMES := build/ci/steps.tsv
 CI_OWN_CHECKS := check-floorplan check-pins vt-mix rf-report m7-reserve scan-shift reset-x
 CI_ECO1_STEPS := eco1-sources eco1-model eco1-bench eco1-flag signoff-function-eco1 eco1-synth functional-eco \
     eco1-equiv eco1-equiv-release eco1-scan-shift
+CI_ECO2_STEPS := eco2-vt-lefs vt-lef-cases leakage-cases spare-cases scan-spare-cases eco2-equiv-cases eco2 \
+    eco2-check-floorplan check-spares eco2-scan-shift eco2-leakage eco2-hold-buffers eco2-vt-mix eco2-reset-x \
+    eco2-equiv eco2-equiv-release eco2-frozen-list
 CI_STEPS := model unit bench signoff-function synth floorplan pdn place cts route eco signoff-early \
-    signoff-slack signoff-routing equiv $(CI_OWN_CHECKS) $(CI_ECO1_STEPS)
+    signoff-slack signoff-routing equiv $(CI_OWN_CHECKS) $(CI_ECO1_STEPS) $(CI_ECO2_STEPS)
 
 # Targets and settings of the steps whose make call differs from the step's name
 CI_TARGET_floorplan := $(LAYOUT_DIR)/1_floorplan.odb
@@ -209,6 +214,26 @@ ci-step-functional-eco: ci-step-eco ci-step-eco1-synth
 ci-step-eco1-equiv: ci-step-functional-eco ci-step-equiv
 ci-step-eco1-equiv-release: ci-step-eco1-equiv
 ci-step-eco1-scan-shift: ci-step-functional-eco ci-step-reset-x
+
+# ECO2: the case checks run beside the first stages, its layout stage waits for ECO1's, and its own checks
+# and proofs follow it one at a time, after the ECO1 checks that share their cell models
+ci-step-vt-lef-cases: ci-step-eco2-vt-lefs
+ci-step-leakage-cases: ci-step-vt-lef-cases
+ci-step-spare-cases: ci-step-leakage-cases
+ci-step-scan-spare-cases: ci-step-functional-eco ci-step-spare-cases
+ci-step-eco2-equiv-cases: ci-step-eco1-equiv-release ci-step-scan-spare-cases
+ci-step-eco2: ci-step-functional-eco
+ci-step-eco2-check-floorplan: ci-step-eco2
+ci-step-check-spares: ci-step-eco2-check-floorplan
+ci-step-eco2-scan-shift: ci-step-check-spares ci-step-eco1-scan-shift
+ci-step-eco2-leakage: ci-step-eco2-scan-shift
+ci-step-eco2-hold-buffers: ci-step-eco2-leakage
+ci-step-eco2-vt-mix: ci-step-eco2-hold-buffers
+ci-step-eco2-reset-x: ci-step-eco2-vt-mix
+ci-step-eco2-equiv: ci-step-eco2 ci-step-eco2-equiv-cases
+ci-step-eco2-equiv-release: ci-step-eco2-equiv
+ci-step-eco2-frozen-list: ci-step-eco2
+CI_SETTINGS_eco2-equiv := EQUIV_THREADS=4
 
 # Run one step as a make call of its own
 ci-step-%:
