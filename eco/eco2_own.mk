@@ -48,3 +48,9 @@ three-flavour-cells: $(THREE_FLAVOUR_MODELS)
 	$(call sim_run,$(SIM_NETLIST_OPTIONS) $(THREE_FLAVOUR_MODELS) tests/cases/cells/three_flavours.v \
 	    tests/cells/three_flavours_tb.sv,three_flavours_tb,,$(CHECKS_DIR)/three_flavours.log)
 	@grep '^cells:' $(CHECKS_DIR)/three_flavours.log
+
+# Run the leakage, hold buffer and frozen list comparisons on small tables, reports and configurations
+.PHONY: eco2-script-cases
+eco2-script-cases:
+	@echo "eco2: comparison scripts on the cases in $(ECO2_CASES_DIR)/scripts"
+	python3 tests/eco2_script_cases.py --work $(ECO2_CASES_DIR)/scripts
