@@ -3,7 +3,10 @@
 
 import argparse
 import csv
+import math
 import sys
+
+FIELDS = ("name", "corner", "flavour", "class", "cells", "uW")
 
 
 def fail(message):
@@ -19,11 +22,20 @@ def totals(path):
     except OSError as error:
         fail(f"cannot read {path}: {error}")
     for row in rows:
+        # Read every row, so that a cut or edited table fails instead of passing on its totals alone
         try:
-            if row["flavour"] == "all" and row["class"] == "all":
-                found[row["corner"]] = float(row["uW"])
+            if None in row or any(not row[key] for key in FIELDS):
+                raise ValueError
+            cells = int(row["cells"])
+            microwatts = float(row["uW"])
         except (KeyError, ValueError):
             fail(f"{path}: row not understood: {row}")
+        if cells < 0 or not math.isfinite(microwatts) or microwatts < 0:
+            fail(f"{path}: row not understood: {row}")
+        if row["flavour"] == "all" and row["class"] == "all":
+            if row["corner"] in found:
+                fail(f"{path}: corner {row['corner']} has its total twice")
+            found[row["corner"]] = microwatts
     if not found:
         fail(f"{path}: no corner totals")
     return found
