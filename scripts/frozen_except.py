@@ -24,7 +24,10 @@ def removed_cells(path):
                 if fields[0] not in ("added", "removed", "swapped", "resized") or len(fields) != 4:
                     fail(f"{path}:{number}: line not understood: {line.strip()}")
                 if fields[0] == "removed":
-                    names.append(fields[1].replace("\\", ""))
+                    name = fields[1].replace("\\", "")
+                    if name in names:
+                        fail(f"{path}:{number}: {name} removed twice")
+                    names.append(name)
     except OSError as error:
         fail(f"cannot read {path}: {error}")
     return sorted(names)
@@ -37,8 +40,11 @@ def main():
     parser.add_argument("--check", action="store_true", help="only compare, and fail where they differ")
     args = parser.parse_args()
     names = removed_cells(args.cells)
-    with open(args.config) as handle:
-        lines = handle.read().split("\n")
+    try:
+        with open(args.config) as handle:
+            lines = handle.read().split("\n")
+    except OSError as error:
+        fail(f"cannot read {args.config}: {error}")
     begin = [index for index, line in enumerate(lines) if line.strip().startswith(BEGIN)]
     end = [index for index, line in enumerate(lines) if line.strip().startswith(END)]
     if len(begin) != 1 or len(end) != 1 or end[0] < begin[0]:
@@ -52,6 +58,11 @@ def main():
             extra = sorted(set(listed) - set(names))
             fail(f"{args.config} lists {len(listed)} removed cells, the stage removed {len(names)}: "
                  f"{len(missing)} not listed (first {missing[:1]}), {len(extra)} listed but kept (first {extra[:1]})")
+
+        # Hold the block to the lines that a write gives, so that a lost comma or quote fails here and not in TOML
+        for number, (line, written) in enumerate(zip(lines[begin[0] + 1: end[0]], block), begin[0] + 2):
+            if line != written:
+                fail(f"{args.config}:{number}: '{line}' is not written as '{written}'")
         print(f"frozen: PASS {args.config} lists the {len(names)} cells that the stage removed")
         return
     lines[begin[0] + 1: end[0]] = block
