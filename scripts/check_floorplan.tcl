@@ -465,8 +465,16 @@ proc scan_loads {net scan_flops port} {
 }
 
 if {$stage ne "floorplan"} {
+  # Spare flops, named by SPARE_PATTERN, stand on no chain and are left out
+  set spare_pattern [expr {[info exists ::env(SPARE_PATTERN)] ? $::env(SPARE_PATTERN) : ""}]
+  set spare_flops 0
   set scan_flops [dict create]
   foreach inst [$block getInsts] {
+    if {$spare_pattern ne "" && [string match $spare_pattern [$inst getName]]
+        && [string match SDF* [[$inst getMaster] getName]]} {
+      incr spare_flops
+      continue
+    }
     if {[string match SDF* [[$inst getMaster] getName]]} {
       dict set scan_flops $inst 0
     }
@@ -529,7 +537,7 @@ if {$stage ne "floorplan"} {
     fail "clk chains differ by $spread flops: $core_lengths"
   }
   if {$missing == 0 && $spread <= 1} {
-    pass "8 scan chains cover [dict size $scan_flops] flops, lengths $lengths"
+    pass "8 scan chains cover [dict size $scan_flops] flops, lengths $lengths; $spare_flops spare flops left out"
   }
 }
 

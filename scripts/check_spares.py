@@ -550,7 +550,7 @@ def check_place(report, spares, components, masters, units, macro_names, halo):
 
 def write_list(path, spares, components, units):
     with open(path, "w") as handle:
-        handle.write("instance master group x_um y_um orientation\n")
+        handle.write("# instance master group x_um y_um orientation\n")
         for index, group in sorted(spares.items(), key=lambda item: (item[1], components[item[0]]["name"])):
             component = components[index]
             handle.write(f"{unescape(component['name'])} {component['master']} {group} "
