@@ -149,7 +149,7 @@ CI_ECO1_STEPS := eco1-sources eco1-model eco1-bench eco1-flag signoff-function-e
     eco1-equiv eco1-equiv-release eco1-scan-shift
 CI_ECO2_STEPS := eco2-vt-lefs vt-lef-cases leakage-cases spare-cases scan-spare-cases eco2-equiv-cases eco2 \
     eco2-check-floorplan check-spares eco2-scan-shift eco2-leakage eco2-hold-buffers eco2-vt-mix eco2-reset-x \
-    eco2-equiv eco2-equiv-release eco2-frozen-list
+    eco2-equiv eco2-equiv-release eco2-frozen-list eco2-script-cases
 CI_STEPS := model unit bench signoff-function synth floorplan pdn place cts route eco signoff-early \
     signoff-slack signoff-routing equiv $(CI_OWN_CHECKS) $(CI_ECO1_STEPS) $(CI_ECO2_STEPS)
 
@@ -221,6 +221,7 @@ ci-step-vt-lef-cases: ci-step-eco2-vt-lefs
 ci-step-leakage-cases: ci-step-vt-lef-cases
 ci-step-spare-cases: ci-step-leakage-cases
 ci-step-scan-spare-cases: ci-step-functional-eco ci-step-spare-cases
+ci-step-eco2-script-cases: ci-step-spare-cases
 ci-step-eco2-equiv-cases: ci-step-eco1-equiv-release ci-step-scan-spare-cases
 ci-step-eco2: ci-step-functional-eco
 ci-step-eco2-check-floorplan: ci-step-eco2

@@ -136,7 +136,7 @@ eco2-checks: eco2-check-floorplan eco2-scan-shift check-spares eco2-leakage eco2
 
 eco2-check-floorplan: $(ECO2_DIR)/final.def
 	@mkdir -p $(ECO2_LAYOUT)/logs
-	CELL_FLAVOURS="$(ECO2_FLAVOURS)" $(call pnr_check,$(ECO2_DIR)/final.def,eco2)
+	CELL_FLAVOURS="$(ECO2_FLAVOURS)" SPARE_PATTERN='spare_*' $(call pnr_check,$(ECO2_DIR)/final.def,eco2)
 
 eco2-scan-shift: $(ECO2_DIR)/final.v $(ECO2_CHAINS) $(ECO2_CELL_MODELS) $(ECO2_SPARES) scripts/check_scan_chains.py
 	@mkdir -p $(ECO2_CHECKS)
@@ -182,6 +182,18 @@ eco2-frozen-write: $(ECO2_ODB)
 # Equivalence of the ECO2 netlist with the patched RTL, by the 1.1 rule with all three flavours read
 eco2-equiv: $(ECO2_DIR)/final.v
 	$(ECO2_MAKE) equiv EQUIV_NETLIST=$(ECO2_DIR)/final.v EQUIV_LIBS="$(ECO2_EQUIV_LIBS)" SYNTH_DIR=$(ECO1_DIR)
+
+# The whole die with the spare cells and their tie nets marked, beside the routed picture of 1.3
+.PHONY: eco2-pictures
+eco2-pictures: $(ECO2_SPARES)
+	@mkdir -p $(ECO2_LAYOUT)/logs
+	awk '!/^#/ { print $$1 }' $(ECO2_SPARES) > $(ECO2_LAYOUT)/spare_cells.txt
+	CELL_FLAVOURS="$(ECO2_FLAVOURS)" PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO2_DIR)/final.def \
+	    PICTURE_CELLS=$(ECO2_LAYOUT)/spare_cells.txt PICTURE_NETS='spare_*' PICTURE_WIDTH_UM=300 PICTURE_WHOLE=1 \
+	    PICTURE_PNG=$(ECO2_LAYOUT)/spares.png QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -exit scripts/eco_picture.tcl > $(ECO2_LAYOUT)/logs/picture_spares.log 2>&1
+	@grep '^picture' $(ECO2_LAYOUT)/logs/picture_spares.log
+	convert $(ECO2_LAYOUT)/spares.png -resize 800x -colors 64 runs/$(ECO2)_spares.png
 
 # Sign-off runs of release 1.3
 

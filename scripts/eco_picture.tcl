@@ -49,6 +49,13 @@ set y [lindex [lsort -real $ys] [expr {[llength $ys] / 2}]]
 set half_width [expr {$::env(PICTURE_WIDTH_UM) / 2.0}]
 set half_height [expr {$half_width * 2.0 / 3.0}]
 set area [list [expr {$x - $half_width}] [expr {$y - $half_height}] [expr {$x + $half_width}] [expr {$y + $half_height}]]
+
+# Or frame the whole die, where PICTURE_WHOLE is set
+if {[info exists ::env(PICTURE_WHOLE)]} {
+  set die [$block getDieArea]
+  set area [list [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+    [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+}
 set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend options -display_option [list Layers/$layer false]
