@@ -7,7 +7,7 @@ to S6). The repository at RTL freeze was read once more for closure
 (findings C1 to C6), and the reset change that followed from C2 changes
 the architecture, so its row gives the case that was worked through it.
 The clean rebuild of release 1.0 was read for area and power (findings P1
-to P7, and P8 from the first 1.1 candidate's sign-off), which release 1.1 closes on the same function and outline. The plan of ECO1 (release 1.2) and its interface text were reviewed before its patch was written (findings E1 to E4). Each finding was shown with a failing case. This table keeps the
+to P7, and P8 from the first 1.1 candidate's sign-off), which release 1.1 closes on the same function and outline. The plan of ECO1 (release 1.2) and its interface text were reviewed before its patch was written (findings E1 to E4), and the plan of ECO2 (release 1.3) before its layout stage was written (findings X1 to X5). Each finding was shown with a failing case. This table keeps the
 case, its severity, the fix now in the specification, and the test or run
 that covers it. Testbench runs are named as ``+test=NAME`` of the
 top-level testbench, and layout runs by the names in the run table
@@ -411,3 +411,71 @@ top-level testbench, and layout runs by the names in the run table
        1.1 (``eco1-c``).
      - ``make functional-eco`` (``runs/eco1.rst``), sign-off ``slack`` and
        ``clocks`` of ``hsinchu_reg_eco1``
+   * - X1
+     - The plan tied the spare flop's clock pin low. The timer then reports
+       an unclocked register (``check_setup`` on a tied ``SDFHx1`` names
+       its CLK, with or without case analysis), which sign-off's
+       constraint check refuses, and the chain check takes every unchained
+       ``SDF*`` instance as a fault.
+     - Serious
+     - Each spare flop's clock pin is on the nearest ``clk`` leaf, and D,
+       SI and SE stay tied. The spare and chain checks require exactly
+       that, and ``[frozen]`` names the spare flops as new clock sinks.
+     - ``make check-spares``, ``spare-cases``, ``scan-spare-cases`` and
+       ``eco2-scan-shift``; sign-off ``constrained`` and ``frozen`` of
+       ``hsinchu_reg_eco2``
+   * - X2
+     - The flow's setup, views and report scripts read LVT and SLVT only.
+       A master without a timing view is only a warning to the timer,
+       which then drops every arc through it, so 1.3's Liberty views and
+       clock report would lose the RVT cells' paths without failing. The
+       GDS merge, the chain check, the cell models and the equivalence
+       libraries lack RVT too, and the netlist reset check read the
+       synthesized netlist.
+     - Serious
+     - 1.3's sessions read the RVT views (``eco/eco2/rvt.tcl``) and stop
+       where a cell has no timing view. The report scripts take the
+       flavours from ``CELL_FLAVOURS``; the GDS merge, chain check, cell
+       models and proofs read all three; the reset check reads 1.3's
+       routed netlist.
+     - ``make eco2-views`` (the timing views' sessions), ``eco2-checks``,
+       ``three-flavour-cells``, ``eco2-equiv``; sign-off ``drc``, ``lvs``
+       and ``slack`` of ``hsinchu_reg_eco2``
+   * - X3
+     - The plan had no ``[frozen]`` table or ECO goals, and let cells whose
+       footprint changed move, where the goal is no cell moved. Every
+       removed hold buffer must be named under ``except``, since the check
+       counts a removed cell as moved.
+     - Moderate
+     - Cells are resized in place at their lower left corner, every start
+       cell is locked, and the stage stops if one moved. The removed cells
+       are written into the configuration from the stage's list by
+       ``scripts/frozen_except.py``, which CI holds to the stage's list.
+       The goals bound the cells added, removed and the nets routed.
+     - ``make eco2-frozen-list``, ``eco2-script-cases``; sign-off
+       ``frozen`` and ``goals`` of ``hsinchu_reg_eco2``
+   * - X4
+     - The plan said hold can only gain from swaps. The RVT scan flop's
+       hold constraints are larger (SE 3.4 to 5.9 ps, SI 3.9 to 5.4 ps at
+       FF), and lighter pins speed their drivers, so a swap can take hold
+       from an endpoint at +8.3 ps.
+     - Moderate
+     - Every batch of swaps is timed for hold as well as setup, and a hold
+       miss takes back the capturing flop's swap. A flop's SLVT-to-LVT swap
+       needs the hold margin plus 1 ps at its inputs. After routing, hold
+       in each of the three modes is mended by threshold swaps.
+     - ``make eco2`` (hold at FF in func, capture and shift on the
+       extracted wires), sign-off ``slack`` of ``hsinchu_reg_eco2``
+   * - X5
+     - The ECO1 proof's register check stops on registers that only one
+       netlist has, and the plan did not say how the spares come out of the
+       proof against 1.2, nor that it runs with ``scan_en`` and
+       ``test_mode`` free.
+     - Moderate
+     - ``scripts/remove_spares.py`` takes the spares off a copy of 1.3's
+       netlist and fails where a spare drives anything or the count differs
+       from the spare list. The proof reads all three flavours and holds no
+       input.
+     - ``make eco2-equiv-release`` and ``eco2-equiv-cases`` (a moved scan
+       input fails the proof with the inputs free and passes with them
+       held)

@@ -50,6 +50,52 @@ scan multiplexers and the clock gates' test enables at the test clock. It
 bounds ``scan_en``'s paths into the ``hclk`` registers by the 10 ns test
 period, because one test clock drives both clock ports in the test modes.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with ECO2, a layout change made on 1.2's
+routed database that changes no function (``doc/eco2.rst``). The ports,
+the pin-out, the outline, the clock tree and the place of every kept 1.2
+cell are those of 1.2, and the scan chains are 1.2's.
+
+Spare cells
+~~~~~~~~~~~
+
+1.3 carries 1,118 spare cells in 86 groups, so that a later fix can be
+made in the metal layers alone. A group holds two NAND2, two NOR2, two
+inverters, a buffer, an AOI21, an OAI21, an XOR2, a scan flop and a low
+and a high tie cell, all LVT. Every standard cell stands within 25 um of a
+group's centre (22.8 um at most). The spares' inputs are tied low and
+their outputs are open, so they draw only leakage. Each spare flop's clock
+pin is on the nearest ``clk`` leaf, so the top's clock sees 86 flop clock
+pins more than in 1.2, and the spare flops are on no scan chain. The
+spare list ``hsinchu_reg_spares.txt`` (instance, master, group and place)
+comes with the views. A later fix names the spares it uses, and the
+specification (section Spare cells) says how one is wired.
+
+Threshold flavours
+~~~~~~~~~~~~~~~~~~
+
+1.3 holds cells of all three ASAP7 flavours: 74,343 RVT, 42,165 LVT and
+2,422 SLVT (2.0%). Its GDS, LVS netlist and timing views cover the RVT
+cells, and a top that reads 1.3's netlist must read the kit's RVT
+Liberty and LEF as well. The views were written each from a session that
+read the RVT view of its corner and stops if a cell has no timing view.
+Standard-cell leakage falls from 321.7 uW to 125.2 uW at TT and from
+2.61 mW to 1.13 mW at SS.
+
+Views of 1.3
+~~~~~~~~~~~~
+
+``make eco2-views`` writes 1.3's views from
+``build/hsinchu_reg_eco2/layout/7_eco2.odb`` to
+``build/hsinchu_reg_eco2/views/``, under the same names as 1.2's, with the
+spare list and the scan chain list, and the GDS to
+``build/hsinchu_reg_eco2/final.gds``. The capture SDC leaves ``scan_en``
+free, as 1.2's does. The block's setup slack in the stage's session is
++10.0 ps at SS, where 1.2's was +18.6 ps, so the top has less room on
+the block's internal paths, and the hold slack at FF is +4.3 ps.
+
 Pins and edges
 --------------
 

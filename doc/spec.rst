@@ -776,6 +776,56 @@ the layer and rectangle that it has in release 1.0, as listed in the pin
 table ``constraints/hsinchu_reg_pins.csv``. The floorplan places each
 signal pin from that table, and the pin check holds the abstract to it.
 
+Spare cells
+-----------
+
+Release 1.3 carries spare cells, so that a later fix can be made in the
+metal layers alone. They stand in groups, and each group can build a
+small fix on its own:
+
+============ ====== =========================================================
+Cell         Count  Reason
+============ ====== =========================================================
+NAND2x1      2      The basic gates of a patch, at the smallest drive that the
+NOR2x1       2      flow allows (the xp sizes are barred as crowded)
+INVx2        2      Inversions and a weak buffer in pairs
+BUFx4        1      A repeater that can drive a long fix wire
+AOI21x1      1      A mux or an enable term in one cell
+OAI21x1      1
+XOR2x1       1      Comparators and parity
+SDFHx1       1      The design's scan flop, for a new state bit
+TIELOx1      1      Holds every input of the group
+TIEHIx1      1      Output left open, a logic 1 for the fix
+============ ====== =========================================================
+
+Every spare is LVT, the design's main flavour. A spare may serve a path at
+the core clock, where the RVT cells of release 1.3 are about a quarter
+slower, and 1,118 LVT spares leak about 2 uW at TT. Every input is tied
+low, the flop's D, SI and SE included. The flop's clock pin is on the
+clock leaf net of ``clk`` nearest to it, because a register whose clock
+is tied is an unclocked register to the timer, which the sign-off
+constraint check refuses. Every output is left open. The spares are
+dont_touch in the layout stage and in no scan chain, and they are named
+``spare_<group>_<cell>``.
+
+The groups stand on a diamond lattice with rows 20 um apart and points
+40 um apart along a row, every other row shifted by 20 um. No point of
+the plane is then more than 20 um (Manhattan) from a lattice point, which
+leaves 5 um of the 25 um bound for a group's spread and for the free site
+that it finds. Lattice points inside an SRAM or its halo are dropped. A
+group is added beside every standard cell that is still more than 23 um
+from a group centre. On 1.2's core (294.3 x 196.3 um) the lattice gives
+53 groups outside the macros, and the cells along the macro columns take
+33 more. The 86 groups of 13 cells are 1,118 spares, 0.95% of the placed
+function cells. A group inside the coefficient unit's region joins that
+region.
+
+A metal-only change connects a spare by cutting it from the group's tie
+net and wiring its inputs and output to the function's nets. A spare flop
+already sits on a clock leaf of ``clk``. For another clock, its clock pin
+is cut from that leaf and wired to a leaf of the wanted clock nearby; the
+leaf's buffer sees one flop's clock pin more, as the flop adds now.
+
 Routing and power
 -----------------
 
