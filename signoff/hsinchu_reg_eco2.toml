@@ -223,7 +223,6 @@ except = [
     "hold22629",
     "hold22631",
     "hold22632",
-    "hold22633",
     "hold22635",
     "hold22636",
     "hold22638",
@@ -253,12 +252,12 @@ except = [
     "hold22668",
     "hold22669",
     "hold22671",
-    "hold22672",
     "hold22673",
     "hold22675",
     "hold22676",
     "hold22677",
     "hold22678",
+    "hold22680",
     "hold22681",
     "hold22682",
     "hold22683",
@@ -374,7 +373,6 @@ except = [
     "hold22935",
     "hold22936",
     "hold22937",
-    "hold22938",
     "hold22940",
     "hold24147",
     "hold24148",
@@ -392,7 +390,6 @@ except = [
     "hold24173",
     "hold24174",
     "hold24175",
-    "hold24177",
     "hold24178",
     "hold24179",
     "hold24180",
@@ -446,7 +443,6 @@ except = [
     "hold24257",
     "hold24258",
     "hold24259",
-    "hold24263",
     "hold24264",
     "hold24266",
     "hold24267",
@@ -512,7 +508,6 @@ except = [
     "hold24356",
     "hold24359",
     "hold24360",
-    "hold24361",
     "hold24362",
     "hold24363",
     "hold24364",
@@ -543,7 +538,6 @@ except = [
     "hold24404",
     "hold24405",
     "hold24407",
-    "hold24408",
     "hold24409",
     "hold24410",
     "hold24411",
@@ -568,7 +562,6 @@ except = [
     "hold24441",
     "hold24443",
     "hold24444",
-    "hold24445",
     "hold24446",
     "hold24448",
     "hold24449",
@@ -636,7 +629,6 @@ except = [
     "hold24541",
     "hold24542",
     "hold24543",
-    "hold24544",
     "hold24545",
     "hold24546",
     "hold24547",
@@ -795,7 +787,6 @@ except = [
     "hold24817",
     "hold24818",
     "hold24823",
-    "hold24824",
     "hold24826",
     "hold24827",
     "hold24828",
@@ -830,6 +821,7 @@ except = [
     "hold24877",
     "hold24878",
     "hold24882",
+    "hold24884",
     "hold24886",
     "hold24891",
     "hold24894",
@@ -869,13 +861,13 @@ except = [
     "hold24950",
     "hold24951",
     "hold24952",
+    "hold24956",
     "hold24960",
     "hold24961",
     "hold24963",
     "hold24964",
     "hold24967",
     "hold24968",
-    "hold24970",
     "hold24971",
     "hold24974",
     "hold24977",
@@ -889,7 +881,6 @@ except = [
     "hold24997",
     "hold24998",
     "hold24999",
-    "hold25000",
     "hold25001",
     "hold25005",
     "hold25006",
@@ -912,7 +903,6 @@ except = [
     "hold25038",
     "hold25041",
     "hold25042",
-    "hold25043",
     "hold25045",
     "hold25046",
     "hold25047",
@@ -928,11 +918,9 @@ except = [
     "hold25059",
     "hold25060",
     "hold25062",
-    "hold25063",
     "hold25064",
     "hold25065",
     "hold25066",
-    "hold25067",
     "hold25069",
     "hold25070",
     "hold25071",
@@ -954,11 +942,9 @@ except = [
     "hold25100",
     "hold25101",
     "hold25103",
-    "hold25105",
     "hold25106",
     "hold25109",
     "hold25110",
-    "hold25111",
     "hold25113",
     "hold25114",
     "hold25115",
@@ -973,7 +959,6 @@ except = [
     "hold25129",
     "hold25131",
     "hold25132",
-    "hold25133",
     "hold25134",
     "hold25135",
     "hold25136",
@@ -988,7 +973,6 @@ except = [
     "hold25151",
     "hold25152",
     "hold25153",
-    "hold25156",
     "hold25157",
     "hold25158",
     "hold25159",
@@ -997,8 +981,8 @@ except = [
     "hold25163",
     "hold25164",
     "hold25166",
+    "hold25167",
     "hold25169",
-    "hold25173",
     "hold25174",
     "hold25175",
     "hold25176",
@@ -1036,12 +1020,9 @@ except = [
     "hold25219",
     "hold25220",
     "hold25221",
-    "hold25225",
     "hold25226",
     "hold25228",
-    "hold25229",
     "hold25230",
-    "hold25232",
     "hold25233",
     "hold25236",
     "hold25238",
@@ -1052,21 +1033,18 @@ except = [
     "hold25249",
     "hold25250",
     "hold25251",
-    "hold25252",
     "hold25254",
     "hold25256",
     "hold25258",
     "hold25259",
     "hold25260",
     "hold25261",
-    "hold25262",
     "hold25263",
     "hold25264",
     "hold25265",
     "hold25266",
     "hold25267",
     "hold25268",
-    "hold25270",
     "hold25271",
     "hold25272",
     "hold25273",
@@ -1115,7 +1093,6 @@ except = [
     "hold25336",
     "hold25337",
     "hold25339",
-    "hold25340",
     "hold25343",
     "hold25344",
     "hold25345",
@@ -1147,8 +1124,8 @@ except = [
     "hold25379",
     "hold25380",
     "hold25381",
+    "hold25382",
     "hold25383",
-    "hold25384",
     "hold25385",
     "hold25386",
     "hold25387",
@@ -1191,7 +1168,6 @@ except = [
     "hold25434",
     "hold25435",
     "hold25436",
-    "hold25437",
     "hold25438",
     "hold25439",
     "hold25441",
@@ -1247,7 +1223,6 @@ except = [
     "hold25498",
     "hold25501",
     "hold25503",
-    "hold25504",
     "hold25505",
     "hold25507",
     "hold25509",
@@ -1457,7 +1432,6 @@ except = [
     "hold25953",
     "hold25954",
     "hold25957",
-    "hold25958",
     "hold25959",
     "hold25961",
     "hold25962",
@@ -1471,6 +1445,7 @@ except = [
     "hold25977",
     "hold25978",
     "hold25981",
+    "hold25984",
     "hold25986",
     "hold25987",
     "hold25988",
@@ -1517,6 +1492,7 @@ except = [
     "hold26062",
     "hold26064",
     "hold26067",
+    "hold26069",
     "hold26071",
     "hold26073",
     "hold26078",
@@ -1533,7 +1509,6 @@ except = [
     "hold26101",
     "hold26102",
     "hold26103",
-    "hold26104",
     "hold26107",
     "hold26108",
     "hold26109",
@@ -1550,11 +1525,9 @@ except = [
     "hold26127",
     "hold26131",
     "hold26133",
-    "hold26134",
     "hold26135",
     "hold26138",
     "hold26140",
-    "hold26141",
     "hold26142",
     "hold26143",
     "hold26144",
@@ -1605,7 +1578,6 @@ except = [
     "hold26216",
     "hold26217",
     "hold26219",
-    "hold26220",
     "hold26221",
     "hold26222",
     "hold26223",
@@ -1627,7 +1599,6 @@ except = [
     "hold26243",
     "hold26244",
     "hold26246",
-    "hold26247",
     "hold26248",
     "hold26249",
     "hold26253",
@@ -1647,8 +1618,6 @@ except = [
     "hold26274",
     "hold26276",
     "hold26277",
-    "hold26278",
-    "hold26279",
     "hold26280",
     "hold26281",
     "hold26283",
@@ -1658,6 +1627,7 @@ except = [
     "hold26291",
     "hold26292",
     "hold26293",
+    "hold26294",
     "hold26295",
     "hold26296",
     "hold26298",
@@ -1665,8 +1635,6 @@ except = [
     "hold26304",
     "hold26305",
     "hold26308",
-    "hold26309",
-    "hold26312",
     "hold26313",
     "hold26314",
     "hold26316",
@@ -1683,7 +1651,6 @@ except = [
     "hold26333",
     "hold26334",
     "hold26336",
-    "hold26337",
     "hold26338",
     "hold26339",
     "hold26340",
@@ -1691,7 +1658,6 @@ except = [
     "hold26342",
     "hold26344",
     "hold26346",
-    "hold26347",
     "hold26348",
     "hold26349",
     "hold26350",
@@ -1701,7 +1667,6 @@ except = [
     "hold26356",
     "hold26357",
     "hold26358",
-    "hold26359",
     "hold26360",
     "hold26361",
     "hold26362",
@@ -1716,7 +1681,6 @@ except = [
     "hold26378",
     "hold26379",
     "hold26381",
-    "hold26382",
     "hold26383",
     "hold26385",
     "hold26386",
@@ -1749,7 +1713,6 @@ except = [
     "hold26416",
     "hold26418",
     "hold26419",
-    "hold26420",
     "hold26421",
     "hold26422",
     "hold26423",
@@ -1763,7 +1726,6 @@ except = [
     "hold26434",
     "hold26435",
     "hold26436",
-    "hold26437",
     "hold26438",
     "hold26439",
     "hold26440",
@@ -1794,6 +1756,7 @@ except = [
     "hold26470",
     "hold26472",
     "hold26473",
+    "hold26475",
     "hold26476",
     "hold26477",
     "hold26478",
@@ -1808,7 +1771,6 @@ except = [
     "hold26491",
     "hold26492",
     "hold26493",
-    "hold26494",
     "hold26495",
     "hold26496",
     "hold26497",
@@ -1836,7 +1798,6 @@ except = [
     "hold26526",
     "hold26527",
     "hold26528",
-    "hold26529",
     "hold26530",
     "hold26532",
     "hold26533",
@@ -1905,16 +1866,13 @@ except = [
     "hold26693",
     "hold26699",
     "hold26704",
-    "hold26707",
     "hold26710",
     "hold26715",
     "hold26718",
-    "hold26719",
     "hold26722",
     "hold26725",
     "hold26727",
     "hold26729",
-    "hold26730",
     "hold26731",
     "hold26732",
     "hold26737",
@@ -1976,7 +1934,6 @@ except = [
     "hold26830",
     "hold26831",
     "hold26832",
-    "hold26833",
     "hold26834",
     "hold26835",
     "hold26836",
