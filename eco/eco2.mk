@@ -21,7 +21,7 @@ ECO2_CELL_MODELS := $(ECO2_CHECKS)/cells_L.v $(ECO2_CHECKS)/cells_SL.v $(ECO2_CH
 
 # The 1.1 rules, run on the ECO2 build folder with 1.2's sources and all three flavours
 ECO2_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO2_DIR) RTL_FILES="$(ECO1_RTL_FILES)" \
-    SYNTH_NETLIST=$(ECO1_SYNTH) ROUTED_ODB=$(ECO2_ODB) SCAN_CHAINS=$(ECO2_CHAINS) PIN_DEF=$(ECO2_DIR)/final.def \
+    ROUTED_ODB=$(ECO2_ODB) SCAN_CHAINS=$(ECO2_CHAINS) PIN_DEF=$(ECO2_DIR)/final.def \
     GDS_LEFS="$(ECO2_LEFS)" GDS_LIBRARIES="$(ECO2_GDS_LIBRARIES)" CELL_MODELS="$(ECO2_CELL_MODELS)" \
     RESET_NETLIST=$(ECO2_DIR)/final.v CELL_FLAVOURS="$(ECO2_FLAVOURS)"
 
@@ -158,7 +158,8 @@ eco2-leakage: $(ECO1_DIR)/final.def $(ECO2_DIR)/final.def scripts/leakage.py scr
 	    --ratio 0.5 --out $(ECO2_LEAKAGE)
 
 # Hold buffers on register data inputs, counted by the unit report's rule, against 1.2's
-eco2-hold-buffers: $(ECO2_DIR)/final.def
+eco2-hold-buffers: $(ECO1_DIR)/final.def $(ECO2_DIR)/final.def
+	$(ECO1_VIEW_MAKE) unit-report
 	$(ECO2_MAKE) unit-report
 	python3 scripts/compare_hold_buffers.py --before $(ECO1_DIR)/unit_report.txt --after $(ECO2_DIR)/unit_report.txt \
 	    --fewer 1000
@@ -179,9 +180,11 @@ eco2-frozen-list: $(ECO2_ODB)
 eco2-frozen-write: $(ECO2_ODB)
 	python3 scripts/frozen_except.py --cells $(ECO2_LAYOUT)/7_eco2_cells.txt --config $(ECO2_SIGNOFF_CONFIG)
 
-# Equivalence of the ECO2 netlist with the patched RTL, by the 1.1 rule with all three flavours read
+# Equivalence of the ECO2 netlist with the patched RTL, by the 1.1 rule on 1.2's synthesis with all three
+# flavours read
 eco2-equiv: $(ECO2_DIR)/final.v
-	$(ECO2_MAKE) equiv EQUIV_NETLIST=$(ECO2_DIR)/final.v EQUIV_LIBS="$(ECO2_EQUIV_LIBS)" SYNTH_DIR=$(ECO1_DIR)
+	$(ECO1_MAKE) equiv EQUIV_NETLIST=$(ECO2_DIR)/final.v EQUIV_LIBS="$(ECO2_EQUIV_LIBS)" \
+	    EQUIV_DIR=$(abspath $(ECO2_DIR))/equiv
 
 # The whole die with the spare cells and their tie nets marked, beside the routed picture of 1.3
 .PHONY: eco2-pictures

@@ -32,6 +32,7 @@ set added_groups {
   {output* "port buffers"}
   {port_buffer* "port buffers"}
   {eco1_* "ECO1 at the top"}
+  {spare_* "spare cells"}
   {_* "(top)"}
 }
 
