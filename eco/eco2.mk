@@ -37,7 +37,7 @@ eco2: $(ECO2_ODB) $(ECO2_DIR)/final.def $(ECO2_DIR)/final.v
 
 $(ECO2_LAYOUT)/7_eco2.stamp: $(ECO1_ODB) FORCE
 	@mkdir -p $(ECO2_LAYOUT)
-	@$(STAMP) $@ "$(LAYOUT_SETTINGS)" eco/eco2/layout.tcl eco/eco2/rvt.tcl flow/setup.tcl flow/test_modes.tcl \
+	@$(STAMP) $@ "$(LAYOUT_SETTINGS)" eco/eco2/layout.tcl eco/eco2/rvt.tcl eco/eco2/extract.tcl flow/setup.tcl flow/test_modes.tcl \
 	    $(ECO1_ODB) $(ECO1_LAYOUT)/7_eco1.spef $(ECO2_CHAINS)
 
 $(ECO2_ODB): $(ECO2_LAYOUT)/7_eco2.stamp
@@ -197,6 +197,19 @@ eco2-pictures: $(ECO2_SPARES)
 	    openroad -gui -no_init -exit scripts/eco_picture.tcl > $(ECO2_LAYOUT)/logs/picture_spares.log 2>&1
 	@grep '^picture' $(ECO2_LAYOUT)/logs/picture_spares.log
 	convert $(ECO2_LAYOUT)/spares.png -resize 800x -colors 64 runs/$(ECO2)_spares.png
+
+# Draws of the sign-off DRC check on 1.3's GDS, kept only when they add windows
+# ECO2 changes cells all over the die, so every window counts. ECO2_DRC_DRAWS names finished draws.
+ECO2_DRC_DRAWS ?=
+ECO2_DRC_SEED ?= 201
+ECO2_DRC_RUNNING ?= 2
+ECO2_DRC_SCREENS ?= 2
+.PHONY: eco2-drc-draws
+eco2-drc-draws: $(ECO2_DIR)/final.gds
+	$(PYTHON_EXE) scripts/drc_draws.py --config $(ECO2_SIGNOFF_CONFIG) --def $(ECO2_DIR)/final.def \
+	    --gds $(ECO2_DIR)/final.gds --target 567 $(if $(ECO2_DRC_DRAWS),--done $(ECO2_DRC_DRAWS)) \
+	    --out build/drc-eco2 --first-seed $(ECO2_DRC_SEED) --running $(ECO2_DRC_RUNNING) \
+	    --screens $(ECO2_DRC_SCREENS) --cores 8 --log build/drc-eco2/draws.csv
 
 # Sign-off runs of release 1.3
 

@@ -1,7 +1,8 @@
 # ECO2 on the routed design of release 1.2
 
 source $::env(FLOW_DIR)/setup.tcl
-source [file join [file dirname [file normalize [info script]]] rvt.tcl]
+set eco2_dir [file dirname [file normalize [info script]]]
+source [file join $eco2_dir rvt.tcl]
 keep_port_buffers
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -23,11 +24,15 @@ read_release_parasitics
 source $flow_dir/test_modes.tcl
 check_liberty_cells
 
-# Setup target at SS and hold margin at FF, in ps
-# The stage's session read 1.2's setup at +18.6 ps where sign-off read +25.4 ps, and sign-off read each of
-# the session's 20 worst endpoints 5 to 14 ps better. +10 ps here should give at least +15 ps at sign-off
-# against the specification's +12.9 ps. The hold margin is the flow's.
+# Setup targets at SS and hold margin at FF, in ps
+# The swaps aim at +10 ps on 1.2's extraction. After routing, the recovery holds every path to +13 ps on
+# an extraction that reads as sign-off's does, where the flow's constraints read the worst path of 1.3's
+# first candidate 4 ps under sign-off's. The hold margin is the flow's, 4 ps, which covers the gap between
+# the flow's own extraction and sign-off's; on the extraction that reads as sign-off's it is 2 ps, and the
+# flow's constraints take the input ports' hold budgets 8 ps early besides.
 set setup_target 10.0
+set final_setup_target 13.0
+set final_hold_margin 2.0
 set hold_margin 4.0
 set hold_removal_margin 5.0
 set source_setup_room 15.0
@@ -1086,11 +1091,30 @@ foreach name [lsort [dict keys $rerouted_nets]] {
 close $rerouted_list
 lap "[dict size $rerouted_nets] nets to route"
 
-# Route the changes
+# Route the changes with every threshold swap taken back for the while
+# A swap keeps the outline and pins, but the router takes a cell of another master as a changed cell and
+# joins its pins anew: on 1.3's first candidate it moved the pin stubs of 51,124 nets that the ECO had not
+# touched. With the 1.2 masters back in place during routing, only the changed nets are routed.
+set swapped_back {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_masters $name]} {
+    continue
+  }
+  set start [dict get $start_masters $name]
+  set master [[$inst getMaster] getName]
+  if {$master ne $start && [lindex [split_master $master] 0] eq [lindex [split_master $start] 0]} {
+    lappend swapped_back [list $inst $master]
+    swap_master $inst $start
+  }
+}
 global_route -end_incremental
-lap "global route"
+lap "global route, [llength $swapped_back] swaps taken back for it"
 detailed_route -output_drc $eco_results/eco2_drc.rpt -droute_end_iter 64 -verbose 1
-lap "detailed route"
+foreach entry $swapped_back {
+  swap_master {*}$entry
+}
+lap "detailed route, swaps made again"
 
 # Fill the rows again and extract
 report_design_area
@@ -1099,10 +1123,17 @@ filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 global_connect
 check_placement
 check_liberty_cells
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco_results/7_eco2.spef
+
+# Extract in OpenROAD with the platform's via resistances
+# On 1.3's first candidate this session's own extraction read setup 10.0 ps where sign-off, which extracts
+# so, read 2.3 ps: the weaker RVT drivers see its higher wire capacitance and the vias' resistance.
+write_def $eco_results/7_eco2_routed.def
+exec env PLATFORM_DIR=$platform EXTRACT_DEF=$eco_results/7_eco2_routed.def EXTRACT_SPEF=$eco_results/7_eco2.spef \
+  openroad -no_init -threads 8 -exit [file join $eco2_dir extract.tcl] > $eco_results/extract.log 2>@1
 read_spef -corner slow $eco_results/7_eco2.spef
 read_spef -corner fast $eco_results/7_eco2.spef
+set setup_target $final_setup_target
+set hold_margin $final_hold_margin
 lap "extracted: [design_slack]"
 
 # Recover on the extracted wires by threshold swaps alone, which keep every wire
