@@ -48,19 +48,31 @@ extraction, in this order:
 8. Wires come off every net whose pins changed (the sources of removed
    chains, the nets of downsized cells, the spares' tie nets and the clock
    leaves that the spare flops joined), and only those nets are routed.
-9. Fill, extraction, and recovery on the extracted wires by threshold swaps
-   alone, which keep every wire: setup paths under the target step back to
-   a faster flavour, RVT first, and hold paths under the margin get a
-   faster capturing flop or slower data cells. The stage stops if setup,
-   hold or the slew and capacitance limits end worse than their bounds.
+   The threshold swaps are taken back while the router runs and made again
+   after it. The router takes a cell of another master as changed and
+   joins its pins anew, which on the first candidate moved the pin stubs
+   of 51,124 nets that the ECO had not touched.
+9. Fill, then extraction in OpenROAD with the platform's via resistances,
+   which reads as sign-off's extraction does. The router's own extraction
+   read the first candidate's setup as +10.0 ps where sign-off read
+   +2.3 ps: the weaker RVT drivers see its higher wire capacitance and the
+   vias' resistance.
+10. Recovery on those extracted wires by threshold swaps alone, which keep
+    every wire: setup paths under +13 ps step back to a faster flavour,
+    RVT first, and hold paths under 2 ps in any mode get a faster
+    capturing flop or slower data cells. The stage stops if setup, hold or
+    the slew and capacitance limits end worse than their bounds.
 
-The setup target in the stage is +10 ps at SS. In 1.2 the stage's
-session read +18.6 ps where sign-off read +25.4 ps, and sign-off read
-each of the session's 20 worst endpoints 5 to 14 ps better, so +10 ps in
-the session leaves the specification's +12.9 ps at sign-off with that
-offset in hand. The hold margin of 4 ps is the flow's, which covers
-sign-off's correlation with the session (at most 3.4 ps worse on any
-endpoint under 20 ps in release 1.1).
+The swaps aim at +10 ps at SS on 1.2's extraction, and the recovery
+holds every path to +13 ps on the final extraction, which reads as
+sign-off's does. On the first candidate the flow's constraints read the
+worst path 4 ps under sign-off's on the same extraction, so +13 ps in the
+session leaves the specification's +12.9 ps at sign-off with that in
+hand. The hold margin of the swaps and the removal is the flow's 4 ps,
+which covers the gap between the flow's own extraction and sign-off's (at
+most 3.4 ps worse on any endpoint under 20 ps in release 1.1). On the
+final extraction that gap is gone, and the recovery holds 2 ps, while the
+flow's constraints take the input ports' hold budgets 8 ps early besides.
 
 XOR2 and XNOR2 cells stay out of RVT. The kit's RVT view at FF lacks their
 A-to-Y arc, and the timer would pass that arc by at the fast corner.
