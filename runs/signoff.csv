@@ -31,3 +31,18 @@ hsinchu_reg_eco1,subframe_iterations,9.12743
 hsinchu_reg_eco1,synth_cells,111083
 hsinchu_reg_eco1,timed_endpoints,158494
 hsinchu_reg_eco1,wire_length_um,1.1012e+06
+hsinchu_reg_eco2,bench_row_cycles,320
+hsinchu_reg_eco2,bench_turnaround_cycles,222
+hsinchu_reg_eco2,cell_area_um2,18825.8
+hsinchu_reg_eco2,core_area_um2,57768.1
+hsinchu_reg_eco2,die_area_um2,59906.2
+hsinchu_reg_eco2,excepted_endpoints,13474
+hsinchu_reg_eco2,exceptions,13
+hsinchu_reg_eco2,hold_slack_ns,0.002835
+hsinchu_reg_eco2,max_delays_ns,13.241
+hsinchu_reg_eco2,period_ns,0.741
+hsinchu_reg_eco2,power_mw,144.64
+hsinchu_reg_eco2,setup_slack_ns,0.013114
+hsinchu_reg_eco2,subframe_iterations,9.12743
+hsinchu_reg_eco2,synth_cells,111083
+hsinchu_reg_eco2,wire_length_um,1.09994e+06
