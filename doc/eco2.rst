@@ -85,30 +85,32 @@ is named by flavour.
 Results
 -------
 
-The figures come from run ``eco2-a`` (``make eco2`` and its checks in the
-working build at ``df2c9ae``), and the sign-off figures from
-``signoff-14``. ``runs/eco2.rst`` holds the record.
+The figures come from run ``eco2-b`` (``make eco2`` and its checks in the
+working build at ``d87e252``), and the sign-off figures from
+``signoff-15``. ``runs/eco2.rst`` holds the record.
 
 ============================== ======================= =======================
 Figure                         1.2                     1.3
 ============================== ======================= =======================
-Standard-cell leakage, TT      321.68 uW               125.24 uW (38.9%)
-Standard-cell leakage, SS      2,612.81 uW             1,127.89 uW (43.2%)
-Standard cells                 119,770                 118,930 with 1,118
-                                                       spares
-RVT / LVT / SLVT cells         0 / 110,428 / 9,342     74,343 / 42,165 / 2,422
+Standard-cell leakage, TT      321.68 uW               125.19 uW (38.9%)
+Standard-cell leakage, SS      2,612.81 uW             1,127.51 uW (43.2%)
+Function cells                 119,770                 117,812
+Spare cells                    0                       1,118
+RVT / LVT / SLVT cells         0 / 110,428 / 9,342     74,361 / 42,143 / 2,426
 Hold buffers on data inputs    2,120                   162
-Stage's setup at SS            +18.6 ps                +10.0 ps
-Stage's hold at FF             +8.4 ps                 +4.3 ps
+Sign-off setup at SS           +25.4 ps                +13.1 ps
+Sign-off hold at FF            +8.3 ps                 +2.8 ps
+Power on ``workload``          146.58 mW               144.64 mW (estimates)
 ============================== ======================= =======================
 
 Cells and nets
 --------------
 
 The stage's list of changed cells (``7_eco2_cells.txt``) gives 1,118
-added (the spares), 1,958 removed (hold buffers), 78,392 swapped to
-another flavour and 1,986 resized. No 1.2 cell moved. 4,600 nets were
-routed again.
+added (the spares), 1,958 removed (hold buffers), 78,406 swapped to
+another flavour and 1,986 resized. No 1.2 cell moved. The stage routed
+4,600 nets again, and sign-off's ``frozen`` check counts 7,059 nets
+rerouted, the removed buffers' nets and the new tie nets among them.
 
 Hand-off
 --------

@@ -76,8 +76,8 @@ specification (section Spare cells) says how one is wired.
 Threshold flavours
 ~~~~~~~~~~~~~~~~~~
 
-1.3 holds cells of all three ASAP7 flavours: 74,343 RVT, 42,165 LVT and
-2,422 SLVT (2.0%). Its GDS, LVS netlist and timing views cover the RVT
+1.3 holds cells of all three ASAP7 flavours: 74,361 RVT, 42,143 LVT and
+2,426 SLVT (2.0%). Its GDS, LVS netlist and timing views cover the RVT
 cells, and a top that reads 1.3's netlist must read the kit's RVT
 Liberty and LEF as well. The views were written each from a session that
 read the RVT view of its corner and stops if a cell has no timing view.
@@ -92,9 +92,12 @@ Views of 1.3
 ``build/hsinchu_reg_eco2/views/``, under the same names as 1.2's, with the
 spare list and the scan chain list, and the GDS to
 ``build/hsinchu_reg_eco2/final.gds``. The capture SDC leaves ``scan_en``
-free, as 1.2's does. The block's setup slack in the stage's session is
-+10.0 ps at SS, where 1.2's was +18.6 ps, so the top has less room on
-the block's internal paths, and the hold slack at FF is +4.3 ps.
+free, as 1.2's does. Sign-off reads 1.3's setup slack as +13.1 ps at SS
+(1.2: +25.4 ps) and its hold slack as +2.8 ps at FF (1.2: +8.3 ps), so
+the top has less room on the block's internal paths. The timing views are
+written from the router's extraction, which reads 1.3's setup up to about
+10 ps better than sign-off's does on the RVT paths, so treat the views'
+internal slack as optimistic by that much.
 
 Pins and edges
 --------------

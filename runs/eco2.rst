@@ -115,6 +115,28 @@ Results
    eco2-equiv: result: equivalent (exit 0), 1.3 against 1.2 with scan_en and test_mode free
    equiv: EQUIVALENT, 1.3 against the patched RTL (scan_en at 0)
 
+Sign-off's timing of ``eco2-b`` (``signoff-15``), worst slack by mode and
+corner in ps; the setup of the test modes is bound by the 741 ps crossing
+bounds, as in 1.2:
+
+======== ============ ============ ============ ============
+Mode     Setup SS     Hold SS      Hold TT      Hold FF
+======== ============ ============ ============ ============
+func     +13.1        +22.7        +14.8        +2.8
+shift    +195.8       +22.7        +14.8        +2.8
+capture  +195.8       +22.7        +14.8        +2.8
+======== ============ ============ ============ ============
+
+1.2 read +25.4 ps setup and +8.3 ps hold at FF in every mode. The worst
+setup path runs from ``u_reduce.step[2]`` to ``u_reduce.selected[169]``.
+
+Power on the ``workload`` run (``signoff-15``, estimates, since the SRAMs
+have a typical-only view and are taken at 3 mW each) is 144.64 mW against
+1.2's 146.58 mW. From the run's ``power/instances.tsv``, the standard cells
+take 55.99 mW (internal 35.94, switching 19.96, leakage 0.10) and the
+spares 0.09 mW, whose flops' clock pins toggle, 56.08 mW in all against
+1.2's 58.02 mW (leakage 0.27 mW).
+
 Leakage by corner and flavour, by ``scripts/leakage.py`` on the routed
 DEFs (the same script for both releases; each cell's state-independent
 Liberty value):
