@@ -195,3 +195,35 @@ CI run (floorplan 1 s, grid 1 s, placement 48 s, clock tree 49 s, routing
 The picture ``runs/hsinchu_reg_eco2_spares.png`` (``make eco2-pictures``)
 shows the whole die with the spare cells and their tie nets marked: the
 lattice over the rows and the groups added beside the macro columns.
+
+DRC of 1.3
+----------
+
+ECO2 changes cells all over the die, so every one of the 630 sign-off DRC
+windows changes. Run ``drc-eco2`` drew on ``eco2-b``'s GDS (sha256
+beginning ``97192eac``): seeds 301 and 302 as plain draws
+(``signoff run signoff/hsinchu_reg_eco2.toml --only drc --seed N -j 3``),
+then seeds 303 to 309 through ``make eco2-drc-draws`` (the scheduler of
+``scripts/drc_draws.py``, its log ``drc_draws_eco2.csv``), beside the
+sign-off runs. Of those, 303 and 304 were kept and ran to their end, and
+305 and 306 were kept but ended with the scheduler when it was stopped at
+03:10 to free the machine for the last sign-off runs. With the draw of
+``signoff-16``, five draws ran:
+
+.. code-block:: text
+
+   folder                           files windows  new union union %  SRAM other status judged
+   build/drc-eco2/signoff-drc-301     126     126  126   126    20.0    14   112   pass      0
+   build/drc-eco2/signoff-drc-302     126     126   86   212    33.7    26   186   pass      0
+   build/drc-eco2/signoff-drc-303     126     126   68   280    44.4    35   245   pass      0
+   build/drc-eco2/signoff-drc-304     126     126   44   324    51.4    43   281   pass      0
+   build/signoff/full-eco2            126     126   36   360    57.1    53   307   pass      0
+   covered 360 of 630 windows (57.1%), SRAM 53 of 211 (25.1%), other 307 of 419 (73.3%)
+
+No draw found a judged violation. The 90% that the release asks for (567
+windows) was not reached: 270 windows were never run on 1.3's GDS, 158 of
+them over the SRAMs. ``runs/drc_eco2_not_run.txt`` lists them, written by
+``scripts/drc_coverage.py --missing``. Earlier draws on ``eco2-a``'s GDS,
+and four on ``eco2-b``'s that ended with a stopped scheduler, count for
+nothing.
+
