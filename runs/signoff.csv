@@ -45,4 +45,5 @@ hsinchu_reg_eco2,power_mw,144.64
 hsinchu_reg_eco2,setup_slack_ns,0.013114
 hsinchu_reg_eco2,subframe_iterations,9.12743
 hsinchu_reg_eco2,synth_cells,111083
+hsinchu_reg_eco2,timed_endpoints,158494
 hsinchu_reg_eco2,wire_length_um,1.09994e+06
