@@ -323,6 +323,51 @@ command on the routed design of the run named.
      -
      - 0
      -
+   * - ``eco2-t2`` to ``eco2-t14``
+     - scratch folders, before ``df2c9ae`` and ``d87e252``
+     - trials of the ECO2 stage on ``eco1-g`` (``eco2.rst``)
+     - - / +3.3 to +13.1 (flow)
+     -
+     - +2.9 to +4.8 (flow)
+     -
+     - 0
+     -
+   * - ``eco2-a``, ``signoff-14``
+     - working build at ``df2c9ae``
+     - ECO2 on ``eco1-g``, the first candidate; checks of the recorded figures: setup +2.3 ps at sign-off against +10.0 ps in the flow, 57,353 nets rerouted against the goal of 10,400 (``eco2.rst``)
+     - - / +2.3 (sign-off)
+     -
+     - +3.4 (sign-off)
+     -
+     - 0
+     - cell area 18,826
+   * - ``eco2-b``, ``signoff-15``, ``signoff-16``
+     - working build at ``d87e252``
+     - release 1.3: ECO2 on ``eco1-g`` with OpenROAD's extraction for its recovery and the swaps taken back while routing; ``signoff-15``: ``--record`` with the checks of the recorded figures (9 passed); ``signoff-16``: the complete run under the release bars, 29 checks passed and ``record`` failed on ``timed_endpoints``, a figure of the ``constrained`` check that ``signoff-15`` had not run; ``signoff-17``: ``--record --only constrained``; ``signoff-18``: the complete run again, not finished when this record was written (``eco2.rst``)
+     - - / +13.1 (sign-off)
+     -
+     - +2.8 (sign-off)
+     -
+     - 0
+     - cell area 18,825.8
+   * - ``ci-18``, ``ci-19``
+     - clean clones at ``379a435`` and ``bd41f9f``
+     - CI with ECO2's cases, stage, own checks and proofs: ``ci-18`` failed at ``eco2-hold-buffers``, which needed 1.2's unit report that CI does not write; ``ci-19`` passed every step in 23.3 minutes beside a sign-off run, with the DEFs of 1.1, 1.2 and 1.3 equal to the working build's
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``drc-eco2``
+     - working build of ``eco2-b``
+     - draws of the sign-off DRC check on 1.3's GDS: seeds 301 to 304 and ``signoff-16``'s draw ran 360 of the 630 windows (57.1%); 270 never run (``eco2.rst``, ``drc_eco2_not_run.txt``, ``drc_draws_eco2.csv``)
+     -
+     -
+     -
+     -
+     - 0
+     -
 
 The routed design of ``route-8`` holds 138,381 standard cells without
 fill and taps (12.9% SLVT), from a scan netlist of 113,989 cells.
@@ -415,6 +460,11 @@ Records
   ``signoff-13``, both releases from a clean checkout; ``eco1-drc-windows`` and ``drc-eco1``, the DRC
   windows that ECO1 changed and the draws on 1.2's GDS that ran 61 of the 74 (``scripts/drc_draws.py``,
   its log ``drc_draws_eco1.csv``).
+- ``eco2.rst``: ``eco2-t2`` to ``eco2-t14``, ``eco2-a`` and ``eco2-b``, the layout ECO2 on release 1.2:
+  the trials of the stage and what each showed, the first candidate's sign-off, release 1.3's checks,
+  leakage by corner and flavour, cells by class, the stage's run time and the picture of the spares
+  (``make eco2-pictures`` writes ``hsinchu_reg_eco2_spares.png``); ``drc-eco2``, the DRC draws on
+  1.3's GDS.
 - ``eco1_equiv.rst``: ``eco1-equiv-cases``, the proof of the ECO1 netlist against release 1.1 on edited
   copies of the 1.1 netlist, each with the result that it must give.
 - ``release_signoff.rst``: ``signoff-4`` and ``signoff-5``, the complete sign-off of ``route-10``

@@ -7,9 +7,11 @@ photometric residual against a reference amplitude image, and sends one set of w
 to the full-resolution resampler. Two lanes take one pixel per cycle each, so a 640-pixel row takes 320
 cycles and nine iterations fit one 1.04 ms subframe. Thirteen `fakeram_256x128` macros hold the moving
 band and the reference strip. Release 1.2 adds an interrupt on a cancelled run and the saturation flag
-in the coefficient beat by a functional ECO on release 1.1's routed design.
+in the coefficient beat by a functional ECO on release 1.1's routed design. Release 1.3 adds spare cells
+for later metal-only fixes and takes back more than half of the standard cells' leakage, by a layout ECO
+on 1.2's routed design that changes no function.
 
-![Routed layout of release 1.2 (eco1-g)](runs/hsinchu_reg_eco1_routed.png)
+![Release 1.3 (eco2-b) with its 86 spare groups marked](runs/hsinchu_reg_eco2_spares.png)
 
 ## Releases
 
@@ -18,6 +20,25 @@ in the coefficient beat by a functional ECO on release 1.1's routed design.
 | 1.0 | `8399e5b` | `route-10` | `signoff-5`, SIGNOFF PASS under `--release` | First release (`runs/release_signoff.rst`) |
 | 1.1 | `9aede56` | `run-r` | `signoff-10`, SIGNOFF PASS under `--release` (record run `signoff-9`); again in `signoff-13` | Same RTL, function, outline, floorplan and pin-out; fewer repair and hold cells, capture mode, clock trees inside the regions |
 | 1.2 | `e90936c` | `eco1-g`, ECO1 on `run-r` | `signoff-12`, SIGNOFF PASS under `--release` (record run `signoff-11`); `signoff-13` from a clean checkout | ECO1: `irq` also for a cancelled run, the run's saturation flag in coefficient bit 127; 41 cells added, 2 removed, no cell moved (`runs/eco1.rst`) |
+| 1.3 | `d87e252` | `eco2-b`, ECO2 on `eco1-g` | `signoff-16` under `--release`: 29 checks passed, `record` failed on one figure not yet recorded (record run `signoff-15`); see below | ECO2: 1,118 spare cells in 86 groups, threshold swaps (74,361 RVT, 2,426 SLVT), 1,986 cells downsized, 1,958 hold buffers removed; leakage 125.2 uW at TT (1.2: 321.7) and 1.13 mW at SS (2.61); no cell moved, no function changed (`runs/eco2.rst`) |
+
+Release 1.3 is release 1.2 with ECO2, a layout ECO on 1.2's routed database (`doc/eco2.rst`). It changes
+no RTL, testbench, model, flow script, constraint or ECO1 file, so 1.1 and 1.2 still build as before, and
+its function is 1.2's. `make eco2` places 86 spare groups on a 20 um diamond lattice, swaps SLVT cells to
+LVT one at a time and LVT cells to RVT in passes where setup allows, downsizes cells with 70 ps of slack,
+removes the hold buffers on register data inputs whose paths keep the hold margin in every mode, routes
+only the changed nets, and recovers setup and hold on an extraction that reads as sign-off's, with every
+1.2 cell locked in place, in 385 s. The RVT views are read only by 1.3's sessions, views, GDS merge and
+own checks. Its sign-off configuration, `signoff/hsinchu_reg_eco2.toml`, has the release's limits, 1.2's
+three modes, a `[frozen]` table on 1.2's final DEF (pins, pin order, outline, placement and clock tree,
+M8, V8 and M9, with the removed hold buffers and the spares named under `except`) and the ECO's goals.
+Its record run, `signoff-15`, passed every check it ran and wrote 1.3's figures to `runs/signoff.csv`. The
+complete run under the release bars on the same design, `signoff-16`, passed 29 checks (DRC, LVS with the
+RVT cells, `frozen` and `goals` among them) and failed only `record`: its `timed_endpoints` figure comes
+from the `constrained` check, which `signoff-15` had not run. `signoff-17` recorded that figure with
+`--record --only constrained`, and `signoff-18` is the complete run again under the release bars (still running when this record was written). The
+equivalence checker proved 1.3 equal to 1.2's routed netlist without the spares, with `scan_en` and
+`test_mode` free, and to the patched RTL.
 
 Release 1.2 is release 1.1 with ECO1, made as an ECO on 1.1's routed database (`doc/eco1.rst`). The RTL,
 testbench, model, flow scripts and constraints of 1.1 are unchanged, so `make` still rebuilds 1.1 byte
@@ -114,6 +135,24 @@ ECO1's own targets, as goals of its sign-off configuration:
 | Sign-off setup slack not below +12.9 ps | +25.4 ps | `signoff-11` |
 | CI at or under 30 minutes, with the ECO's function checks, layout stage and equivalence proofs | 23.6, 21.3, 23.3 and 19.4 minutes | `ci-14` to `ci-17` |
 
+Release 1.3's targets (issue of ECO2), with the figures of `eco2-b`, its own checks and the sign-off
+runs `signoff-15` (checks of the recorded figures) and `signoff-16` (complete run under the release bars).
+Every other figure of the table above holds for 1.3 as for 1.2 unless a row here gives another value.
+
+| Target | Measured | Run |
+|---|---|---|
+| Standard-cell leakage at most half of 1.2's, at TT and at SS, by one script | TT 125.19 uW against 321.68 uW (38.9%), SS 1,127.51 uW against 2,612.81 uW (43.2%); by flavour in `runs/eco2.rst` | `make eco2-leakage`, `eco2-b` |
+| SLVT at most 28% of cells | 2.04% (74,361 RVT, 42,143 LVT, 2,426 SLVT) | `make vt-mix` on 1.3, `eco2-b` |
+| Power on `workload` not above 146.58 mW, standard cells not above 58.02 mW | 144.64 mW (1.2: 146.58); standard cells 55.99 mW and the spares 0.09 mW, 56.08 mW in all (1.2: 58.02), of which leakage 0.10 mW at TT (1.2: 0.27); SRAMs 88.6 mW as in 1.2 (estimates, from the SRAMs' typical-only view) | `signoff-15` |
+| At least 1,000 fewer hold buffers on register data inputs, by 1.2's rule | 162 against 2,120 (1,958 fewer) | `make eco2-hold-buffers`, `eco2-b` |
+| Spares about 1% of the placed cells, every standard cell within 25 um of a group | 1,118 spares against 117,812 function cells (0.95%), farthest cell 22.80 um | `make check-spares`, `eco2-b` |
+| Sign-off setup slack not below +12.9 ps | +13.1 ps (1.2: +25.4), from `u_reduce.step[2]` to `u_reduce.selected[169]` | `signoff-15` |
+| Hold met at FF in every mode with 8 ps uncertainty | +2.8 ps at FF in `func`, `shift` and `capture` (1.2: +8.3) | `signoff-15` |
+| Register file's nine ports reported again | setup at SS: reads +22.7 to +112.5 ps, writes +13.2 to +181.0 ps; hold at FF: reads +41.2 to +70.8 ps, writes +52.8 to +67.6 ps, on the extraction that reads as sign-off's | `make rf-report` on 1.3, `eco2-b` |
+| Cells moved 0; added, removed and nets rerouted within the plan's bounds (1,300, 2,130, 10,400) | 0 moved, 1,032 added by the check's count (the stage added 1,118 spares), 1,958 removed, 80,392 resized, 7,059 nets rerouted; pins, pin order, outline, placement, clock tree, M8, V8 and M9 with 0 changes | `signoff-15` |
+| SIGNOFF PASS under `--release` for `hsinchu_reg_eco2` | not yet: `signoff-16` passed 29 checks and failed only `record`, whose `timed_endpoints` figure `signoff-15` had not recorded; `signoff-17` then recorded it (`--record --only constrained`), and the complete run `signoff-18` was still running when this record was written | `signoff-16` |
+| CI at or under 30 minutes with ECO2's stage, own checks and proofs | 23.3 minutes with every step passing, beside a sign-off run; ECO2's stage took 509 s of it, off the critical path, and the DEFs of 1.1, 1.2 and 1.3 equal the working build's | `ci-19` |
+
 The block is one level, so flat timing across a hierarchy does not apply to it.
 
 ## Documents
@@ -163,7 +202,7 @@ Other targets:
 | `make hold-trace` | Each hold chain on a register data input, traced to its earliest path in the three modes, and the stage that placed it |
 | `make pin-table` | The pin table from a released database, run only when a release changes the pin-out |
 | `make eco` | The ECO stage on the routed database, and `build/hsinchu_reg/final.def` and `final.v` from it |
-| `make signoff` | Release 1.1 and then release 1.2: for each, the flow to GDS (1.2 through the functional ECO), the views, the project's own checks and the complete `signoff run` under the release bars |
+| `make signoff` | Releases 1.1, 1.2 and 1.3 in turn: for each, the flow to GDS (1.2 through the functional ECO, 1.3 through ECO2), the views, the project's own checks and the complete `signoff run` under the release bars |
 | `make signoff-record` | Release 1.1's run without the release bars, writing its main figures to `runs/signoff.csv`, which a release compares with |
 | `make eco1-sources` | The 1.1 RTL, testbench and model copied to `build/hsinchu_reg_eco1/src/` with the patches of `eco/eco1/` applied |
 | `make eco1-model`, `make eco1-bench`, `make eco1-flag` | The patched model's tests; the patched testbench's runs (1.1's list and `+test=eco1`); the saturation flag bench, which forces the flag inside the design and so stays outside sign-off |
@@ -175,6 +214,13 @@ Other targets:
 | `make eco1-pictures` | The close-up of the ECO's cells and nets and the routed picture of 1.2, in `runs/` |
 | `make eco1-drc-windows`, `make eco1-drc-draws` | The sign-off DRC windows that ECO1 changed, from the XOR of the two releases' GDS, and draws of the sign-off DRC check on 1.2's GDS kept only when they run such windows (`ECO1_DRC_DRAWS` names finished draws) |
 | `make drc-window-cases` | The window script's cases, good and bad, on small layouts that it writes |
+| `make eco2` | ECO2's layout stage on 1.2's routed database, writing `build/hsinchu_reg_eco2/layout/7_eco2.odb`, `final.def`, `final.v`, the changed cells, the routed nets and the spare list |
+| `make eco2-views`, `make eco2-checks` | Release 1.3's GDS, hand-off views, spare list, chain list and reports, and the project's own checks on them, leakage and hold buffers against 1.2 included |
+| `make eco2-equiv`, `make eco2-equiv-release` | The ECO2 netlist against the patched RTL, and against 1.2's routed netlist without the spares, with `scan_en` and `test_mode` free |
+| `make signoff-eco2`, `make signoff-eco2-record` | The complete sign-off of release 1.3, under the release bars or writing its figures to `runs/signoff.csv` |
+| `make eco2-frozen-write`, `make eco2-frozen-list` | The removed cells written into, or held against, `[frozen] except` of `signoff/hsinchu_reg_eco2.toml` |
+| `make eco2-pictures`, `make eco2-drc-draws` | The die of 1.3 with its spares marked, in `runs/`; draws of the sign-off DRC check on 1.3's GDS kept when they add windows |
+| `make eco2-vt-lefs`, `vt-lef-cases`, `leakage-cases`, `spare-cases`, `scan-spare-cases`, `eco2-equiv-cases`, `eco2-script-cases` | The flavour LEF comparison and the cases of ECO2's checks and scripts, good and bad |
 
 Build results go to `build/`, which you can make a link to a larger disk.
 
@@ -182,14 +228,23 @@ Build results go to `build/`, which you can make a link to a larger disk.
 
 From a clean checkout, `make signoff` rebuilds synthesis, the layout with its ECO stage, the GDS, every
 hand-off view and report, runs the project's own checks and then the sign-off command under the release
-bars, first for release 1.1 and then for release 1.2, which it builds from 1.1's routed database with the
-functional ECO and checks with `signoff/hsinchu_reg_eco1.toml`. `make views` alone builds the hand-off views from the routed database: GDS, LEF, Liberty and SPEF
+bars, first for release 1.1, then for release 1.2, which it builds from 1.1's routed database with the
+functional ECO and checks with `signoff/hsinchu_reg_eco1.toml`, and then for release 1.3, which it builds
+from 1.2's routed database with ECO2 and checks with `signoff/hsinchu_reg_eco2.toml`. `make views` alone builds the hand-off views from the routed database: GDS, LEF, Liberty and SPEF
 at SS, TT and FF, SDC by mode, the scan-inserted netlist (the routed netlist that `make equiv` proves),
 the scan chain list, and the register-file, clock, pin and unit reports. `doc/integration.rst` lists each
 view with the target and stage that write it. Nothing outside the checkout is read except the installed
 tools and the ASAP7 platform.
 
 ## Closed and open
+
+Closed for 1.3 (`runs/eco2.rst`): the spare groups (1,118 cells, 0.95%, every standard cell within 22.8 um
+of a group), their ties, open outputs and clock leaves, checked by `make check-spares` and the chain
+check; standard-cell leakage at 38.9% of 1.2's at TT and 43.2% at SS by the same script; SLVT at 2.04%;
+1,958 fewer hold buffers on register data inputs; 1.3 proved equal to 1.2 with `scan_en` and `test_mode`
+free and to the patched RTL; the own checks on 1.3 (floorplan, chains and scan shift, four-state reset on
+the RTL and on 1.3's netlist, pin table against DEF and LEF, Vt mix, register-file report, M7
+reservation, spares); every check of the complete sign-off run `signoff-16` but `record` (29 passed, DRC and LVS with the RVT cells, `frozen` and `goals` among them), with setup +13.1 ps, hold +2.8 ps at FF in every mode and power 144.64 mW (standard cells and spares 56.08 mW); CI with ECO2's steps in 23.3 minutes (`ci-19`).
 
 Closed for 1.2 (`runs/eco1.rst`): the interrupt on a cancelled run and the saturation flag in coefficient
 bit 127, made as an ECO on 1.1's routed database with 1.1's RTL and scripts unchanged; 41 cells added, 2
@@ -245,5 +300,25 @@ Open:
   clocks listed it does not judge glitches or crossings.
 - Release 1.1's sign-off modes still hold `scan_en` constant; only 1.2's configuration times it in capture.
 - The kit's extraction rules have one corner, so the SS, TT and FF SPEF files hold the same wires, and
-  the router's extraction reads setup about 6 ps apart from sign-off's.
+  the router's extraction reads setup about 6 ps apart from sign-off's on 1.1 and 1.2 (better at
+  sign-off) and up to 10 ps apart on 1.3's RVT paths (worse at sign-off).
+- SIGNOFF PASS under `--release` for `hsinchu_reg_eco2` is not yet on record. `signoff-16` passed every check but `record`, which needs the
+  `timed_endpoints` figure of the `constrained` check in `runs/signoff.csv`. `signoff-17` recorded it with
+  `--record --only constrained`, and `signoff-18`, the complete run again, had not finished when this
+  record was written. `make signoff-eco2` repeats it.
+- `make signoff` now builds and signs off 1.1, 1.2 and 1.3 in turn, but it was not run from a clean
+  checkout for 1.3 in this release: 1.1 and 1.2 take about 150 minutes and 1.3 about 80 more. 1.3's
+  sign-off runs are on the working build (`eco2-b`), and CI rebuilt 1.3's DEF from a clean clone
+  (`ci-19`, whose DEFs of all three releases equal the working build's byte for byte).
+- The DRC windows of 1.3: ECO2 changes every window, and five draws on 1.3's GDS ran 360 of the 630
+  (57.1%) with no judged violation, against the 90% asked for; 270 windows were never run, 158 of them
+  over the SRAMs (`runs/drc_eco2_not_run.txt`, `runs/eco2.rst`).
+- The stage's recovery reads an extraction made in OpenROAD, because the router's own extraction read
+  1.3's first candidate 7.7 ps more optimistic than sign-off on its RVT paths. 1.3's hand-off timing
+  views and SPEF are still written from the router's extraction, as 1.2's are, so they read 1.3's setup
+  up to about 10 ps better than sign-off does.
+- Hold at FF in the flow's session is +2.9 ps on 1.3 (1.2: +8.4 ps), because the hold buffers came off
+  down to the removal margin; sign-off's figure is in the targets table.
+- The spare flops are new sinks of 86 clock leaves of `clk`, which `[frozen]` names under `except` for
+  the clock tree; the leaves' skew and slew change by the load of one flop's clock pin each.
 - `signoff/pending` holds no row.
