@@ -343,7 +343,7 @@ command on the routed design of the run named.
      - cell area 18,826
    * - ``eco2-b``, ``signoff-15``, ``signoff-16``
      - working build at ``d87e252``
-     - release 1.3: ECO2 on ``eco1-g`` with OpenROAD's extraction for its recovery and the swaps taken back while routing; ``signoff-15``: ``--record`` with the checks of the recorded figures (9 passed); ``signoff-16``: the complete run under the release bars, 29 checks passed and ``record`` failed on ``timed_endpoints``, a figure of the ``constrained`` check that ``signoff-15`` had not run; ``signoff-17``: ``--record --only constrained``; ``signoff-18``: the complete run again, not finished when this record was written (``eco2.rst``)
+     - release 1.3: ECO2 on ``eco1-g`` with OpenROAD's extraction for its recovery and the swaps taken back while routing; ``signoff-15``: ``--record`` with the checks of the recorded figures (9 passed); ``signoff-16``: the complete run under the release bars, 29 checks passed and ``record`` failed on ``timed_endpoints``, a figure of the ``constrained`` check that ``signoff-15`` had not run; ``signoff-17``: ``--record --only constrained``; ``signoff-18``: the complete run again, SIGNOFF PASS with 30 checks passed (``eco2.rst``)
      - - / +13.1 (sign-off)
      -
      - +2.8 (sign-off)

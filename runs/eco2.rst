@@ -227,3 +227,16 @@ them over the SRAMs. ``runs/drc_eco2_not_run.txt`` lists them, written by
 and four on ``eco2-b``'s that ended with a stopped scheduler, count for
 nothing.
 
+Sign-off
+--------
+
+``signoff-16``, the complete run under the release bars on ``eco2-b``,
+passed 29 checks and failed ``record``: the ``timed_endpoints`` figure
+comes from the ``constrained`` check, which the record run ``signoff-15``
+had not run. ``signoff-17`` recorded it (``--record --only constrained``),
+and ``signoff-18``, the complete run again, gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS hsinchu_reg_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
