@@ -94,10 +94,16 @@ spare list and the scan chain list, and the GDS to
 ``build/hsinchu_reg_eco2/final.gds``. The capture SDC leaves ``scan_en``
 free, as 1.2's does. Sign-off reads 1.3's setup slack as +13.1 ps at SS
 (1.2: +25.4 ps) and its hold slack as +2.8 ps at FF (1.2: +8.3 ps), so
-the top has less room on the block's internal paths. The timing views are
-written from the router's extraction, which reads 1.3's setup up to about
-10 ps better than sign-off's does on the RVT paths, so treat the views'
-internal slack as optimistic by that much.
+the top has less room on the block's internal paths. 1.3's SPEF views are
+the ECO2 stage's own extraction (``eco/eco2/extract.tcl``: OpenROAD with
+the platform's via resistances, one RC corner, so the three files hold the
+same wires), which timed the compared path exactly as sign-off's own
+parasitics do. The timing models are written on it, each corner in a
+session of its own: the sessions read setup +13.1 ps at SS and hold
++2.9 ps at FF (sign-off: +13.1 ps and +2.8 ps). Views written from the
+router's extraction, as 1.1's and 1.2's are, read -1.0 ps and +3.6 ps
+on 1.3 (``runs/eco2.rst``, views on the stage's extraction). The SRAMs'
+arcs stay estimates, since their view is typical only.
 
 Pins and edges
 --------------

@@ -74,10 +74,14 @@ ECO2_VIEW_FILES := $(ECO2_VIEWS)/$(DESIGN).lef $(ECO2_VIEWS)/$(DESIGN).v \
     $(foreach corner,$(VIEW_CORNERS),$(ECO2_VIEWS)/$(DESIGN)_$(corner).lib) \
     $(foreach mode,func shift,$(ECO2_VIEWS)/$(DESIGN)_$(mode).sdc) $(ECO2_VIEWS)/$(DESIGN)_capture.sdc
 
-$(ECO2_VIEWS)/$(DESIGN)_%.lib: $(ECO2_ODB) $(ECO2_MODEL_SDC) eco/eco2/views.tcl flow/views.tcl
+# The parasitics are the stage's own extraction (eco/eco2/extract.tcl, OpenROAD with the platform's via
+# resistances), which read the same slack as sign-off's parasitics on 1.3 (runs/eco2.rst). The kit's rules
+# have one corner, so the three corners' SPEF files hold the same wires.
+$(ECO2_VIEWS)/$(DESIGN)_%.lib: $(ECO2_ODB) $(ECO2_SPEF) $(ECO2_MODEL_SDC) eco/eco2/views.tcl flow/views.tcl
 	@mkdir -p $(ECO2_VIEWS) $(ECO2_LAYOUT)/logs
 	@echo "views: $* corner of 1.3"
-	$(call pnr_views,eco/eco2/views.tcl,$(ECO2_VIEW_SETTINGS) VIEW_CORNER=$* VIEW_SDC=$(abspath $(ECO2_MODEL_SDC)),\
+	$(call pnr_views,eco/eco2/views.tcl,$(ECO2_VIEW_SETTINGS) VIEW_CORNER=$* VIEW_SDC=$(abspath $(ECO2_MODEL_SDC)) \
+	    VIEW_SPEF=$(abspath $(ECO2_SPEF)),\
 	    $(ECO2_LAYOUT)/logs/views_$*.log)
 
 $(ECO2_VIEWS)/$(DESIGN)_%.spef: $(ECO2_VIEWS)/$(DESIGN)_%.lib ;
@@ -197,6 +201,24 @@ eco2-pictures: $(ECO2_SPARES)
 	    openroad -gui -no_init -exit scripts/eco_picture.tcl > $(ECO2_LAYOUT)/logs/picture_spares.log 2>&1
 	@grep '^picture' $(ECO2_LAYOUT)/logs/picture_spares.log
 	convert $(ECO2_LAYOUT)/spares.png -resize 800x -colors 64 runs/$(ECO2)_spares.png
+
+# One setup path of 1.3 in the router's timer and in OpenROAD's, on the same DEF, parasitics and sign-off
+# constraints, compared arc by arc. ECO2_TIMER_PIN names the path's end; the default is the end where the
+# two timers were seen to differ most (runs/eco2.rst). ECO2_TIMER_SDC may name the flow constraints instead.
+ECO2_TIMER_PIN ?= u_solver.operand_b0[17]$$_DFF_P_/D
+ECO2_TIMER_MODE ?= func
+ECO2_TIMER_CORNER ?= SS
+ECO2_TIMER_SDC ?= $(SIGNOFF_SDC)
+ECO2_TIMER_SETTINGS = PLATFORM_DIR=$(PLATFORM_DIR) TIMER_LEFS="$(ECO2_LEFS)" TIMER_DEF=$(abspath $(ECO2_DIR)/final.def) \
+    TIMER_SPEF=$(abspath $(ECO2_SPEF)) TIMER_SDC=$(abspath $(ECO2_TIMER_SDC)) TIMER_MODE=$(ECO2_TIMER_MODE) \
+    TIMER_CORNER=$(ECO2_TIMER_CORNER) TIMER_PIN='$(ECO2_TIMER_PIN)' CELL_FLAVOURS="RVT LVT SLVT"
+.PHONY: eco2-timer-compare
+eco2-timer-compare: $(ECO2_DIR)/final.def $(ECO2_SPEF)
+	@mkdir -p $(ECO2_CHECKS)
+	$(call pnr_run,scripts/timer_path.tcl,$(ECO2_TIMER_SETTINGS),$(ECO2_CHECKS)/timer_router.log,timer)
+	$(ECO2_TIMER_SETTINGS) openroad -no_init -exit scripts/timer_path.tcl > $(ECO2_CHECKS)/timer_openroad.log 2>&1
+	python3 scripts/compare_paths.py --names "router's timer" OpenROAD $(ECO2_CHECKS)/timer_router.log \
+	    $(ECO2_CHECKS)/timer_openroad.log | tee $(ECO2_CHECKS)/timer_compare.txt; test $${PIPESTATUS[0]} -eq 0
 
 # Draws of the sign-off DRC check on 1.3's GDS, kept only when they add windows
 # ECO2 changes cells all over the die, so every window counts. ECO2_DRC_DRAWS names finished draws.

@@ -49,7 +49,8 @@ three-flavour-cells: $(THREE_FLAVOUR_MODELS)
 	    tests/cells/three_flavours_tb.sv,three_flavours_tb,,$(CHECKS_DIR)/three_flavours.log)
 	@grep '^cells:' $(CHECKS_DIR)/three_flavours.log
 
-# Run the leakage, hold buffer and frozen list comparisons on small tables, reports and configurations
+# Run the leakage, hold buffer, frozen list and timing path comparisons on small tables, reports, configurations
+# and paths
 .PHONY: eco2-script-cases
 eco2-script-cases:
 	@echo "eco2: comparison scripts on the cases in $(ECO2_CASES_DIR)/scripts"

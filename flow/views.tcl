@@ -17,12 +17,17 @@ foreach vt {LVT SLVT} {
 read_liberty $lib_dir/fakeram_256x128.lib
 read_db $::env(INPUT_ODB)
 
-# Extract the routed wires
+# Extract the routed wires, or take the release's own extraction where VIEW_SPEF names one
 set suffix [string tolower $corner]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/${design}_$suffix.spef
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  file copy -force $::env(VIEW_SPEF) $views/${design}_$suffix.spef
+  puts "views: ${design}_$suffix.spef copied from $::env(VIEW_SPEF)"
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $views/${design}_$suffix.spef
+  puts "views: wrote ${design}_$suffix.spef"
+}
 read_spef $views/${design}_$suffix.spef
-puts "views: wrote ${design}_$suffix.spef"
 
 # Read the functional constraints without drivers on the clock ports
 set ::clock_tree_built 1

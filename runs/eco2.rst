@@ -196,6 +196,44 @@ The picture ``runs/hsinchu_reg_eco2_spares.png`` (``make eco2-pictures``)
 shows the whole die with the spare cells and their tie nets marked: the
 lattice over the rows and the groups added beside the macro columns.
 
+Views on the stage's extraction
+-------------------------------
+
+Run ``views-eco2-b`` rewrote 1.3's timing views on the stage's own
+extraction (``7_eco2.spef``: OpenROAD with the platform's via
+resistances), which ``make eco2-views`` now copies as the SPEF of each
+corner in place of the router's extraction. The DEF, GDS and netlist are
+unchanged. Each corner's session reads the flow constraints, with
+``scan_en`` and ``test_mode`` free:
+
+.. code-block:: text
+
+   corner  router's extraction (before)   stage's extraction (views-eco2-b)   sign-off (signoff-18)
+   SS      setup  -1.0 ps                 setup +13.1 ps                      setup +13.1 ps
+   TT      hold  +12.3 ps                 hold  +12.2 ps
+   FF      hold   +3.6 ps                 hold   +2.9 ps                      hold   +2.8 ps
+
+The two timers were compared on one path (``make eco2-timer-compare``,
+``scripts/timer_path.tcl`` in each, ``scripts/compare_paths.py``): 1.3's
+final DEF, the stage's SPEF and the sign-off constraints in ``func`` at
+SS. The router's timer read the path from ``u_solver.rf_raddr1[10]`` to
+``u_solver.operand_b0[17]`` at -0.5 ps; OpenROAD's read +14.1 ps, and
+sign-off's report (``signoff-18``, ``func`` at SS) lists +14.1 ps for that
+end. All but one of the 17 arcs agree within 1 ps:
+
+.. code-block:: text
+
+   slack: router's timer -0.5 ps, OpenROAD 14.1 ps, difference -14.6 ps
+   arc to u_solver._10955_/Y (OA22x2_ASAP7_75t_R, ^): delay router's timer 75.7 ps, OpenROAD 61.6 ps; slew 20.6 and 19.0 ps
+
+With the flow constraints in place of the sign-off ones
+(``ECO2_TIMER_SDC=build/hsinchu_reg/layout/model_sdc/flow.sdc``), the router's
+timer reads that arc at 61.6 ps and the path at +14.2 ps, so the difference
+comes with the case analysis of the sign-off modes. The hand-off views and
+the stage's sessions time with the flow constraints. The same session on
+sign-off's own ``parasitics/SS.spef`` (from ``signoff-18``, not a committed
+input) read the path as on the stage's SPEF, to the 0.1 ps.
+
 DRC of 1.3
 ----------
 

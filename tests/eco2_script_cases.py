@@ -12,6 +12,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LEAKAGE = os.path.join(ROOT, "scripts", "compare_leakage.py")
 HOLD = os.path.join(ROOT, "scripts", "compare_hold_buffers.py")
 FROZEN = os.path.join(ROOT, "scripts", "frozen_except.py")
+PATHS = os.path.join(ROOT, "scripts", "compare_paths.py")
 
 HEADER = "name,corner,flavour,class,cells,uW\n"
 
@@ -316,6 +317,75 @@ def frozen_cases(work):
     return misses
 
 
+# One path in the form of report_checks with the slew, load and input pin fields, between the markers that
+# scripts/timer_path.tcl prints; the second timer's copy differs in one arc
+def timing_path(or22_delay=61.6, slack=14.1, first_pin="u_solver.rf_raddr1[10]$_SDFF_PP0_/CLK", markers=True,
+                networks=2):
+    time = 631.6 - 75.7 + or22_delay
+    lines = ["timer: path to u_solver.operand_b0[17]$_DFF_P_/D"] if markers else []
+    lines += ["Startpoint: u_solver.rf_raddr1[10]$_SDFF_PP0_", "",
+              "   Cap   Slew  Delay   Time   Description",
+              "-------------------------------------------------------------------",
+              "                 0.0    0.0   clock clk (rise edge)"]
+    if networks >= 1:
+        lines.append("               320.3  320.3   clock network delay (propagated)")
+    lines += [f"         34.8    0.0  320.3 ^ {first_pin} (SDFHx2_ASAP7_75t_R)",
+              "  12.1  112.5  141.5  461.8 ^ u_solver.rf_raddr1[10]$_SDFF_PP0_/QN (SDFHx2_ASAP7_75t_R)",
+              "        114.4   10.3  555.9 ^ u_solver._10955_/A1 (OA22x2_ASAP7_75t_R)",
+              f"   1.0   20.6   {or22_delay:.1f}  {time:.1f} ^ u_solver._10955_/Y (OA22x2_ASAP7_75t_R)",
+              f"         29.6    0.7 {time + 10:.1f} v u_solver.operand_b0[17]$_DFF_P_/D (SDFHx4_ASAP7_75t_SL)",
+              f"                     {time + 10:.1f}   data arrival time", "",
+              "               741.0  741.0   clock clk (rise edge)"]
+    if networks >= 2:
+        lines.append("               272.5 1013.5   clock network delay (propagated)")
+    lines += ["               -22.0  991.5   clock uncertainty"]
+    if slack is not None:
+        lines.append(f"                       {slack:.1f}   slack ({'MET' if slack >= 0 else 'VIOLATED'})")
+    if markers:
+        lines.append("timer: end of path")
+    return "\n".join(lines) + "\n"
+
+
+PATH_LOGS = {
+    "router.log": timing_path(75.7, -0.5),
+    "openroad.log": timing_path(),
+    "no_markers.log": timing_path(markers=False),
+    "no_slack.log": timing_path(slack=None),
+    "other_start.log": timing_path(first_pin="u_solver.rf_raddr1[11]$_SDFF_PP0_/CLK"),
+    "one_network.log": timing_path(networks=1),
+    "two_paths.log": timing_path() + timing_path(),
+}
+
+
+def path_cases(work):
+    folder = os.path.join(work, "paths")
+    write_inputs(folder, PATH_LOGS)
+
+    def compare(first, second):
+        return ["--names", "router", "OpenROAD", os.path.join(folder, first), os.path.join(folder, second)]
+
+    misses = 0
+    misses += case("paths: one arc differs", PATHS, compare("router.log", "openroad.log"), 0,
+                   r"^arc to u_solver\._10955_/Y \(OA22x2_ASAP7_75t_R, \^\): delay router 75\.7 ps, OpenROAD 61\.6 ps")
+    misses += case("paths: slack difference", PATHS, compare("router.log", "openroad.log"), 0,
+                   r"^slack: router -0\.5 ps, OpenROAD 14\.1 ps, difference -14\.6 ps")
+    misses += case("paths: same path twice", PATHS, compare("openroad.log", "openroad.log"), 0,
+                   r"^arcs differing by more than 1\.0 ps: 0")
+    misses += case("paths: no markers", PATHS, compare("no_markers.log", "openroad.log"), 1,
+                   r"no single path between")
+    misses += case("paths: two paths in one log", PATHS, compare("router.log", "two_paths.log"), 1,
+                   r"two_paths\.log: no single path between")
+    misses += case("paths: no slack line", PATHS, compare("router.log", "no_slack.log"), 1,
+                   r"no_slack\.log: .* slack missing")
+    misses += case("paths: one clock network delay", PATHS, compare("router.log", "one_network.log"), 1,
+                   r"one_network\.log: .* 1 clock network delays")
+    misses += case("paths: different pins", PATHS, compare("router.log", "other_start.log"), 1,
+                   r"the two paths pass different pins")
+    misses += case("paths: missing file", PATHS, compare("router.log", "missing.log"), 1,
+                   r"missing\.log")
+    return misses
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run the ECO2 comparison scripts on good and bad inputs.")
     parser.add_argument("--work", required=True)
@@ -324,7 +394,8 @@ def main():
         shutil.rmtree(arguments.work)
     os.makedirs(arguments.work)
 
-    misses = leakage_cases(arguments.work) + hold_cases(arguments.work) + frozen_cases(arguments.work)
+    misses = (leakage_cases(arguments.work) + hold_cases(arguments.work) + frozen_cases(arguments.work)
+              + path_cases(arguments.work))
 
     print(f"eco2-script-cases: {'PASS' if not misses else 'FAIL'}, {misses} cases differ")
     return 1 if misses else 0

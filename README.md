@@ -299,9 +299,14 @@ Open:
 - The equivalence check compares with `scan_en` and `test_mode` at 0 and `scan_out` removed, and with both
   clocks listed it does not judge glitches or crossings.
 - Release 1.1's sign-off modes still hold `scan_en` constant; only 1.2's configuration times it in capture.
-- The kit's extraction rules have one corner, so the SS, TT and FF SPEF files hold the same wires, and
-  the router's extraction reads setup about 6 ps apart from sign-off's on 1.1 and 1.2 (better at
-  sign-off) and up to 10 ps apart on 1.3's RVT paths (worse at sign-off).
+- The kit's extraction rules have one corner, so the SS, TT and FF SPEF files hold the same wires. 1.1's
+  and 1.2's views come from the router's extraction, which reads setup about 6 ps worse than sign-off's;
+  1.3's come from the ECO2 stage's OpenROAD extraction, whose view sessions read setup and hold within
+  0.1 ps of sign-off's worst figures.
+- Under the sign-off modes' case analysis the router's timer read one OA22x2 arc of 1.3 14.1 ps slower
+  than OpenROAD's timer on the same DEF, parasitics and constraints, and agreed without it
+  (`make eco2-timer-compare`, `runs/eco2.rst`); the flow and the views time with the flow constraints,
+  which leave `scan_en` and `test_mode` free.
 - `make signoff` now builds and signs off 1.1, 1.2 and 1.3 in turn, but it was not run from a clean
   checkout for 1.3 in this release: 1.1 and 1.2 take about 150 minutes and 1.3 about 80 more. 1.3's
   sign-off runs are on the working build (`eco2-b`), and CI rebuilt 1.3's DEF from a clean clone
@@ -310,9 +315,8 @@ Open:
   (57.1%) with no judged violation, against the 90% asked for; 270 windows were never run, 158 of them
   over the SRAMs (`runs/drc_eco2_not_run.txt`, `runs/eco2.rst`).
 - The stage's recovery reads an extraction made in OpenROAD, because the router's own extraction read
-  1.3's first candidate 7.7 ps more optimistic than sign-off on its RVT paths. 1.3's hand-off timing
-  views and SPEF are still written from the router's extraction, as 1.2's are, so they read 1.3's setup
-  up to about 10 ps better than sign-off does.
+  1.3's first candidate 7.7 ps more optimistic than sign-off on its RVT paths. 1.3's hand-off SPEF is
+  that extraction, and its timing views are written on it.
 - Hold at FF in the flow's session is +2.9 ps on 1.3 (1.2: +8.4 ps), because the hold buffers came off
   down to the removal margin; sign-off's figure is in the targets table.
 - The spare flops are new sinks of 86 clock leaves of `clk`, which `[frozen]` names under `except` for
