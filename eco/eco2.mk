@@ -226,12 +226,14 @@ ECO2_DRC_DRAWS ?=
 ECO2_DRC_SEED ?= 201
 ECO2_DRC_RUNNING ?= 2
 ECO2_DRC_SCREENS ?= 2
+# Further options of scripts/drc_draws.py, such as --adopt, --screen-first or --start-threshold
+ECO2_DRC_ARGS ?=
 .PHONY: eco2-drc-draws
 eco2-drc-draws: $(ECO2_DIR)/final.gds
 	$(PYTHON_EXE) scripts/drc_draws.py --config $(ECO2_SIGNOFF_CONFIG) --def $(ECO2_DIR)/final.def \
 	    --gds $(ECO2_DIR)/final.gds --target 567 $(if $(ECO2_DRC_DRAWS),--done $(ECO2_DRC_DRAWS)) \
 	    --out build/drc-eco2 --first-seed $(ECO2_DRC_SEED) --running $(ECO2_DRC_RUNNING) \
-	    --screens $(ECO2_DRC_SCREENS) --cores 8 --log build/drc-eco2/draws.csv
+	    --screens $(ECO2_DRC_SCREENS) --cores 8 --log build/drc-eco2/draws.csv $(ECO2_DRC_ARGS)
 
 # Sign-off runs of release 1.3
 

@@ -359,6 +359,15 @@ command on the routed design of the run named.
      -
      -
      -
+   * - ``views-eco2-b``, ``timer-eco2``
+     - working build of ``eco2-b`` at ``c59fed9``
+     - 1.3's timing views rewritten on the stage's OpenROAD extraction: their sessions read setup +13.1 ps at SS and hold +2.9 ps at FF, against -1.0 and +3.6 ps on the router's extraction; ``make eco2-timer-compare``: the router's timer read one OA22x2 arc 14.1 ps slower than OpenROAD's under the sign-off case analysis (``eco2.rst``)
+     - - / +13.1 (views, SS)
+     -
+     - +2.9 (views, FF)
+     -
+     -
+     -
    * - ``drc-eco2``
      - working build of ``eco2-b``
      - draws of the sign-off DRC check on 1.3's GDS: seeds 301 to 304 and ``signoff-16``'s draw ran 360 of the 630 windows (57.1%); 270 never run (``eco2.rst``, ``drc_eco2_not_run.txt``, ``drc_draws_eco2.csv``)
