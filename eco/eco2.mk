@@ -75,8 +75,8 @@ ECO2_VIEW_FILES := $(ECO2_VIEWS)/$(DESIGN).lef $(ECO2_VIEWS)/$(DESIGN).v \
     $(foreach mode,func shift,$(ECO2_VIEWS)/$(DESIGN)_$(mode).sdc) $(ECO2_VIEWS)/$(DESIGN)_capture.sdc
 
 # The parasitics are the stage's own extraction (eco/eco2/extract.tcl, OpenROAD with the platform's via
-# resistances), which read the same slack as sign-off's parasitics on 1.3 (runs/eco2.rst). The kit's rules
-# have one corner, so the three corners' SPEF files hold the same wires.
+# resistances, as sign-off extracts). The kit's rules have one corner, so the three corners' SPEF files hold
+# the same wires.
 $(ECO2_VIEWS)/$(DESIGN)_%.lib: $(ECO2_ODB) $(ECO2_SPEF) $(ECO2_MODEL_SDC) eco/eco2/views.tcl flow/views.tcl
 	@mkdir -p $(ECO2_VIEWS) $(ECO2_LAYOUT)/logs
 	@echo "views: $* corner of 1.3"
@@ -203,8 +203,8 @@ eco2-pictures: $(ECO2_SPARES)
 	convert $(ECO2_LAYOUT)/spares.png -resize 800x -colors 64 runs/$(ECO2)_spares.png
 
 # One setup path of 1.3 in the router's timer and in OpenROAD's, on the same DEF, parasitics and sign-off
-# constraints, compared arc by arc. ECO2_TIMER_PIN names the path's end; the default is the end where the
-# two timers were seen to differ most (runs/eco2.rst). ECO2_TIMER_SDC may name the flow constraints instead.
+# constraints, compared arc by arc. ECO2_TIMER_PIN names the path's end; the default end's path holds an OA22x2
+# arc that the two timers time apart under case analysis. ECO2_TIMER_SDC may name the flow constraints instead.
 ECO2_TIMER_PIN ?= u_solver.operand_b0[17]$$_DFF_P_/D
 ECO2_TIMER_MODE ?= func
 ECO2_TIMER_CORNER ?= SS
