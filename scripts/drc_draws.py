@@ -271,6 +271,17 @@ def main():
         except coverage.Unreadable as error:
             cells = set()
             print(f"  seed {seed}: {error}", flush=True)
+        if draw is None and len(cells) == args.windows:
+            # the draw may have ended since it was named; a finished pass joins the union as --done would
+            folder = os.path.join(args.out, f"signoff-drc-{seed}")
+            try:
+                status, judged, _, _ = coverage.read_report(folder)
+            except (coverage.Unreadable, OSError) as error:
+                status, judged = f"unreadable ({error})", None
+            if status == "pass" and judged == 0:
+                union |= counted(cells)
+                record(seed, "finished pass before it was adopted", len(cells))
+                continue
         if draw is None or len(cells) != args.windows:
             print(f"FAIL seed {seed}: no running draw with {args.windows} windows to adopt", file=sys.stderr)
             stop_all()
