@@ -350,9 +350,9 @@ command on the routed design of the run named.
      -
      - 0
      - cell area 18,825.8
-   * - ``ci-18``, ``ci-19``
+   * - ``ci-18`` to ``ci-20``
      - clean clones at ``379a435`` and ``bd41f9f``
-     - CI with ECO2's cases, stage, own checks and proofs: ``ci-18`` failed at ``eco2-hold-buffers``, which needed 1.2's unit report that CI does not write; ``ci-19`` passed every step in 23.3 minutes beside a sign-off run, with the DEFs of 1.1, 1.2 and 1.3 equal to the working build's
+     - CI with ECO2's cases, stage, own checks and proofs: ``ci-18`` failed at ``eco2-hold-buffers``, which needed 1.2's unit report that CI does not write; ``ci-19`` passed every step in 23.3 minutes beside a sign-off run, with the DEFs of 1.1, 1.2 and 1.3 equal to the working build's; ``ci-20`` (clean clone at ``08c81ac``) passed every step in 37.6 minutes beside five DRC draws, the DEFs again equal to the working build's
      -
      -
      -
@@ -368,9 +368,18 @@ command on the routed design of the run named.
      -
      -
      -
+   * - ``signoff-19``
+     - clean clone at ``12276e3``
+     - ``make signoff``: 1.1, 1.2 and 1.3 rebuilt byte for byte from the RTL, own checks on each, complete runs under the release bars (SIGNOFF PASS, 29, 30 and 30 checks passed, lock passed in each), 253.8 minutes (``eco2.rst``)
+     - - / +25.4, +25.4, +13.1 (sign-off)
+     -
+     - +8.3, +8.3, +2.8 (sign-off)
+     -
+     - 0
+     - cell area 18,884.6, 18,887.6 and 18,825.8
    * - ``drc-eco2``
      - working build of ``eco2-b``
-     - draws of the sign-off DRC check on 1.3's GDS: seeds 301 to 304 and ``signoff-16``'s draw ran 360 of the 630 windows (57.1%); 270 never run (``eco2.rst``, ``drc_eco2_not_run.txt``, ``drc_draws_eco2.csv``)
+     - draws of the sign-off DRC check on 1.3's GDS, screened by the windows they add: 40 draws and the sign-off runs' draw ran 572 of the 630 windows (90.8%, 171 of 211 over the SRAMs) with no judged violation; 58 never run (``eco2.rst``, ``drc_eco2_not_run.txt``, ``drc_draws_eco2.csv``)
      -
      -
      -
@@ -413,6 +422,7 @@ ci-14 ``401be74`` passed, every step, ECO1's steps added, alone               23
 ci-15 ``2cf92ad`` passed, every step, release 1.2 signed off, alone           21.3 min
 ci-16 ``4c7e76d`` passed, every step, new session, after ``signoff-13``       23.3 min
 ci-17 ``4479fc6`` passed, every step, DRC window scripts added, alone          19.4 min
+ci-20 ``08c81ac`` passed, every step, ECO2's steps, beside five DRC draws      37.6 min
 ===== =========== =========================================================== ========
 
 ``ci-4`` to ``ci-6`` ran beside a complete sign-off run (``signoff-4`` or
@@ -472,8 +482,9 @@ Records
 - ``eco2.rst``: ``eco2-t2`` to ``eco2-t14``, ``eco2-a`` and ``eco2-b``, the layout ECO2 on release 1.2:
   the trials of the stage and what each showed, the first candidate's sign-off, release 1.3's checks,
   leakage by corner and flavour, cells by class, the stage's run time and the picture of the spares
-  (``make eco2-pictures`` writes ``hsinchu_reg_eco2_spares.png``); ``drc-eco2``, the DRC draws on
-  1.3's GDS.
+  (``make eco2-pictures`` writes ``hsinchu_reg_eco2_spares.png``); ``views-eco2-b`` and ``timer-eco2``,
+  1.3's views on the stage's extraction and the two timers on one path; ``drc-eco2``, the DRC draws on
+  1.3's GDS; ``signoff-19``, the three releases from a clean checkout.
 - ``eco1_equiv.rst``: ``eco1-equiv-cases``, the proof of the ECO1 netlist against release 1.1 on edited
   copies of the 1.1 netlist, each with the result that it must give.
 - ``release_signoff.rst``: ``signoff-4`` and ``signoff-5``, the complete sign-off of ``route-10``

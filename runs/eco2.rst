@@ -239,31 +239,98 @@ DRC of 1.3
 
 ECO2 changes cells all over the die, so every one of the 630 sign-off DRC
 windows changes. Run ``drc-eco2`` drew on ``eco2-b``'s GDS (sha256
-beginning ``97192eac``): seeds 301 and 302 as plain draws
-(``signoff run signoff/hsinchu_reg_eco2.toml --only drc --seed N -j 3``),
-then seeds 303 to 309 through ``make eco2-drc-draws`` (the scheduler of
-``scripts/drc_draws.py``, its log ``drc_draws_eco2.csv``), beside the
-sign-off runs. Of those, 303 and 304 were kept and ran to their end, and
-305 and 306 were kept but ended with the scheduler when it was stopped at
-03:10 to free the machine for the last sign-off runs. With the draw of
-``signoff-16``, five draws ran:
+beginning ``97192eac``), each draw as
+``signoff run signoff/hsinchu_reg_eco2.toml --only drc --seed N -j 3``
+in a folder of its own. Seeds 301 and 302 ran as plain draws; the others
+came through ``make eco2-drc-draws``, the scheduler of
+``scripts/drc_draws.py``, which screens each seed once it has cut its
+windows and keeps it only if it adds windows (its decisions in
+``drc_draws_eco2.csv``, appended by every run of the scheduler).
+
+- In the first session seeds 303 to 311 were screened beside the sign-off
+  runs, 303 and 304 ran to their end, and the draws still running ended
+  with the scheduler at 03:10. With ``signoff-16``'s draw that made 360
+  windows (57.1%).
+- In the second session the scheduler ran from 04:29 to 09:35 beside
+  ``signoff-19``. A seed draws nearly the same windows on every GDS of
+  this die (``signoff-16``'s draw on 1.3 and ``signoff-12``'s on 1.2, both
+  of the default seed, share 125 of their 126 windows), so after seeds 305
+  to 316 it screened first the seeds that 1.1's draws had kept
+  (``drc_draws_1_1.rst``), latest first, and then seeds from 317. It was
+  started ten times: the first run and nine restarts to change how many
+  draws ran or were screened at once, or which seeds came first, each
+  taking over the running draws (``ECO2_DRC_ARGS`` with ``--adopt``,
+  ``--adopt-screens`` and ``--screen-first``). Twice a draw ended while the
+  scheduler was reading the finished ones, which stopped that start; the
+  script now counts such a draw as finished. Under the load of five draws
+  and ``signoff-19``, three screens (seeds 29 to 31) had not cut their
+  windows after ten minutes and were stopped. One screen (seed 32) was ended by the kernel's
+  out-of-memory killer during 1.3's sign-off in ``signoff-19``: every draw
+  ran with the highest OOM score, so that the sign-off run kept its
+  memory, and that screen counts for nothing.
+- The scheduler stopped starting draws once the finished and running
+  draws together held 568 windows. Seeds 338 and 339, which it had
+  screened with two new windows each, were started by hand with the same
+  command as a margin, and both ran to their end.
+
+40 draws ran to their end, with those of ``signoff-16`` and ``signoff-18``
+(one seed, the same windows), in the order they ended
+(``scripts/drc_coverage.py --map``):
 
 .. code-block:: text
 
-   folder                           files windows  new union union %  SRAM other status judged
-   build/drc-eco2/signoff-drc-301     126     126  126   126    20.0    14   112   pass      0
-   build/drc-eco2/signoff-drc-302     126     126   86   212    33.7    26   186   pass      0
-   build/drc-eco2/signoff-drc-303     126     126   68   280    44.4    35   245   pass      0
-   build/drc-eco2/signoff-drc-304     126     126   44   324    51.4    43   281   pass      0
-   build/signoff/full-eco2            126     126   36   360    57.1    53   307   pass      0
-   covered 360 of 630 windows (57.1%), SRAM 53 of 211 (25.1%), other 307 of 419 (73.3%)
+   folder                           files windows  new union union %  SRAM other status judged   stock (rules)
+   build/drc-eco2/signoff-drc-301     126     126  126   126    20.0    14   112   pass      0    82454 (14)
+   build/drc-eco2/signoff-drc-302     126     126   86   212    33.7    26   186   pass      0    81378 (14)
+   build/drc-eco2/signoff-drc-303     126     126   68   280    44.4    35   245   pass      0    81380 (15)
+   build/drc-eco2/signoff-drc-304     126     126   44   324    51.4    43   281   pass      0    81975 (14)
+   build/signoff/full-eco2            126     126   36   360    57.1    53   307   pass      0    80439 (14)
+   build/signoff/full-eco2-b          126     126    0   360    57.1    53   307   pass      0    80439 (14)
+   build/drc-eco2/signoff-drc-305     126     126   24   384    61.0    59   325   pass      0    83859 (15)
+   build/drc-eco2/signoff-drc-306     126     126   22   406    64.4    66   340   pass      0    81412 (15)
+   build/drc-eco2/signoff-drc-310     126     126   22   428    67.9    75   353   pass      0    81227 (17)
+   build/drc-eco2/signoff-drc-307     126     126   15   443    70.3    81   362   pass      0    81713 (15)
+   build/drc-eco2/signoff-drc-136     126     126   12   455    72.2    85   370   pass      0    82241 (15)
+   build/drc-eco2/signoff-drc-137     126     126   11   466    74.0    93   373   pass      0    82944 (15)
+   build/drc-eco2/signoff-drc-131     126     126    9   475    75.4    98   377   pass      0    76877 (15)
+   build/drc-eco2/signoff-drc-132     126     126    4   479    76.0   102   377   pass      0    82465 (16)
+   build/drc-eco2/signoff-drc-140     126     126    3   482    76.5   104   378   pass      0    83047 (16)
+   build/drc-eco2/signoff-drc-124     126     126    5   487    77.3   108   379   pass      0    81384 (15)
+   build/drc-eco2/signoff-drc-130     126     126    6   493    78.3   113   380   pass      0    82658 (14)
+   build/drc-eco2/signoff-drc-123     126     126    5   498    79.0   117   381   pass      0    84694 (17)
+   build/drc-eco2/signoff-drc-126     126     126    5   503    79.8   119   384   pass      0    84119 (16)
+   build/drc-eco2/signoff-drc-97      126     126    6   509    80.8   122   387   pass      0    83047 (15)
+   build/drc-eco2/signoff-drc-104     126     126    4   513    81.4   126   387   pass      0    82747 (16)
+   build/drc-eco2/signoff-drc-107     126     126    4   517    82.1   129   388   pass      0    84211 (15)
+   build/drc-eco2/signoff-drc-84      126     126    6   523    83.0   134   389   pass      0    80696 (14)
+   build/drc-eco2/signoff-drc-82      126     126    4   527    83.7   137   390   pass      0    80660 (15)
+   build/drc-eco2/signoff-drc-119     126     126    3   530    84.1   139   391   pass      0    82188 (16)
+   build/drc-eco2/signoff-drc-39      126     126    3   533    84.6   141   392   pass      0    82724 (16)
+   build/drc-eco2/signoff-drc-67      126     126    3   536    85.1   143   393   pass      0    81858 (17)
+   build/drc-eco2/signoff-drc-53      126     126    3   539    85.6   145   394   pass      0    82740 (16)
+   build/drc-eco2/signoff-drc-23      126     126    3   542    86.0   148   394   pass      0    78600 (16)
+   build/drc-eco2/signoff-drc-25      126     126    5   547    86.8   152   395   pass      0    81463 (15)
+   build/drc-eco2/signoff-drc-27      126     126    3   550    87.3   155   395   pass      0    80887 (14)
+   build/drc-eco2/signoff-drc-34      126     126    3   553    87.8   157   396   pass      0    84237 (16)
+   build/drc-eco2/signoff-drc-33      126     126    1   554    87.9   158   396   pass      0    81280 (14)
+   build/drc-eco2/signoff-drc-317     126     126    2   556    88.3   160   396   pass      0    81884 (14)
+   build/drc-eco2/signoff-drc-321     126     126    3   559    88.7   162   397   pass      0    81293 (13)
+   build/drc-eco2/signoff-drc-323     126     126    1   560    88.9   163   397   pass      0    83911 (15)
+   build/drc-eco2/signoff-drc-322     126     126    1   561    89.0   164   397   pass      0    83378 (17)
+   build/drc-eco2/signoff-drc-328     126     126    3   564    89.5   166   398   pass      0    80822 (17)
+   build/drc-eco2/signoff-drc-326     126     126    2   566    89.8   167   399   pass      0    83709 (14)
+   build/drc-eco2/signoff-drc-333     126     126    2   568    90.2   168   400   pass      0    81435 (14)
+   build/drc-eco2/signoff-drc-338     126     126    2   570    90.5   169   401   pass      0    80348 (14)
+   build/drc-eco2/signoff-drc-339     126     126    2   572    90.8   171   401   pass      0    82556 (15)
+   covered 572 of 630 windows (90.8%), SRAM 171 of 211 (81.0%), other 401 of 419 (95.7%)
 
-No draw found a judged violation. The 90% that the release asks for (567
-windows) was not reached: 270 windows were never run on 1.3's GDS, 158 of
-them over the SRAMs. ``runs/drc_eco2_not_run.txt`` lists them, written by
-``scripts/drc_coverage.py --missing``. Earlier draws on ``eco2-a``'s GDS,
-and four on ``eco2-b``'s that ended with a stopped scheduler, count for
-nothing.
+No draw found a judged violation. The union holds 572 of the 630 windows
+(90.8%): 171 of the 211 over the SRAMs and 401 of the other 419. The 58
+windows never run on 1.3's GDS, 40 of them over the SRAMs and most of the
+others in the empty lower right of the die, are listed in
+``runs/drc_eco2_not_run.txt``, written by ``scripts/drc_coverage.py
+--missing``. Draws on ``eco2-a``'s GDS, and draws on ``eco2-b``'s that
+were stopped or did not end, count for nothing.
 
 Sign-off
 --------
@@ -278,3 +345,58 @@ and ``signoff-18``, the complete run again, gave:
 
    SIGNOFF PASS hsinchu_reg_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+
+Three releases from a clean checkout
+------------------------------------
+
+``signoff-19`` is ``make signoff`` in a clean clone of main at
+``12276e3`` with an empty build folder and the locked files beside it:
+release 1.1 from the RTL, release 1.2 from 1.1's rebuilt database and
+release 1.3 from 1.2's, each with its GDS, views, the project's own checks
+and the complete command under the release bars. It ran from 04:28 to
+08:42 UTC beside the DRC draws below (``drc-eco2``, three to four draws at
+a time) and, for its first minutes, the views and timer sessions above, and
+took 253.8 minutes:
+
+=================================================== =========
+Part                                                Time
+=================================================== =========
+1.1: synthesis to GDS, views and own checks         7.0 min
+1.1: complete sign-off (``--release``)              65.7 min
+1.2: patches to ECO stage, views, own checks, proof 8.1 min
+1.2: complete sign-off (``--release``)              74.6 min
+1.3: ECO2 stage, views, own checks, proofs          12.3 min
+1.3: complete sign-off (``--release``)              86.0 min
+=================================================== =========
+
+The clone rebuilt all three releases byte for byte: the sha256 of
+``final.def``, ``final.gds`` and ``final.v`` of each equals the working
+build's (1.1: DEF ``e02b74ad9266b9af``, GDS ``ca8777201ca00dfc``; 1.2:
+``d47ce508324cec77``, ``294ab82f6f2e2429``; 1.3: ``4e78aa8151fcb2e9``,
+``97192eacbc50749b``). The own checks passed on each build before its
+command started: floorplan, chains and scan shift, four-state reset on the
+RTL and the netlist, pin table against the DEF and the LEF, Vt mix,
+register-file ports, M7 reservation; for 1.2 the proof against 1.1's
+netlist, and for 1.3 the spare check (1,118 spares, 0.95%, farthest cell
+22.80 um), the leakage (38.9% of 1.2's at TT, 43.2% at SS), the hold
+buffers (162 against 2,120) and the proof against 1.2's netlist
+(``equivalent``). The commands gave:
+
+.. code-block:: text
+
+   signoff 1.6d: hsinchu_reg (block, asap7)
+   PASS  lock         3 of 3 items passed, 0 s
+   SIGNOFF PASS hsinchu_reg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff 1.6d: hsinchu_reg_eco1 (block, asap7)
+   PASS  frozen       9 of 9 items passed, 680 s
+   SIGNOFF PASS hsinchu_reg_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff 1.6d: hsinchu_reg_eco2 (block, asap7)
+   PASS  frozen       9 of 9 items passed, 429 s
+   SIGNOFF PASS hsinchu_reg_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Their figures equal the recorded ones: setup +25.4 ps and hold +8.3 ps
+with 146.58 mW for 1.1 and 1.2, setup +13.1 ps and hold +2.8 ps with
+144.64 mW for 1.3, and no judged DRC violation in any draw. The clone's
+1.3 views are those of ``12276e3``, on the router's extraction; the views
+on the stage's extraction (``c59fed9``) were written in the working build
+(``views-eco2-b`` above) and change no file that the commands read.

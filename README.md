@@ -18,9 +18,9 @@ on 1.2's routed design that changes no function.
 | Release | Commit | Layout run | Sign-off | What changed |
 |---|---|---|---|---|
 | 1.0 | `8399e5b` | `route-10` | `signoff-5`, SIGNOFF PASS under `--release` | First release (`runs/release_signoff.rst`) |
-| 1.1 | `9aede56` | `run-r` | `signoff-10`, SIGNOFF PASS under `--release` (record run `signoff-9`); again in `signoff-13` | Same RTL, function, outline, floorplan and pin-out; fewer repair and hold cells, capture mode, clock trees inside the regions |
-| 1.2 | `e90936c` | `eco1-g`, ECO1 on `run-r` | `signoff-12`, SIGNOFF PASS under `--release` (record run `signoff-11`); `signoff-13` from a clean checkout | ECO1: `irq` also for a cancelled run, the run's saturation flag in coefficient bit 127; 41 cells added, 2 removed, no cell moved (`runs/eco1.rst`) |
-| 1.3 | `d87e252` | `eco2-b`, ECO2 on `eco1-g` | `signoff-18`, SIGNOFF PASS under `--release`, 30 checks passed (record runs `signoff-15` and `signoff-17`) | ECO2: 1,118 spare cells in 86 groups, threshold swaps (74,361 RVT, 2,426 SLVT), 1,986 cells downsized, 1,958 hold buffers removed; leakage 125.2 uW at TT (1.2: 321.7) and 1.13 mW at SS (2.61); no cell moved, no function changed (`runs/eco2.rst`) |
+| 1.1 | `9aede56` | `run-r` | `signoff-10`, SIGNOFF PASS under `--release` (record run `signoff-9`); again in `signoff-13` and `signoff-19` | Same RTL, function, outline, floorplan and pin-out; fewer repair and hold cells, capture mode, clock trees inside the regions |
+| 1.2 | `e90936c` | `eco1-g`, ECO1 on `run-r` | `signoff-12`, SIGNOFF PASS under `--release` (record run `signoff-11`); `signoff-13` and `signoff-19` from a clean checkout | ECO1: `irq` also for a cancelled run, the run's saturation flag in coefficient bit 127; 41 cells added, 2 removed, no cell moved (`runs/eco1.rst`) |
+| 1.3 | `d87e252`; views `c59fed9` | `eco2-b`, ECO2 on `eco1-g` | `signoff-18`, SIGNOFF PASS under `--release`, 30 checks passed (record runs `signoff-15` and `signoff-17`); `signoff-19` from a clean checkout | ECO2: 1,118 spare cells in 86 groups, threshold swaps (74,361 RVT, 2,426 SLVT), 1,986 cells downsized, 1,958 hold buffers removed; leakage 125.2 uW at TT (1.2: 321.7) and 1.13 mW at SS (2.61); no cell moved, no function changed; timing views on the stage's OpenROAD extraction from `c59fed9` (`runs/eco2.rst`) |
 
 Release 1.3 is release 1.2 with ECO2, a layout ECO on 1.2's routed database (`doc/eco2.rst`). It changes
 no RTL, testbench, model, flow script, constraint or ECO1 file, so 1.1 and 1.2 still build as before, and
@@ -36,7 +36,9 @@ Its record run, `signoff-15`, passed every check it ran and wrote 1.3's figures 
 complete run under the release bars on the same design, `signoff-16`, passed 29 checks (DRC, LVS with the
 RVT cells, `frozen` and `goals` among them) and failed only `record`: its `timed_endpoints` figure comes
 from the `constrained` check, which `signoff-15` had not run. `signoff-17` recorded that figure with
-`--record --only constrained`, and `signoff-18`, the complete run again under the release bars, gave SIGNOFF PASS with 30 checks passed. The
+`--record --only constrained`, and `signoff-18`, the complete run again under the release bars, gave SIGNOFF PASS with 30 checks passed.
+`make signoff` in a clean clone at `12276e3` (`signoff-19`) rebuilt 1.1, 1.2 and 1.3 byte for byte, passed the
+project's own checks on each build and gave SIGNOFF PASS for all three, in 253.8 minutes. The
 equivalence checker proved 1.3 equal to 1.2's routed netlist without the spares, with `scan_en` and
 `test_mode` free, and to the patched RTL.
 
@@ -151,6 +153,8 @@ Every other figure of the table above holds for 1.3 as for 1.2 unless a row here
 | Register file's nine ports reported again | setup at SS: reads +22.7 to +112.5 ps, writes +13.2 to +181.0 ps; hold at FF: reads +41.2 to +70.8 ps, writes +52.8 to +67.6 ps, on the extraction that reads as sign-off's | `make rf-report` on 1.3, `eco2-b` |
 | Cells moved 0; added, removed and nets rerouted within the plan's bounds (1,300, 2,130, 10,400) | 0 moved, 1,032 added by the check's count (the stage added 1,118 spares), 1,958 removed, 80,392 resized, 7,059 nets rerouted; pins, pin order, outline, placement, clock tree, M8, V8 and M9 with 0 changes | `signoff-15` |
 | SIGNOFF PASS under `--release` for `hsinchu_reg_eco2` | SIGNOFF PASS, 30 checks passed (`signoff-16` before it passed 29 and failed only `record`, on a figure that `signoff-17` then recorded) | `signoff-16` |
+| `hsinchu_reg` and `hsinchu_reg_eco1` still pass on their rebuilt databases; `make signoff` from a clean checkout rebuilds 1.1, 1.2 and 1.3 and signs off all three, with the own checks passing on each build | all three DEFs, GDS files and netlists byte for byte the working build's; own checks passed on each; SIGNOFF PASS for `hsinchu_reg` (29 passed), `hsinchu_reg_eco1` (30) and `hsinchu_reg_eco2` (30) under the release bars, with the recorded figures; 253.8 minutes | `signoff-19`, clean clone at `12276e3` |
+| DRC windows on 1.3's GDS: at least 90% of the 630 run, the rest listed | 572 of 630 (90.8%) in 40 draws and the sign-off runs' draw, with no judged violation; 171 of the 211 windows over the SRAMs; the 58 not run listed in `runs/drc_eco2_not_run.txt` | `drc-eco2` |
 | CI at or under 30 minutes with ECO2's stage, own checks and proofs | 23.3 minutes with every step passing, beside a sign-off run; ECO2's stage took 509 s of it, off the critical path, and the DEFs of 1.1, 1.2 and 1.3 equal the working build's | `ci-19` |
 
 The block is one level, so flat timing across a hierarchy does not apply to it.
@@ -244,7 +248,7 @@ check; standard-cell leakage at 38.9% of 1.2's at TT and 43.2% at SS by the same
 1,958 fewer hold buffers on register data inputs; 1.3 proved equal to 1.2 with `scan_en` and `test_mode`
 free and to the patched RTL; the own checks on 1.3 (floorplan, chains and scan shift, four-state reset on
 the RTL and on 1.3's netlist, pin table against DEF and LEF, Vt mix, register-file report, M7
-reservation, spares); SIGNOFF PASS under the release bars (`signoff-18`, 30 checks passed, DRC and LVS with the RVT cells, `frozen` and `goals` among them), with setup +13.1 ps, hold +2.8 ps at FF in every mode and power 144.64 mW (standard cells and spares 56.08 mW); CI with ECO2's steps in 23.3 minutes (`ci-19`).
+reservation, spares); SIGNOFF PASS under the release bars (`signoff-18`, 30 checks passed, DRC and LVS with the RVT cells, `frozen` and `goals` among them), with setup +13.1 ps, hold +2.8 ps at FF in every mode and power 144.64 mW (standard cells and spares 56.08 mW); CI with ECO2's steps in 23.3 minutes (`ci-19`; `ci-20` passed too, in 37.6 minutes beside five DRC draws); `make signoff` from a clean checkout, which rebuilt 1.1, 1.2 and 1.3 byte for byte and gave SIGNOFF PASS for all three with the own checks passing on each build (`signoff-19`); DRC on 572 of the 630 windows of 1.3's GDS (90.8%) with no judged violation (`drc-eco2`); 1.3's timing views on the stage's OpenROAD extraction, whose sessions read sign-off's setup and hold.
 
 Closed for 1.2 (`runs/eco1.rst`): the interrupt on a cancelled run and the saturation flag in coefficient
 bit 127, made as an ECO on 1.1's routed database with 1.1's RTL and scripts unchanged; 41 cells added, 2
@@ -307,13 +311,10 @@ Open:
   than OpenROAD's timer on the same DEF, parasitics and constraints, and agreed without it
   (`make eco2-timer-compare`, `runs/eco2.rst`); the flow and the views time with the flow constraints,
   which leave `scan_en` and `test_mode` free.
-- `make signoff` now builds and signs off 1.1, 1.2 and 1.3 in turn, but it was not run from a clean
-  checkout for 1.3 in this release: 1.1 and 1.2 take about 150 minutes and 1.3 about 80 more. 1.3's
-  sign-off runs are on the working build (`eco2-b`), and CI rebuilt 1.3's DEF from a clean clone
-  (`ci-19`, whose DEFs of all three releases equal the working build's byte for byte).
-- The DRC windows of 1.3: ECO2 changes every window, and five draws on 1.3's GDS ran 360 of the 630
-  (57.1%) with no judged violation, against the 90% asked for; 270 windows were never run, 158 of them
-  over the SRAMs (`runs/drc_eco2_not_run.txt`, `runs/eco2.rst`).
+- `make signoff` takes about four hours for the three releases (253.8 minutes in `signoff-19`, beside
+  DRC draws), so CI does not run it.
+- The DRC windows of 1.3: 58 of the 630 never ran on 1.3's GDS, 40 of them over the SRAMs
+  (`runs/drc_eco2_not_run.txt`); the sign-off command draws a fifth of the windows per run.
 - The stage's recovery reads an extraction made in OpenROAD, because the router's own extraction read
   1.3's first candidate 7.7 ps more optimistic than sign-off on its RVT paths. 1.3's hand-off SPEF is
   that extraction, and its timing views are written on it.
