@@ -401,7 +401,7 @@ The feeder drives both input streams and must:
 
 To reach nine iterations in a subframe the feeder must deliver a row of
 each frame (128 beats for 640 pixels) within ``row_cycles`` of the core
-clock (322 cycles at two lanes, from the reference model's cycle table).
+clock (324 cycles at two lanes, specification, Run sequence).
 The block paces the moving stream itself with ``mov_ready``, so a feeder
 that is faster does no harm.
 
@@ -463,6 +463,10 @@ What the top must provide
 * ``clk`` at 1.35 GHz and ``hclk`` at 400 MHz from unrelated sources in
   functional mode, and one 100 MHz test clock on both pins in shift and
   capture mode, each balanced to the block's mean latency.
+* ``hreadyout`` is low while ``hresetn`` is low, unlike the AHB5 reset
+  rule, so that no data phase ends while the fabric side is in reset.
+  Reset the interconnect with the block, or keep this block's
+  ``hreadyout`` out of the ``hready`` multiplexer while ``hresetn`` is low.
 * Input drivers no weaker than ``BUFx4_ASAP7_75t_L``, and loads on the
   outputs no larger than 5 fF (10 fF on ``coef_*``), within the budgets
   above.

@@ -213,7 +213,9 @@ Address Register        Access Reset         Fields
 0x054   ``POSE5``       RO     0             Result ph
 0x058   ``RESULT``      RO     0             [3:0] iterations run,
                                              [11:8] updates skipped,
-                                             [19:16] updates clamped,
+                                             [19:16] updates with at least
+                                             one entry clamped (a skipped
+                                             update is not counted),
                                              [20] sum saturation seen,
                                              [28:24] normalization shift of
                                              the last pass
@@ -234,7 +236,8 @@ Field rules
 ``WIDTH`` must be a multiple of 10 from 10 to 640, and ``HEIGHT`` from 2 to
 480. Other values give undefined results. ``ITERATIONS`` of 0 acts as 1.
 ``K`` of 0 acts as 1, and any value above 16 acts as 16. ``T0`` to ``T2``
-are compared with the absolute residual and should not decrease.
+are compared with the absolute residual and must not decrease. Other
+values give undefined weights.
 
 The pose registers use these formats, all signed 32 bits:
 
@@ -258,7 +261,9 @@ next pass enters them. It is 0 after a run of one iteration and saturates at 65,
 ``ROW_SPAN`` counts from the cycle in which the first pixel group of row 0
 enters the lanes to the cycle in which the first group of row ``HEIGHT`` - 1
 does, in the last pass. The mean cycles per row are
-``ROW_SPAN / (HEIGHT - 1)``. Both counts are only meaningful when the
+``ROW_SPAN / (HEIGHT - 1)``. In a run's first pass the rows arrive only
+after the ``START``, so there ``ROW_SPAN`` can exceed the row rate by a few
+cycles. Both counts are only meaningful when the
 streams did not stall, because a late row delays the lanes.
 
 Status bits
@@ -296,9 +301,9 @@ arrive.
 The streams accept beats only while a run is in progress and only the
 beats of its own frames. Between runs, and before the first ``START``
 after a core reset, ``ref_ready`` and ``mov_ready`` are low. The moving
-stream can run up to ``K`` rows ahead of the reference row that the band is
-reading for (``mov_ready`` falls when it is further ahead), and the
-reference stream up to seven rows, plus a few beats held in the input
+stream can run up to exactly ``K`` rows ahead of the reference row that the
+band is reading for (``mov_ready`` falls when it is further ahead), and the
+reference stream up to seven rows plus a few beats held in the input
 unit's buffers.
 
 The coefficient sweep runs in parallel with the result handshake, so
@@ -346,7 +351,9 @@ Core reset during a stream transfer             No beat is accepted while ``rst_
 Core reset during a coefficient transfer        ``coef_valid`` falls with ``rst_n``. Beats not yet taken are
                                                 lost.
 Fabric reset during an AHB transfer             The transfer is abandoned. ``hreadyout`` and ``irq`` are low
-                                                while ``hresetn`` is low.
+                                                while ``hresetn`` is low. A manager that is not reset with the
+                                                block sees that data phase end after the release, with OKAY,
+                                                no effect and read data that is not valid.
 =============================================== =============================================================
 
 Resets
@@ -384,7 +391,9 @@ These cases follow from the handshakes and are part of the interface:
 * A ``START`` written while the fabric side sees the core in reset, or in
   the two or three ``hclk`` cycles after ``rst_n`` rises, is accepted
   (``BUSY`` rises), held, and passed to the core once it is seen out of
-  reset. It is not cancelled.
+  reset. It is not cancelled. If ``rst_n`` falls again before the fabric
+  side has seen the core leave reset, a held ``START`` is either still held
+  and run, or cancelled with ``START_CANCELLED``, never both.
 * A result whose acknowledge had not reached the core when ``hresetn``
   fell is sent again after the fabric reset. That window is four or five
   ``clk`` edges after the fabric side took the result. ``DONE`` can
@@ -394,6 +403,8 @@ These cases follow from the handshakes and are part of the interface:
   earlier run is accepted and waits in the core until the earlier run's
   result has been taken. That result sets ``DONE`` and updates the result
   registers but leaves ``BUSY`` set, and the new run's result clears it.
+  Until the core takes it, a fabric reset drops it without a flag, and a
+  core reset cancels it with ``START_CANCELLED``.
 
 The first AHB transfer after ``hresetn`` is released may be presented
 while the fabric side is still leaving reset. Its address phase is kept,

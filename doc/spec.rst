@@ -233,7 +233,9 @@ the right-hand side treated as a seventh row (``L_6j = y_j``,
 3. The pivot ``D_j = A_jj - sum_k L_jk * E_jk``, written to the diagonal,
    tested against ``A_jj`` and sent to the reciprocal unit.
 4. ``E_ij = A_ij - sum_k L_ik * E_jk`` for i from j + 1 to 5, and
-   ``z_j = -b_j - sum_k y_k * E_jk``.
+   ``z_j = -b_j - sum_k y_k * E_jk``. ``E_j+1,j`` goes to a scratch word,
+   where column j + 1 reads it after its step 1 has overwritten the file's
+   copy with ``L_j+1,j``.
 
 After column 5, ``y_5 = z_5 * r_5``, and back substitution gives
 ``d_i = y_i - sum_k L_ki * d_k`` over k > i, for i from 4 down to 0, in
@@ -296,8 +298,8 @@ The Jacobian unit is a pixel for rx, ry, sx and sy, which are Q15.16.
 For rz it is 2^-7 radian, so 16 fractional bits of it are 23 of a radian.
 For ph it is 64 residual units, because J5 is 64, so 16 fractional bits of
 it are 10 of a residual unit. Each ``d_k`` is clamped to
-``+-CLAMP_ROLL`` for rz and ``+-CLAMP_SHIFT`` for the others, and a clamp
-counts in ``RESULT``. The clamped update is added to the pose register,
+``+-CLAMP_ROLL`` for rz and ``+-CLAMP_SHIFT`` for the others, and an
+update with a clamp counts once in ``RESULT``. The clamped update is added to the pose register,
 saturating at 32 bits. The clamp keeps one bad solve from throwing every
 footprint out of the frame.
 
@@ -415,8 +417,10 @@ calculator. A job runs an 11-step restoring division for ``t(y)`` and then
 five products on a two-stage 32 x 13 multiplier, 20 cycles in all, or 9
 when the division is skipped (the first row of every pass after the first
 reuses ``t(0)``). The unit requests row y + 1 when row y is loaded into
-the pixel stepper, so a row change costs no cycle for rows of more than
-about 22 groups. Narrower rows get bubbles at row changes. Each lane keeps
+the pixel stepper, so a row change costs no cycle for rows of 30 groups or
+more. Narrower rows get bubbles at row changes. While an earlier run's
+sweep forms beats, a pass's row job can wait up to 19 cycles for the row
+calculator, so rows of under 60 groups then get bubbles at row changes. Each lane keeps
 its coordinate with 18 fractional bits and adds ``LANES`` steps a group,
 which gives exactly ``u0 + x * du`` and ``v0 + x * dv``. The issued
 coordinates are saturated to 17 bits (Q11.6), which moves only points far
@@ -451,7 +455,7 @@ pixel adds nothing and is not counted as outside.
 
 The coefficient output holds four beats in clock-gated registers and a
 fifth in its output register. The sweep computes one beat per row through
-the row calculator, 20 cycles a beat, and a pass's jobs win over the sweep
+the row calculator, a beat every 22 cycles, and a pass's jobs win over the sweep
 when both ask for the calculator.
 
 Run sequence
@@ -550,12 +554,11 @@ The shadow (319 bits) and the result holding registers with their tag
 (291 bits) cross as held data with no synchronizer. The shadow changes
 only in the edge that flips the start toggle, and the core captures it no
 earlier than four ``clk`` edges later, at least three full periods
-(2.22 ns). The constraints therefore bound the path from the shadow to the
-core's configuration registers to 2.0 ns, datapath only. The holding
-registers change one ``clk`` cycle before the result toggle flips, and the
-fabric side copies them at least three ``hclk`` periods later, so that
-path is bounded to 7.5 ns. Every toggle and level indication is bounded to
-one period of the receiving clock into its first stage.
+(2.22 ns). The holding registers change one ``clk`` cycle before the
+result toggle flips, and the fabric side copies them at least three
+``hclk`` periods later. The constraints bound every path between the two
+clocks, in both directions and with these among them, to 741 ps, datapath
+only, and cut their hold checks.
 
 The toggles take two stages more than the reset indications, because a
 reset changes a toggle. When a core reset clears the result toggle, the
@@ -660,7 +663,9 @@ Mode         ``scan_en``   ``test_mode`` Clocks
 
 Capture is the cycle of a scan test between two shifts. Its paths run
 through the reset bypass and the clock gates as in functional operation,
-and its port budgets are those of shift.
+and its port budgets are those of shift. With ``test_mode`` high and
+``scan_en`` low, the block works as in ``func``, with one clock on both
+ports and the reset synchronizers bypassed.
 
 The design has eight scan chains, chain 0 in the ``hclk`` domain and chains
 1 to 7 in the ``clk`` domain. Every flop is scanned except the reset
