@@ -16,6 +16,9 @@ if {$mode ni {func shift capture}} {
 if {![info exists test_ports_free]} {
     set test_ports_free 0
 }
+if {![info exists test_crossings_cut]} {
+    set test_crossings_cut 0
+}
 
 # Core clock
 # Times are in ps and loads in fF, the units of the ASAP7 libraries.
@@ -65,8 +68,29 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 set_load 10 [get_ports coef_*]
 
-# Budgets count from the mean clock arrival at the registers
+# Read the helpers for clock arrivals
 source /opt/signoff/sdc.tcl
+
+# Balance the test clock on both ports
+# In shift and capture one 100 MHz test clock drives clk and hclk, and the top delays each pin so that both trees
+# reach their registers at the same mean time, within test_clock_tolerance. hclk therefore gets the difference of
+# the two mean latencies as source latency, and the tolerance is uncertainty between the two clocks. A session
+# with several corners names the one to balance at in test_balance_corner.
+set test_clock_tolerance 10
+if {$mode ne "func" && !$test_crossings_cut} {
+    if {![info exists test_balance_corner]} {
+        set test_balance_corner ""
+    }
+    set_clock_latency -source 0 [get_clocks hclk]
+    set test_balance [expr {[mean_clock_arrival clk $test_balance_corner] - [mean_clock_arrival hclk $test_balance_corner]}]
+    set_clock_latency -source $test_balance [get_clocks hclk]
+    set_clock_uncertainty -setup [expr {22 + $test_clock_tolerance}] -from [get_clocks clk] -to [get_clocks hclk]
+    set_clock_uncertainty -setup [expr {22 + $test_clock_tolerance}] -from [get_clocks hclk] -to [get_clocks clk]
+    set_clock_uncertainty -hold [expr {8 + $test_clock_tolerance}] -from [get_clocks clk] -to [get_clocks hclk]
+    set_clock_uncertainty -hold [expr {8 + $test_clock_tolerance}] -from [get_clocks hclk] -to [get_clocks clk]
+}
+
+# Budgets count from the mean clock arrival at the registers
 set clk_outside [at_mean_arrival clk]
 set hclk_outside [at_mean_arrival hclk]
 
@@ -124,16 +148,20 @@ set_input_delay {*}$clk_outside -max $clk_test_budget $test_controls
 set_input_delay {*}$clk_outside -min 0 $test_controls
 
 # Crossings between clk and hclk
-# The two clocks come from unrelated sources. Every signal that passes between them goes through a reg_sync
-# synchronizer or is a word held still by a toggle handshake, so only a bound on the wire and logic delay is
-# kept: one core period, so that each bit settles within one cycle of either clock. Hold between them is
-# meaningless and is cut.
-set crossing_bound 741
-set_clock_groups -name unrelated_sources -asynchronous -allow_paths -group [get_clocks clk] -group [get_clocks hclk]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# In func the two clocks come from unrelated sources. Every signal that passes between them goes through a
+# reg_sync synchronizer or is a word held still by a toggle handshake, so only a bound on the wire and logic delay
+# is kept: one core period, so that each bit settles within one cycle of either clock. Hold between them is
+# meaningless there and is cut. In shift and capture the test clock above drives both domains, so the crossings
+# are timed like any other path, with hold. test_crossings_cut keeps the cut in the test modes as well, as
+# releases 1.1 to 1.3 were laid out; only their layout stages set it, to rebuild those databases unchanged.
+if {$mode eq "func" || $test_crossings_cut} {
+    set crossing_bound 741
+    set_clock_groups -name unrelated_sources -asynchronous -allow_paths -group [get_clocks clk] -group [get_clocks hclk]
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+    set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+}
 
 # Resets
 # rst_n and hresetn are asserted asynchronously and released through two-stage synchronizers in their own

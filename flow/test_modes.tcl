@@ -3,6 +3,12 @@
 set test_modes_sdc [file normalize [file join [file dirname [info script]] .. constraints hsinchu_reg.sdc]]
 set test_modes_flow_sdc $::env(DESIGN_SDC)
 
+# Keep hold between clk and hclk cut in the test modes
+# Releases 1.1 to 1.3 were laid out so, and their stages keep the cut to rebuild those databases unchanged. A
+# stage that times the test clock across both domains sets test_modes_cut_crossings to 0 after it sources
+# this file.
+set test_modes_cut_crossings 1
+
 # Pins that take the scan enable's case analysis
 # The scan flops' SE pins hold the mode's value, and the clock gates' SE pins stay free. OpenSTA passes no
 # rising edge through an ICG whose SE is held at 1, so with the value on the port every register behind a gate
@@ -74,10 +80,20 @@ proc report_mode {mode} {
 proc read_test_mode {mode} {
   set ::SIGNOFF_MODE $mode
   set ::test_ports_free 0
+  set ::test_crossings_cut $::test_modes_cut_crossings
   read_sdc $::test_modes_sdc
   set_propagated_clock [all_clocks]
   unset_path_exceptions -setup -from [get_ports test_mode]
   unset_path_exceptions -from [get_ports scan_en] -to [get_clocks hclk]
+
+  # Take out the flow's group and bounds between the clocks, which a new clock of the same name keeps
+  if {!$::test_modes_cut_crossings} {
+    unset_clock_groups -asynchronous -name unrelated_sources
+    foreach {from to} {clk hclk hclk clk} {
+      unset_path_exceptions -setup -from [get_clocks $from] -to [get_clocks $to]
+      unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+    }
+  }
 
   # Count what the sign-off file leaves unclocked here
   lassign [count_untimed] unclocked untimed
@@ -107,6 +123,9 @@ proc read_flow_mode {} {
   unset_case_analysis $::test_modes_scan_pins
   unset_case_analysis [get_ports test_mode]
   unset_path_exceptions -setup -from [get_ports scan_en]
+  if {!$::test_modes_cut_crossings} {
+    set_clock_latency -source 0 [get_clocks hclk]
+  }
   read_sdc $::test_modes_flow_sdc
   set_propagated_clock [all_clocks]
 }
