@@ -44,6 +44,7 @@ include $(wildcard tools/pnr.mk flow/layout.mk)
 include flow/checks.mk
 include eco/eco1.mk
 include eco/eco2_own.mk eco/eco2_checks.mk eco/eco2_equiv.mk eco/eco2.mk
+include eco/eco3.mk
 
 # Synthesis
 # The stamp changes only when the RTL, the script, the constraints, LANES or the tool's version do.
@@ -116,16 +117,14 @@ signoff-routing: $(BUILD_DIR)/final.def
 	@echo "signoff: routing of the routed design"
 	signoff run $(SIGNOFF_CONFIG) --only routing -j $(SIGNOFF_JOBS) --out build/signoff/routing
 
-# Complete sign-off from the RTL: layout to GDS with the ECO stage, hand-off views, the own checks and the
-# sign-off command under the release bars, which hold the main figures to runs/signoff.csv. Release 1.1 runs
-# first, then release 1.2 (ECO1) on its routed database, then release 1.3 (ECO2) on 1.2's.
-# Failures here are the next work; signoff/pending lists what is known to miss.
+# Complete sign-off from the RTL of release 1.4: the layout of 1.1 to GDS with its ECO stage, ECO1, ECO2 and
+# ECO3 on it in turn, 1.4's hand-off views, its own checks and the sign-off command under the release bars,
+# which hold the main figures to runs/signoff.csv. Failures here are the next work; signoff/pending lists
+# what is known to miss. signoff-release-1.1, signoff-eco1 and signoff-eco2 remain for the earlier releases.
 SIGNOFF_FULL_JOBS ?= 4
 
 signoff:
-	$(MAKE) --no-print-directory signoff-release-1.1
-	$(MAKE) --no-print-directory signoff-eco1
-	$(MAKE) --no-print-directory signoff-eco2
+	$(MAKE) --no-print-directory signoff-eco3
 
 signoff-release-1.1: eco gds views own-checks
 	@echo "signoff: every check on the routed design, with the release bars"
@@ -145,24 +144,22 @@ signoff-record: eco gds views own-checks
 # path marked. The thread counts below keep the steps that can run together within 15 cores.
 CI_TIMES := build/ci/steps.tsv
 CI_OWN_CHECKS := check-floorplan check-pins vt-mix rf-report m7-reserve scan-shift reset-x
-CI_ECO1_STEPS := eco1-sources eco1-model eco1-bench eco1-flag signoff-function-eco1 eco1-synth functional-eco \
-    eco1-equiv eco1-equiv-release eco1-scan-shift
-CI_ECO2_STEPS := eco2-vt-lefs vt-lef-cases leakage-cases spare-cases scan-spare-cases eco2-equiv-cases eco2 \
-    eco2-check-floorplan check-spares eco2-scan-shift eco2-leakage eco2-hold-buffers eco2-vt-mix eco2-reset-x \
-    eco2-equiv eco2-equiv-release eco2-frozen-list eco2-script-cases
+# Of the earlier ECOs, CI builds only what release 1.4's layout stands on: ECO1's sources, synthesis and
+# stage, and ECO2's stage. Their own checks, proofs and cases stay in the tree and ran in CI at 7b5684f.
+CI_ECO1_STEPS := eco1-sources eco1-synth functional-eco
+CI_ECO2_STEPS := eco2
+CI_ECO3_STEPS := eco3-sources eco3-model eco3-unit eco3-bench eco3-flag signoff-function-eco3 eco3-synth eco3 \
+    signoff-slack-eco3 signoff-routing-eco3 eco3-equiv eco3-check-floorplan spare-cases scan-spare-cases \
+    eco3-scan-shift eco3-vt-mix eco3-reset-x
 CI_STEPS := model unit bench signoff-function synth floorplan pdn place cts route eco signoff-early \
-    signoff-slack signoff-routing equiv $(CI_OWN_CHECKS) $(CI_ECO1_STEPS) $(CI_ECO2_STEPS)
+    equiv $(CI_OWN_CHECKS) $(CI_ECO1_STEPS) $(CI_ECO2_STEPS) $(CI_ECO3_STEPS)
 
 # Targets and settings of the steps whose make call differs from the step's name
 CI_TARGET_floorplan := $(LAYOUT_DIR)/1_floorplan.odb
 CI_TARGET_pdn := floorplan
 CI_SETTINGS_signoff-function := SIGNOFF_JOBS=5
 CI_SETTINGS_signoff-early := SIGNOFF_JOBS=2
-CI_SETTINGS_signoff-slack := SIGNOFF_JOBS=4
-CI_SETTINGS_signoff-routing := SIGNOFF_JOBS=4
 CI_SETTINGS_equiv := EQUIV_NETLIST=$(LAYOUT_NETLIST) EQUIV_THREADS=4
-CI_SETTINGS_signoff-function-eco1 := SIGNOFF_JOBS=5
-CI_SETTINGS_eco1-equiv := EQUIV_THREADS=4
 
 ci:
 	@rm -f $(CI_TIMES)
@@ -188,11 +185,9 @@ ci-step-eco: ci-step-route
 # Early sign-off on the placed design, beside the clock tree and routing
 ci-step-signoff-early: ci-step-place
 
-# Sign-off's layout checks on the routed design, in two halves side by side from the ECO stage on
+# Equivalence and own checks of 1.1's routed design
 # The equivalence check and the own checks wait for the function checks to free their cores, and the own
 # checks run one at a time, since the scan and reset simulations share the cell models they make.
-ci-step-signoff-slack: ci-step-eco
-ci-step-signoff-routing: ci-step-eco
 ci-step-equiv: ci-step-eco ci-step-signoff-function
 ci-step-check-floorplan: ci-step-equiv
 ci-step-check-pins: ci-step-check-floorplan
@@ -202,39 +197,39 @@ ci-step-m7-reserve: ci-step-rf-report
 ci-step-scan-shift: ci-step-m7-reserve
 ci-step-reset-x: ci-step-scan-shift
 
-# ECO1: its function checks follow 1.1's, its synthesis follows 1.1's, and its layout stage waits for
-# 1.1's ECO stage. Every ECO step starts from one copy of the patched sources.
+# ECO1 and ECO2: ECO1's synthesis follows 1.1's, and each layout stage waits for the one before
 ci-step-eco1-sources: ci-step-model
-ci-step-eco1-model: ci-step-signoff-function ci-step-eco1-sources
-ci-step-eco1-bench: ci-step-eco1-model
-ci-step-eco1-flag: ci-step-eco1-bench
-ci-step-signoff-function-eco1: ci-step-eco1-flag
 ci-step-eco1-synth: ci-step-synth ci-step-eco1-sources
 ci-step-functional-eco: ci-step-eco ci-step-eco1-synth
-ci-step-eco1-equiv: ci-step-functional-eco ci-step-equiv
-ci-step-eco1-equiv-release: ci-step-eco1-equiv
-ci-step-eco1-scan-shift: ci-step-functional-eco ci-step-reset-x
-
-# ECO2: the case checks run beside the first stages, its layout stage waits for ECO1's, and its own checks
-# and proofs follow it one at a time, after the ECO1 checks that share their cell models
-ci-step-vt-lef-cases: ci-step-eco2-vt-lefs
-ci-step-leakage-cases: ci-step-vt-lef-cases
-ci-step-spare-cases: ci-step-leakage-cases
-ci-step-scan-spare-cases: ci-step-functional-eco ci-step-spare-cases
-ci-step-eco2-script-cases: ci-step-spare-cases
-ci-step-eco2-equiv-cases: ci-step-eco1-equiv-release ci-step-scan-spare-cases
 ci-step-eco2: ci-step-functional-eco
-ci-step-eco2-check-floorplan: ci-step-eco2
-ci-step-check-spares: ci-step-eco2-check-floorplan
-ci-step-eco2-scan-shift: ci-step-check-spares ci-step-eco1-scan-shift
-ci-step-eco2-leakage: ci-step-eco2-scan-shift
-ci-step-eco2-hold-buffers: ci-step-eco2-leakage
-ci-step-eco2-vt-mix: ci-step-eco2-hold-buffers
-ci-step-eco2-reset-x: ci-step-eco2-vt-mix
-ci-step-eco2-equiv: ci-step-eco2 ci-step-eco2-equiv-cases
-ci-step-eco2-equiv-release: ci-step-eco2-equiv
-ci-step-eco2-frozen-list: ci-step-eco2
-CI_SETTINGS_eco2-equiv := EQUIV_THREADS=4
+
+# ECO3: its model, unit benches, testbench and flag bench follow 1.1's function checks, its synthesis
+# follows ECO1's, and its layout stage waits for ECO2's. Sign-off's layout checks run on 1.4, the release, in
+# two halves side by side, and its own checks and proofs follow one at a time, since the scan and reset
+# simulations share the cell models that they make.
+ci-step-eco3-sources: ci-step-eco1-sources
+ci-step-eco3-model: ci-step-eco3-sources
+ci-step-eco3-unit: ci-step-unit ci-step-eco3-model
+ci-step-eco3-bench: ci-step-bench ci-step-eco3-unit
+ci-step-eco3-flag: ci-step-eco3-bench
+ci-step-signoff-function-eco3: ci-step-signoff-function ci-step-eco3-flag
+ci-step-eco3-synth: ci-step-eco1-synth ci-step-eco3-sources
+ci-step-eco3: ci-step-eco2 ci-step-eco3-synth
+ci-step-signoff-slack-eco3: ci-step-eco3
+ci-step-signoff-routing-eco3: ci-step-eco3
+ci-step-eco3-equiv: ci-step-eco3 ci-step-equiv
+ci-step-eco3-check-floorplan: ci-step-eco3 ci-step-reset-x
+ci-step-spare-cases: ci-step-eco3-check-floorplan
+ci-step-scan-spare-cases: ci-step-spare-cases
+ci-step-eco3-scan-shift: ci-step-scan-spare-cases
+ci-step-eco3-vt-mix: ci-step-eco3-scan-shift
+ci-step-eco3-reset-x: ci-step-eco3-vt-mix
+CI_TARGET_eco3-flag := eco1-flag
+CI_SETTINGS_eco3-flag := ECO1_BENCH_RTL=$(ECO3_SRC)/rtl ECO1_FLAG_DIR=$(ECO3_DIR)/flag
+CI_SETTINGS_signoff-function-eco3 := SIGNOFF_JOBS=5
+CI_SETTINGS_signoff-slack-eco3 := SIGNOFF_JOBS=4
+CI_SETTINGS_signoff-routing-eco3 := SIGNOFF_JOBS=4
+CI_SETTINGS_eco3-equiv := EQUIV_THREADS=4
 
 # Run one step as a make call of its own
 ci-step-%:
