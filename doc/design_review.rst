@@ -7,7 +7,7 @@ to S6). The repository at RTL freeze was read once more for closure
 (findings C1 to C6), and the reset change that followed from C2 changes
 the architecture, so its row gives the case that was worked through it.
 The clean rebuild of release 1.0 was read for area and power (findings P1
-to P7, and P8 from the first 1.1 candidate's sign-off), which release 1.1 closes on the same function and outline. The plan of ECO1 (release 1.2) and its interface text were reviewed before its patch was written (findings E1 to E4), and the plan of ECO2 (release 1.3) before its layout stage was written (findings X1 to X5). Each finding was shown with a failing case. This table keeps the
+to P7, and P8 from the first 1.1 candidate's sign-off), which release 1.1 closes on the same function and outline. The plan of ECO1 (release 1.2) and its interface text were reviewed before its patch was written (findings E1 to E4), and the plan of ECO2 (release 1.3) before its layout stage was written (findings X1 to X5). Three faults found in release 1.3 after its sign-off (findings F1 to F3) are mended by ECO3 (release 1.4). Each finding was shown with a failing case. This table keeps the
 case, its severity, the fix now in the specification, and the test or run
 that covers it. Testbench runs are named as ``+test=NAME`` of the
 top-level testbench, and layout runs by the names in the run table
@@ -185,8 +185,10 @@ top-level testbench, and layout runs by the names in the run table
        before its gy is written.
      - Serious
      - Row 0 is released only after row 1 has arrived and row 0's gy is
-       written.
-     - Unit test ``tb_frontend`` (pause after row 0), ``stalls``
+       written. At three lanes (from release 1.4) a group waits only for the
+       gy of the words that it reads and of the word after its start word.
+     - Unit test ``tb_frontend`` (pause after row 0, and ``three_wide
+       pause`` at three lanes), ``stalls``
    * - S4
      - The first AHB transfer after ``hresetn`` rises is sampled while the
        synchronized reset is still low, so it is lost.
@@ -479,3 +481,51 @@ top-level testbench, and layout runs by the names in the run table
      - ``make eco2-equiv-release`` and ``eco2-equiv-cases`` (a moved scan
        input fails the proof with the inputs free and passes with them
        held)
+   * - F1
+     - With ``clk`` at 740 ps and ``hclk`` at 2,590 ps, a fabric reset
+       that falls 3, 4 or 5 ``clk`` edges after the fabric side took a
+       result loses it: ``DONE`` never rises again, ``POSE0`` to
+       ``RESULT`` read 0 and no flag is set. The acknowledge had retired
+       the result in the core before the reset's indication arrived.
+     - Serious
+     - The core keeps the result pending for two ``clk`` edges after the
+       acknowledge matches, as long as the reset's indication takes, and a
+       fabric reset seen in that time sends it again. The start handshake
+       retires nothing on its acknowledge and keeps its logic.
+     - ``+test=reset_resend`` of release 1.4's testbench (``make
+       eco3-bench``) and the control unit bench's sweep of ``hresetn`` over
+       the seven ``clk`` edges from the take (``make eco3-unit``); both fail
+       on release 1.3's RTL
+   * - F2
+     - At three lanes a 640-pixel row takes about 273 cycles (``ROW_SPAN``
+       7,912 for 30 rows) against 214, because the reference strip's fill
+       takes at most 0.57 words a cycle where three lanes read 0.75. The
+       port budget covered two lanes only.
+     - Moderate
+     - At three lanes only: the strip's rotation is ``r mod 5``, so that
+       the fill's reads and writes lie on neighbouring macros, the store
+       queue holds eight entries and row R's reads no longer wait for row
+       R - 1's writes in rows of 64 pixels or more, and the lanes may read
+       the row being completed word by word. The port budget covers one to
+       three lanes. The RTL at one and two lanes was proved unchanged.
+       Rows narrower than 640 pixels can still take longer than
+       ``ceil(W / 3)`` cycles.
+     - Front-end unit bench, cases ``span_one``, ``span_two`` and
+       ``span_three`` in mode ``steady`` (640, 320 and 214 cycles a row
+       required; ``span_three`` fails on release 1.3's RTL at 276.4) and
+       ``three_wide pause`` (``make eco3-unit``)
+   * - F3
+     - The constraints cut hold between ``clk`` and ``hclk`` in every mode,
+       though one test clock drives both in shift and capture, so the 616
+       crossing flops and ``scan_en``'s paths into the ``hclk`` registers
+       had no hold check. Read with the cut in ``func`` only, release 1.3
+       misses hold at FF by 8.4 ps on 35 ends in shift and capture.
+     - Serious
+     - The cut and the crossing bound apply in ``func`` only. In shift and
+       capture ``hclk`` gets the difference of the two trees' mean
+       latencies as source latency and 10 ps of uncertainty between the
+       clocks, the top's balance tolerance. ECO3 pads the crossings that
+       miss hold.
+     - Sign-off ``slack`` of ``hsinchu_reg_eco3`` (hold in ``shift`` and
+       ``capture`` at FF, TT and SS); run ``slack-13-new`` (release 1.3 read
+       with the corrected constraints)

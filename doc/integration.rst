@@ -46,9 +46,10 @@ rules as 1.1's views (see `Hand-off views`_). The GDS is
 ``build/hsinchu_reg_eco1/final.gds``, and the register-file, clock, pin and
 unit reports lie beside it. The capture SDC of 1.2 leaves ``scan_en`` free,
 as its sign-off does, so that a top-level run times ``scan_en`` into the
-scan multiplexers and the clock gates' test enables at the test clock. It
-bounds ``scan_en``'s paths into the ``hclk`` registers by the 10 ns test
-period, because one test clock drives both clock ports in the test modes.
+scan multiplexers and the clock gates' test enables at the test clock.
+Because one test clock drives both clock ports in the test modes,
+``scan_en``'s paths into the ``hclk`` registers are timed at the 10 ns test
+period like its other paths.
 
 Release 1.3
 -----------
@@ -236,12 +237,22 @@ Clock     Frequency    Notes
                        and the SRAM clock pins are on the same tree.
 ``hclk``  400 MHz      Fabric clock, asynchronous to ``clk``. Every crossing
                        is synchronized inside the block.
-Test      100 MHz      In shift mode the test clock is applied to both
-                       ``clk`` and ``hclk``.
+Test      100 MHz      In shift and capture mode one test clock drives
+                       both ``clk`` and ``hclk``.
 ========= ============ ========================================================
 
-You must treat ``clk`` and ``hclk`` as asynchronous at the top level. No
-path between the two domains needs timing outside the block.
+You must treat ``clk`` and ``hclk`` as asynchronous at the top level in
+functional mode. No path between the two domains needs timing outside the
+block.
+
+In shift and capture mode a test clock edge clocks the registers of both
+domains, and the block's paths between them are timed for hold. They meet
+it only if the test clock reaches ``hclk`` later than ``clk`` by the
+difference of the two trees' mean latencies below, within 10 ps at every
+corner, so that both trees reach their registers at the same mean time.
+The shift and capture constraints (``hsinchu_reg_shift.sdc`` and
+``hsinchu_reg_capture.sdc``) carry that difference at SS as the source
+latency of ``hclk``, and the 10 ps as uncertainty between the two clocks.
 
 Clock insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -462,7 +473,9 @@ What the top must provide
   the coefficients east and AHB-Lite north.
 * ``clk`` at 1.35 GHz and ``hclk`` at 400 MHz from unrelated sources in
   functional mode, and one 100 MHz test clock on both pins in shift and
-  capture mode, each balanced to the block's mean latency.
+  capture mode, each balanced to the block's mean latency, so that
+  ``hclk``'s pin is later than ``clk``'s by the difference of the two mean
+  latencies within 10 ps at every corner.
 * ``hreadyout`` is low while ``hresetn`` is low, unlike the AHB5 reset
   rule, so that no data phase ends while the fabric side is in reset.
   Reset the interconnect with the block, or keep this block's

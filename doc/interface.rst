@@ -342,7 +342,10 @@ Footprint row inside the window that has not    The lanes stall until it arrives
 arrived yet                                     feeder's timing.
 Reference row completion and lane read          A row is released to the lanes only when its own gradients
                                                 are written. Row 0 waits for row 1, row ``HEIGHT`` - 1
-                                                completes on its own last beat.
+                                                completes on its own last beat. At three lanes a group waits
+                                                only until the words that it reads, and the word after its
+                                                start word, have their gradients written, so row 0's first
+                                                groups can leave before the whole of row 1 has arrived.
 Two register-file write ports on one word       Does not occur, because the solver's program never writes one
                                                 word from two ports in one cycle. If it did, port 0 wins over
                                                 port 1 and port 1 over port 2.
@@ -395,8 +398,15 @@ These cases follow from the handshakes and are part of the interface:
   side has seen the core leave reset, a held ``START`` is either still held
   and run, or cancelled with ``START_CANCELLED``, never both.
 * A result whose acknowledge had not reached the core when ``hresetn``
-  fell is sent again after the fabric reset. That window is four or five
-  ``clk`` edges after the fabric side took the result. ``DONE`` can
+  fell is sent again after the fabric reset. The acknowledge reaches the
+  core in the fourth or fifth ``clk`` edge after the ``hclk`` edge in which
+  the fabric side took the result, and the core keeps the result two edges
+  longer, which is as long as the fabric reset takes to reach it. A result
+  is therefore sent again when ``hresetn`` falls before the fourth ``clk``
+  edge after the take, can be sent again when it falls before the sixth,
+  and is not sent again after that. Where every synchronizer stage takes
+  its input in the first edge, it is sent again exactly when ``hresetn``
+  falls before the fifth edge. ``DONE`` can
   therefore rise after a fabric reset for a result that the fabric side had
   taken just before it, and the registers then get the same values again.
 * A ``START`` written after a fabric reset while the core still runs the

@@ -357,24 +357,39 @@ Reference strip
 The strip holds eight reference rows of 160 words of four 32-bit records,
 1,280 words in five macros. Record j of word w is column ``4w + j`` in bits
 ``32j+31`` to ``32j``, with the amplitude in bits 11 to 0, gx in 21 to 12
-and gy in 31 to 22. Row r is kept in slot ``r mod 8``, and word w is placed
-at ``macro = ((w mod 5) + (r mod 4)) mod 5`` and
-``address = (r mod 8) * 32 + (w div 5)``, so the word of three consecutive
-rows at one w lies in three different macros.
+and gy in 31 to 22. Row r is kept in slot ``r mod 8`` at
+``address = (r mod 8) * 32 + (w div 5)``. At one and two lanes word w is
+placed at ``macro = ((w mod 5) + (r mod 4)) mod 5``. At three lanes the
+rotation is ``r mod 5`` instead, so the two rows that the fill reads and the
+two that it writes always lie on neighbouring macros. Row 65535 takes
+rotation 2 there, because 65,536 is not a multiple of 5 and the rows on
+both sides of the row counter's wrap must differ from it. In both cases
+the word of three consecutive rows at one w lies in three different
+macros.
 
 The input unit computes gx and delivers each word with its amplitudes. The
 strip completes gy with a read-modify-write. For word w of frame row n
 (running row R), it reads word w of rows R - 1 and R - 2, forms the
 completed word of row R - 1 with the central difference (the one-sided one
 for n = 1), forms the word of row R with gy = 0 (the one-sided difference
-for n = H - 1), and queues both writes in a four-entry store queue. Row 0
-needs no reads. A row is released to the lanes when the store queue has
-written the last word that completes it: row R - 1 with the last word of
-row R, and row H - 1 with its own last word. Row 0 is therefore released
-only after row 1 has arrived and row 0's gy is written, because the lanes
-would otherwise read a record whose gy is not yet there. The reads of row
-R wait until every write of row R - 1 has left the store queue, so a word
-is never read back before it is written.
+for n = H - 1), and queues both writes in a store queue of four entries at
+one and two lanes and eight at three. Row 0 needs no reads. A row is
+released to the lanes when the store queue has written the last word that
+completes it: row R - 1 with the last word of row R, and row H - 1 with
+its own last word. Row 0 is therefore released only after row 1 has
+arrived and row 0's gy is written, because the lanes would otherwise read
+a record whose gy is not yet there. At three lanes the release is made
+word by word instead. A group may read the row being completed once the
+completion writes of its start word and of the word after it have left
+the store queue, so the lanes follow the fill inside the row.
+
+The reads of row R wait until every write of row R - 1 has left the store
+queue, so a word is never read back before it is written. At three lanes,
+in rows of 64 pixels or more, they do not wait. Word w of row R - 1 is
+then at least 15 fill words older than word w of row R, and at most seven
+older fill words can still be unwritten when a word starts, because the
+fill starts a word only while the eight-entry store queue has room for it
+and for every word in flight.
 
 The fill takes a word of row R only while its slot is free
 (``R - Y <= 7`` for the row Y of the group at the strip's issue stage).
@@ -386,23 +401,40 @@ Port budget
 Lane reads have the highest priority in both memories. In the strip each
 lane read fetches the missing word and the next one, the store queue
 writes where the lanes leave a macro free, and the fill reads where both
-leave it free. These figures are for a 640-pixel row at two lanes, which
-takes 320 cycles:
+leave it free. A 640-pixel row costs the strip the same 800 accesses at
+every lane count, because the lanes read each word once and the fill reads
+two words and writes two for each word that it takes. The row time falls
+with the lane count, so the share of the macro cycles that the strip uses
+and the rate that the fill must keep grow with it:
 
-================================== ========= ======================= =========
-Strip use                          Accesses  Band use                Accesses
-================================== ========= ======================= =========
-Lane reads                         160       Lane reads, one row     64
-Fill reads, rows R - 1 and R - 2   320       Lane reads, two rows    128
-Completion writes, row R - 1       160       Row writes (64 words)   64
-New-row writes, row R              160
-Total of 1,600 macro cycles        800       Worst of 2,560 cycles   192
-================================== ========= ======================= =========
+=================================== ========= ========= ========= ===========
+Strip use, one 640-pixel row        Accesses  One lane  Two lanes Three lanes
+=================================== ========= ========= ========= ===========
+Lane reads                          160
+Fill reads, rows R - 1 and R - 2    320
+Completion writes, row R - 1        160
+New-row writes, row R               160
+Total                               800
+Row time (cycles)                             640       320       214
+Macro cycles (five macros)                    3,200     1,600     1,070
+Share used                                    25%       50%       75%
+Fill rate needed (words a cycle)              0.25      0.50      0.75
+=================================== ========= ========= ========= ===========
 
-The strip is half used and the band under a tenth. The fill must keep up
-with the lanes' 0.5 words a cycle, and it reached 0.69 words a cycle with
-both lanes reading in the front end's unit testbench (case ``wide`` with
-valid held high).
+The band reads at most 192 of its 2,560 macro cycles in a row at two
+lanes (128 lane reads of two rows and 64 row writes), under a tenth.
+
+At three lanes the strip has only a quarter of its macro cycles to spare,
+and a fill word needs its two reads in one cycle on two neighbouring
+macros. The fill keeps up only with the three measures above: the
+rotation by ``r mod 5``, the eight-entry store queue with the row start
+that does not wait for row R - 1, and the release word by word. With all
+three, the front end's unit testbench measures exactly the row times in
+the table from the second row on, with both feeders and the group source
+always valid (cases ``span_one``, ``span_two`` and ``span_three`` in mode
+``steady``, 640 pixels wide). Rows narrower than 640 pixels can take
+longer than ``ceil(W / LANES)`` cycles at three lanes: a 320-pixel row took
+129.9 cycles in the same testbench, on a case outside its list.
 
 A group from the row-warp unit enters the strip and the band at once, and
 ``pix_valid`` follows the handshake by at least 9 cycles. The strip stays
@@ -556,9 +588,11 @@ only in the edge that flips the start toggle, and the core captures it no
 earlier than four ``clk`` edges later, at least three full periods
 (2.22 ns). The holding registers change one ``clk`` cycle before the
 result toggle flips, and the fabric side copies them at least three
-``hclk`` periods later. The constraints bound every path between the two
-clocks, in both directions and with these among them, to 741 ps, datapath
-only, and cut their hold checks.
+``hclk`` periods later. In ``func`` the constraints bound every path
+between the two clocks, in both directions and with these among them, to
+741 ps, datapath only, and cut their hold checks. In shift and capture
+mode one test clock drives both domains, and these paths are timed for
+setup and hold like any other (see Modes).
 
 The toggles take two stages more than the reset indications, because a
 reset changes a toggle. When a core reset clears the result toggle, the
@@ -568,7 +602,12 @@ two or three ``hclk`` edges (one more when its first stage resolves late)
 and the toggle after four or five, and the fabric side gates toggle
 detection with the indication in the same cycle, which leaves one edge of
 margin in the worst order. The same holds for a fabric reset and the start
-toggle. With two-stage toggle synchronizers and a synchronizer model whose
+toggle. The core keeps a result pending for two ``clk`` edges after its
+acknowledge has matched, which is as long as a fabric reset takes to reach
+the core through the two-stage indication. A fabric reset that fell before
+the acknowledge reached the core therefore still finds the result pending,
+and the result is sent again. The start side retires nothing on its
+acknowledge, so it needs no such wait. With two-stage toggle synchronizers and a synchronizer model whose
 first stage resolves one edge late at random, the control unit's
 testbench (``tests/unit/run_reg_csr.sh``) saw a second ``run_start`` after a
 fabric reset and a ``DONE`` without a result after a core reset.
@@ -666,6 +705,19 @@ through the reset bypass and the clock gates as in functional operation,
 and its port budgets are those of shift. With ``test_mode`` high and
 ``scan_en`` low, the block works as in ``func``, with one clock on both
 ports and the reset synchronizers bypassed.
+
+In shift and capture a capture or shift edge clocks the registers of both
+domains at once, so every path between them (the shadow into the core's
+configuration registers, the result holding registers into the fabric's
+result registers, ``result_linked`` into ``run_pending``, the first
+stages of the synchronizers and ``scan_en`` into the ``hclk`` registers)
+is timed for hold. The top brings the test clock to ``hclk`` later than to
+``clk`` by the difference of the two trees' mean latencies, within 10 ps
+(integration notes, Clocks). The constraints of these modes give ``hclk``
+that difference, measured at each corner, as source latency, and the
+10 ps as uncertainty between the two clocks on top of the 8 ps of hold and
+22 ps of setup uncertainty. Release 1.4's layout stage pads the crossings
+that miss hold with delay cells at their ends.
 
 The design has eight scan chains, chain 0 in the ``hclk`` domain and chains
 1 to 7 in the ``clk`` domain. Every flop is scanned except the reset
