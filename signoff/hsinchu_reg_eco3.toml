@@ -99,8 +99,7 @@ keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V8", "M9"]
 except = [
     # New clock sinks on a clk leaf: the two stages that hold a result two edges after its acknowledge
-    "u_csr.u_core.result_ack_delay[0]$_SDFF_PP0_",
-    "u_csr.u_core.result_ack_delay[1]$_SDFF_PP0_",
+    "u_csr.u_core.result_ack_delay*",
     # Removed: the old next-state logic of result_pending and result_sent, which no longer drives a load
     "u_csr.u_core._0968_",
     "u_csr.u_core._0969_",

@@ -63,6 +63,19 @@ global_route -start_incremental
 
 # Take the new cones in
 source $::env(ECO_EDITS)
+
+# Spell the edits' names as the database does
+# Names read from the netlist keep their brackets escaped, as the DEF, the netlist and the extraction write
+# them. A new register named with bare brackets went out as a bus bit, and sign-off's timing then found its
+# nets without parasitics.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+set eco_cells [lmap cell $eco_cells {lreplace $cell 0 0 [db_name [lindex $cell 0]]}]
+set eco_pins [lmap connection $eco_pins {
+  lassign $connection inst_name pin net_name
+  list [db_name $inst_name] $pin [db_name $net_name]
+}]
 foreach name $eco_nets {
   odb::dbNet_create $block $name
 }
