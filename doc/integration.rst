@@ -106,6 +106,26 @@ router's extraction, as 1.1's and 1.2's are, read -1.0 ps and +3.6 ps
 on 1.3 (``runs/eco2.rst``, views on the stage's extraction). The SRAMs'
 arcs stay estimates, since their view is typical only.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with ECO3, made on 1.3's routed database
+(``doc/eco3.rst``). At the ports it changes one outcome: a result that the
+fabric side had taken just before a fabric reset is sent again after the
+reset, up to the fourth ``clk`` edge after the take (interface, Resets).
+A ``START`` that waits behind a result starts two ``clk`` cycles later than
+in 1.3. The three-lane changes of the reference strip do not apply to the
+two-lane block as delivered.
+
+In shift and capture the block now needs the test clock balanced between
+its two clock pins within 10 ps (see `Clocks`_). ECO3 adds 93 cells and
+removes 4, none moved, and two new flops on ``clk`` leaves join chains 4
+and 6, which now hold 2,985 flops. ``make eco3-views`` writes 1.4's views
+from ``build/hsinchu_reg_eco3/layout/7_eco3.odb`` to
+``build/hsinchu_reg_eco3/views/`` under 1.3's names and by 1.3's rules,
+with the spare list and the scan chain list. The view sessions read setup
++13.1 ps at SS and hold +2.8 ps at FF, as for 1.3.
+
 Pins and edges
 --------------
 

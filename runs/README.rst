@@ -386,6 +386,42 @@ command on the routed design of the run named.
      -
      - 0
      -
+   * - ``slack-13-new``
+     - working build of ``eco2-b`` at ``976717b`` with the corrected constraints
+     - sign-off's ``sdc``, ``constrained``, ``exceptions`` and ``slack`` on release 1.3 with the hold cut between ``clk`` and ``hclk`` in ``func`` only: hold missed in ``shift`` and ``capture``, -8.4 ps at FF on 35 ends and -0.8 ps at TT on one (``eco3.rst``)
+     - - / +13.1 (sign-off)
+     -
+     - -8.4 (sign-off, test modes)
+     -
+     -
+     -
+   * - ``eco3-a1`` to ``eco3-a4``
+     - working build
+     - first ECO3 stages on ``eco2-b``: constraints read before the RVT views (-117.5 ps), the flow's cuts kept on the test modes' clocks (no crossing found), new registers at the die's centre (+11.9 ps), both new registers in chain 5 (floorplan check failed), then balanced chains; ``signoff-20`` on ``eco3-a4`` failed ``parasitics`` on the new registers' nets and was stopped (``eco3.rst``)
+     - - / +13.1 (stage)
+     -
+     - +2.8 (stage)
+     -
+     - 0
+     -
+   * - ``eco3-b``, ``signoff-21``
+     - working build at ``8ba946c``
+     - release 1.4: ECO3 on ``eco2-b``, 93 cells added (66 delay cells on crossings), 4 removed, 174 nets routed; ``signoff-21``: the complete run with ``--record``, SIGNOFF PASS with 29 checks passed (``eco3.rst``)
+     - - / +12.7 (sign-off)
+     -
+     - +2.8 func, +2.1 shift and capture (sign-off)
+     -
+     - 0
+     - cell area 18,831.7
+   * - ``ci-21``, ``ci-22``
+     - clean clones at ``a6430df`` and ``8ba946c``
+     - CI with 1.4's steps and the earlier ECOs' stages alone: both passed every step, in 49.1 and 48.2 minutes beside a sign-off run; in ``ci-22`` the DEFs of 1.3 and 1.4 equal the working build's
+     -
+     -
+     -
+     -
+     -
+     -
 
 The routed design of ``route-8`` holds 138,381 standard cells without
 fill and taps (12.9% SLVT), from a scan netlist of 113,989 cells.
@@ -423,6 +459,8 @@ ci-15 ``2cf92ad`` passed, every step, release 1.2 signed off, alone           21
 ci-16 ``4c7e76d`` passed, every step, new session, after ``signoff-13``       23.3 min
 ci-17 ``4479fc6`` passed, every step, DRC window scripts added, alone          19.4 min
 ci-20 ``08c81ac`` passed, every step, ECO2's steps, beside five DRC draws      37.6 min
+ci-21 ``a6430df`` passed, every step, ECO3's steps, beside a sign-off run       49.1 min
+ci-22 ``8ba946c`` passed, every step, release 1.4, beside a sign-off run        48.2 min
 ===== =========== =========================================================== ========
 
 ``ci-4`` to ``ci-6`` ran beside a complete sign-off run (``signoff-4`` or
@@ -479,6 +517,9 @@ Records
   ``signoff-13``, both releases from a clean checkout; ``eco1-drc-windows`` and ``drc-eco1``, the DRC
   windows that ECO1 changed and the draws on 1.2's GDS that ran 61 of the 74 (``scripts/drc_draws.py``,
   its log ``drc_draws_eco1.csv``).
+- ``eco3.rst``: ``slack-13-new``, ``eco3-a1`` to ``eco3-a4`` and ``eco3-b``, ECO3 on release 1.3: the
+  tests of the two RTL faults, the crossings padded for the test modes, ``signoff-20`` and ``signoff-21``,
+  ``ci-21`` and ``ci-22`` (``make eco3-pictures`` writes ``hsinchu_reg_eco3_added.png``).
 - ``eco2.rst``: ``eco2-t2`` to ``eco2-t14``, ``eco2-a`` and ``eco2-b``, the layout ECO2 on release 1.2:
   the trials of the stage and what each showed, the first candidate's sign-off, release 1.3's checks,
   leakage by corner and flavour, cells by class, the stage's run time and the picture of the spares

@@ -47,3 +47,19 @@ hsinchu_reg_eco2,subframe_iterations,9.12743
 hsinchu_reg_eco2,synth_cells,111083
 hsinchu_reg_eco2,timed_endpoints,158494
 hsinchu_reg_eco2,wire_length_um,1.09994e+06
+hsinchu_reg_eco3,bench_row_cycles,320
+hsinchu_reg_eco3,bench_turnaround_cycles,222
+hsinchu_reg_eco3,cell_area_um2,18831.7
+hsinchu_reg_eco3,core_area_um2,57768.1
+hsinchu_reg_eco3,die_area_um2,59906.2
+hsinchu_reg_eco3,excepted_endpoints,5826
+hsinchu_reg_eco3,exceptions,12
+hsinchu_reg_eco3,hold_slack_ns,0.002128
+hsinchu_reg_eco3,max_delays_ns,13.241
+hsinchu_reg_eco3,period_ns,0.741
+hsinchu_reg_eco3,power_mw,144.645
+hsinchu_reg_eco3,setup_slack_ns,0.01275
+hsinchu_reg_eco3,subframe_iterations,9.12743
+hsinchu_reg_eco3,synth_cells,109442
+hsinchu_reg_eco3,timed_endpoints,158508
+hsinchu_reg_eco3,wire_length_um,1.10022e+06
