@@ -66,8 +66,9 @@ extraction, in this order:
    noted and locked, and the fillers come out.
 2. ``scripts/eco_cones.py`` gives the registers of ``eco/eco3/registers.txt``
    their cones from the patched RTL's netlist, as ECO1 did. The two new
-   registers hang on a ``clk`` leaf beside the control unit's core side,
-   join chain 5, and an inverter for each keeps the chain's polarity.
+   registers join the shortest chains (4 and 6), each beside a flop of that
+   chain on a nearby ``clk`` leaf, and an inverter ahead of each chain's end
+   cell keeps the chain's polarity.
 3. The new logic alone is repaired, with every 1.3 cell and net held.
 4. Each crossing end that misses 2 ps of hold in shift or capture, at FF or
    at SS with that corner's own balance, gets an ``HB1xp67`` delay cell
