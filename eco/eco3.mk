@@ -76,6 +76,28 @@ eco3-bench: eco3-sources
 	BENCH_DIR=$(ECO3_BENCH_DIR) BENCH_SOURCES="$(ECO3_BENCH_SOURCES)" \
 	    BENCH_EXTRA_RUNS=$$'+test=eco1 +seed=1\n+test=reset_resend +seed=1' tests/run_bench.sh
 
+# The patched strip at one and two lanes against the strip as laid out
+# The memory wrapper stays a black box. The cases prove a copy whose completion buffer is built at two lanes
+# too, and pass only when that proof ends unequal.
+ECO3_STRIP_EQUIV := $(ECO3_DIR)/strip_equiv
+ECO3_STRIP_PROOF = scripts/module_equiv.sh rtl/reg_ref_strip.v $(1) reg_ref_strip LANES=$(2) $(3) rtl/reg_sram_256x128.v
+
+.PHONY: eco3-strip-equiv eco3-strip-equiv-cases
+eco3-strip-equiv: eco3-sources scripts/module_equiv.sh
+	$(call ECO3_STRIP_PROOF,$(ECO3_SRC)/rtl/reg_ref_strip.v,1,$(ECO3_STRIP_EQUIV)/lanes1)
+	$(call ECO3_STRIP_PROOF,$(ECO3_SRC)/rtl/reg_ref_strip.v,2,$(ECO3_STRIP_EQUIV)/lanes2)
+
+eco3-strip-equiv-cases: eco3-sources scripts/module_equiv.sh
+	@mkdir -p $(ECO3_STRIP_EQUIV)/wrong
+	sed -e 's/if (LANES > 2) begin : g_forward$$/if (LANES > 1) begin : g_forward/' \
+	    -e 's/SOURCES = (LANES > 2) ? 9 : 7;/SOURCES = (LANES > 1) ? 9 : 7;/' \
+	    $(ECO3_SRC)/rtl/reg_ref_strip.v > $(ECO3_STRIP_EQUIV)/wrong/reg_ref_strip.v
+	@test "$$(grep -c 'LANES > 1' $(ECO3_STRIP_EQUIV)/wrong/reg_ref_strip.v)" -eq 2 || \
+	    { echo "eco3: the wrong strip did not get both edits"; exit 1; }
+	@status=0; $(call ECO3_STRIP_PROOF,$(ECO3_STRIP_EQUIV)/wrong/reg_ref_strip.v,2,$(ECO3_STRIP_EQUIV)/wrong) || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "eco3: pass, the proof found the strip with the completion buffer at two lanes unequal"; \
+	else echo "eco3: FAIL, the proof of the strip with the completion buffer at two lanes ended with $$status, not 1"; exit 1; fi
+
 # Synthesis of the patched RTL by 1.1's script
 eco3-synth: eco3-sources
 	$(ECO3_MAKE) synth

@@ -1,6 +1,14 @@
 --- a/rtl/reg_ref_strip.v
 +++ b/rtl/reg_ref_strip.v
-@@ -79,6 +79,62 @@
+@@ -33,6 +33,7 @@
+ );
+ 
+     localparam OUT_DEPTH = 8;
++    localparam SOURCES = (LANES > 2) ? 9 : 7;
+ 
+     integer l;
+     integer k;
+@@ -79,6 +80,62 @@
          end
      endfunction
  
@@ -63,7 +71,7 @@
      // Word queue
  
      reg [99:0]  word_queue [0:1];
-@@ -192,11 +248,35 @@
+@@ -192,11 +249,35 @@
                                     next_split[10:8], next_split[4:0], low_split[10:8], low_split[4:0], grp_row};
      end
  
@@ -101,7 +109,7 @@
      wire                  head_two = head[32];
      wire                  head_next_valid = head[33];
      wire [LANES-1:0]      head_lane_valid = head[34 +: LANES];
-@@ -216,6 +296,7 @@
+@@ -216,6 +297,7 @@
      reg [LANES-1:0]   decode_lane_valid;
      reg [LANES-1:0]   decode_lane_high;
      reg [LANES*2-1:0] decode_record;
@@ -109,7 +117,7 @@
  
      wire decode_free;
  
-@@ -238,6 +319,7 @@
+@@ -238,6 +320,7 @@
              decode_lane_valid <= head_lane_valid;
              decode_lane_high <= head_lane_high;
              decode_record <= head_record;
@@ -117,7 +125,7 @@
          end
      end
  
-@@ -254,7 +336,8 @@
+@@ -254,7 +337,8 @@
  
      wire [15:0] ready_gap = decode_row - rows_complete;
      wire [3:0]  in_flight = {3'd0, carry_valid[0]} + {3'd0, carry_valid[1]} + {3'd0, carry_valid[2]} + {3'd0, carry_valid[3]};
@@ -127,7 +135,32 @@
  
      // Look up the last two words
      wire [10:0] low_place_decoded = {decode_macro_low, decode_address_low};
-@@ -304,16 +387,32 @@
+@@ -268,6 +352,12 @@
+     // Paired reads leave the fill free cycles, where single reads held it to the lanes' pace.
+     wire        read_high = lane_launch & (decode_two ? ~high_hit_recent & ~high_hit_older : decode_next_valid & ~low_hit_recent & ~low_hit_older);
+ 
++    wire         low_forward;
++    wire         high_forward;
++    wire         ahead_low_forward;
++    wire         ahead_high_forward;
++    wire [255:0] forward_words;
++
+     reg [4:0] lane_read;
+     reg [7:0] lane_address [0:4];
+ 
+@@ -275,9 +365,9 @@
+         for (k = 0; k < 5; k = k + 1) begin
+             lane_read[k] = 1'b0;
+             lane_address[k] = decode_address_low;
+-            if (read_low && decode_macro_low == k[2:0])
++            if (read_low && !low_forward && decode_macro_low == k[2:0])
+                 lane_read[k] = 1'b1;
+-            if (read_high && decode_macro_high == k[2:0]) begin
++            if (read_high && !high_forward && decode_macro_high == k[2:0]) begin
+                 lane_read[k] = 1'b1;
+                 lane_address[k] = decode_address_high;
+             end
+@@ -304,16 +394,32 @@
  
      // Read the two rows above
  
@@ -167,7 +200,7 @@
  
      wire read_two_up = ~word_first_row & ~word_second_row;
      wire read_one_up = ~word_first_row;
-@@ -338,11 +437,34 @@
+@@ -338,11 +444,34 @@
          end
      end
  
@@ -204,7 +237,7 @@
  
      wire fill_launch = word_valid & slot_gap[15] & rows_above_stored & store_room & ~|fill_clash & ~|(fill_read & writing);
  
-@@ -443,9 +565,9 @@
+@@ -443,9 +572,9 @@
  
      // Store queue
  
@@ -217,7 +250,7 @@
      reg         stored_above;
      reg         stored_new;
  
-@@ -458,7 +580,7 @@
+@@ -458,7 +587,7 @@
      wire [127:0] store_data_above = store_head[255:128];
      wire [127:0] store_data_new = store_head[127:0];
  
@@ -226,7 +259,7 @@
  
      // Hold the head's pending writes as one-hot macro selects
      // The write data loads straight from these flops. Choosing the macro numbers through the read pointer
-@@ -480,14 +602,15 @@
+@@ -480,14 +609,15 @@
  
      // Find the next head and its pending writes
      // A word stored in this cycle becomes the head at once when the queue would else be empty.
@@ -250,7 +283,7 @@
  
      always @(posedge clk) begin
          if (!rst_sync_n) begin
-@@ -495,25 +618,25 @@
+@@ -495,25 +625,25 @@
              new_pending <= 5'd0;
          end else begin
              for (k = 0; k < 5; k = k + 1) begin
@@ -283,7 +316,7 @@
                  stored_above <= 1'b0;
                  stored_new <= 1'b0;
              end else begin
-@@ -552,6 +675,52 @@
+@@ -552,6 +682,52 @@
          end
      end
  
@@ -336,6 +369,193 @@
      // Macro requests
  
      reg [4:0]   request_enable;
+@@ -688,6 +864,92 @@
+         end
+     end
+ 
++    // Serve the lanes from the words just completed
++    // At three lanes the lanes follow the fill closely inside the row being completed, and their macro
++    // reads there stand in the fill's way, which at most widths held the fill below the lanes' rate. The
++    // last eight words that the store queue completed are kept, so a lane read of one of them takes no
++    // macro cycle. An entry is dropped when its place is written again. Four entries were too few for
++    // ten of the widths from 90 to 640 pixels.
++    generate
++        if (LANES > 2) begin : g_forward
++            localparam FORWARD_DEPTH = 8;
++
++            reg [127:0]             forward_data [0:FORWARD_DEPTH-1];
++            reg [10:0]              forward_place [0:FORWARD_DEPTH-1];
++            reg [FORWARD_DEPTH-1:0] forward_valid;
++            reg [2:0]               forward_write;
++            reg [FORWARD_DEPTH-1:0] low_match;
++            reg [FORWARD_DEPTH-1:0] high_match;
++            reg [127:0]             low_data;
++            reg [127:0]             high_data;
++            reg [127:0]             low_carry [0:3];
++            reg [127:0]             high_carry [0:3];
++            reg [2:0]               low_forwarded;
++            reg [2:0]               high_forwarded;
++            integer                 position;
++
++            wire completed = store_pop & ~store_first_row;
++
++            always @(posedge clk) begin
++                if (!rst_sync_n) begin
++                    forward_valid <= {FORWARD_DEPTH{1'b0}};
++                    forward_write <= 3'd0;
++                end else begin
++                    for (position = 0; position < FORWARD_DEPTH; position = position + 1)
++                        if ((write_above && forward_place[position] == store_place_above) ||
++                            (write_new && forward_place[position] == store_place_new))
++                            forward_valid[position] <= 1'b0;
++                    if (completed) begin
++                        forward_valid[forward_write] <= 1'b1;
++                        forward_write <= forward_write + 3'd1;
++                    end
++                end
++            end
++
++            always @(posedge clk) begin
++                if (completed) begin
++                    forward_data[forward_write] <= store_data_above;
++                    forward_place[forward_write] <= store_place_above;
++                end
++            end
++
++            always @(*) begin
++                low_data = 128'd0;
++                high_data = 128'd0;
++                for (position = 0; position < FORWARD_DEPTH; position = position + 1) begin
++                    low_match[position] = forward_valid[position] & (forward_place[position] == low_place_decoded);
++                    high_match[position] = forward_valid[position] & (forward_place[position] == high_place_decoded);
++                    low_data = low_data | ({128{low_match[position]}} & forward_data[position]);
++                    high_data = high_data | ({128{high_match[position]}} & forward_data[position]);
++                end
++            end
++
++            // Carry the words to the cycle in which macro data arrives
++            always @(posedge clk) begin
++                low_forwarded <= {low_forwarded[1:0], low_forward};
++                high_forwarded <= {high_forwarded[1:0], high_forward};
++                low_carry[0] <= low_data;
++                high_carry[0] <= high_data;
++                for (position = 1; position < 4; position = position + 1) begin
++                    low_carry[position] <= low_carry[position-1];
++                    high_carry[position] <= high_carry[position-1];
++                end
++            end
++
++            assign low_forward = |low_match;
++            assign high_forward = |high_match;
++            assign forward_words = {high_carry[3], low_carry[3]};
++            assign ahead_low_forward = low_forwarded[2];
++            assign ahead_high_forward = high_forwarded[2];
++        end else begin : g_no_forward
++            assign low_forward = 1'b0;
++            assign high_forward = 1'b0;
++            assign ahead_low_forward = 1'b0;
++            assign ahead_high_forward = 1'b0;
++            assign forward_words = 256'd0;
++        end
++    endgenerate
++
+     // Follow the lane reads
+ 
+     localparam LANE_BITS = 11 + 4 * LANES;
+@@ -720,46 +982,57 @@
+     wire                 ahead_high_older = lane_ahead[10+4*LANES];
+ 
+     // Decode the word and record selects a cycle ahead
+-    // Sources 0 to 4 are the macros' capture flops and 5 and 6 the held words. Registering the one-hot
+-    // selects leaves the read data only an AND-OR tree to the output queue, which missed the clock when
+-    // the macro numbers were decoded in the same cycle.
+-    reg [6:0]          low_pick_next;
+-    reg [6:0]          high_pick_next;
+-    reg [6:0]          source_pick;
+-    reg [LANES*28-1:0] record_pick_next;
++    // Sources 0 to 4 are the macros' capture flops, 5 and 6 the held words, and at three lanes 7 and 8 the
++    // completed words taken from the buffer. Registering the one-hot selects leaves the read data only an
++    // AND-OR tree to the output queue, which missed the clock when the macro numbers were decoded in the
++    // same cycle.
++    reg [8:0]                  low_pick_next;
++    reg [8:0]                  high_pick_next;
++    reg [8:0]                  source_pick;
++    reg [LANES*4*SOURCES-1:0]  record_pick_next;
+ 
+     always @(*) begin
+         for (k = 0; k < 5; k = k + 1) begin
+-            low_pick_next[k] = ahead_read_low & (ahead_macro_low == k[2:0]);
+-            high_pick_next[k] = ahead_read_high & (ahead_macro_high == k[2:0]);
++            low_pick_next[k] = ahead_read_low & ~ahead_low_forward & (ahead_macro_low == k[2:0]);
++            high_pick_next[k] = ahead_read_high & ~ahead_high_forward & (ahead_macro_high == k[2:0]);
+         end
+         low_pick_next[6:5] = ahead_read_low ? 2'b00 : {ahead_low_older, ~ahead_low_older};
+         high_pick_next[6:5] = ahead_read_high ? 2'b00 : {ahead_high_older, ~ahead_high_older};
++        low_pick_next[8:7] = {1'b0, ahead_read_low & ahead_low_forward};
++        high_pick_next[8:7] = {ahead_read_high & ahead_high_forward, 1'b0};
+         for (l = 0; l < LANES; l = l + 1) begin
+             source_pick = ahead_lane_high[l] ? high_pick_next : low_pick_next;
+-            for (k = 0; k < 7; k = k + 1)
++            for (k = 0; k < SOURCES; k = k + 1)
+                 for (j = 0; j < 4; j = j + 1)
+-                    record_pick_next[28*l + 4*k + j] = ahead_lane_valid[l] & source_pick[k] & (ahead_record[2*l +: 2] == j[1:0]);
++                    record_pick_next[4*SOURCES*l + 4*k + j] = ahead_lane_valid[l] & source_pick[k] & (ahead_record[2*l +: 2] == j[1:0]);
+         end
+     end
+ 
+-    reg                done_read_low;
+-    reg                done_read_high;
+-    reg [6:0]          low_pick;
+-    reg [6:0]          high_pick;
+-    reg [LANES*28-1:0] record_pick;
++    reg                        done_read_low;
++    reg                        done_read_high;
++    reg [SOURCES-1:0]          low_pick;
++    reg [SOURCES-1:0]          high_pick;
++    reg [LANES*4*SOURCES-1:0]  record_pick;
+ 
+     always @(posedge clk) begin
+         done_read_low <= ahead_read_low;
+         done_read_high <= ahead_read_high;
+-        low_pick <= low_pick_next;
+-        high_pick <= high_pick_next;
++        low_pick <= low_pick_next[SOURCES-1:0];
++        high_pick <= high_pick_next[SOURCES-1:0];
+         record_pick <= record_pick_next;
+     end
+ 
+     // Hold the last two words
+-    reg  [127:0] held [0:1];
+-    wire [895:0] word_sources = {held[1], held[0], read_data[4], read_data[3], read_data[2], read_data[1], read_data[0]};
++    reg  [127:0]           held [0:1];
++    wire [SOURCES*128-1:0] word_sources;
++
++    generate
++        if (SOURCES > 7) begin : g_forward_sources
++            assign word_sources = {forward_words, held[1], held[0], read_data[4], read_data[3], read_data[2], read_data[1], read_data[0]};
++        end else begin : g_macro_sources
++            assign word_sources = {held[1], held[0], read_data[4], read_data[3], read_data[2], read_data[1], read_data[0]};
++        end
++    endgenerate
+ 
+     reg [127:0]        low_word;
+     reg [127:0]        high_word;
+@@ -770,13 +1043,13 @@
+         low_word = 128'd0;
+         high_word = 128'd0;
+         lane_records = {LANES*32{1'b0}};
+-        for (k = 0; k < 7; k = k + 1) begin
++        for (k = 0; k < SOURCES; k = k + 1) begin
+             low_word = low_word | ({128{low_pick[k]}} & word_sources[128*k +: 128]);
+             high_word = high_word | ({128{high_pick[k]}} & word_sources[128*k +: 128]);
+             for (l = 0; l < LANES; l = l + 1)
+                 for (j = 0; j < 4; j = j + 1)
+                     lane_records[32*l +: 32] = lane_records[32*l +: 32] |
+-                                               ({32{record_pick[28*l + 4*k + j]}} & word_sources[128*k + 32*j +: 32]);
++                                               ({32{record_pick[4*SOURCES*l + 4*k + j]}} & word_sources[128*k + 32*j +: 32]);
+         end
+     end
+ 
 --- a/tests/unit/gen_frontend_cases.py
 +++ b/tests/unit/gen_frontend_cases.py
 @@ -1,6 +1,7 @@
@@ -364,7 +584,7 @@
      rng = np.random.default_rng(seed)
      references = [rng.integers(0, 4096, (height, width)) for _ in range(passes)]
      movings = [rng.integers(0, 4096, (height, width)) for _ in range(passes)]
-@@ -104,16 +105,33 @@
+@@ -104,16 +105,35 @@
                      result += record
                  expected.append(pack(result))
  
@@ -387,12 +607,14 @@
 +    make_case("span_one", "identity", 640, 8, 16, 1, 12, lanes=1, output=output)
 +    make_case("span_two", "identity", 640, 16, 16, 1, 13, output=output)
 +    make_case("span_three", "identity", 640, 24, 16, 1, 14, lanes=3, output=output)
++    make_case("span_three_370", "identity", 370, 64, 16, 2, 15, lanes=3, output=output)
++    make_case("span_three_630", "identity", 630, 64, 16, 2, 16, lanes=3, output=output)
 +
 +
  def main():
 +    parser = argparse.ArgumentParser(description=__doc__)
 +    parser.add_argument("--span", metavar="FOLDER",
-+                        help="write only the full-width row spacing cases, into FOLDER")
++                        help="write only the row spacing cases, into FOLDER")
 +    args = parser.parse_args()
 +
 +    # Make the row spacing cases at run time, since they are large
@@ -409,7 +631,7 @@
          > "$build/build$lanes.log" 2>&1 || { tail -20 "$build/build$lanes.log"; echo "run_frontend: build failed"; exit 1; }
  done
  
-+# Make the full-width row spacing cases
++# Make the row spacing cases
 +cases="$build/cases"
 +echo "run_frontend: writing the row spacing cases to $cases"
 +python3 tests/unit/gen_frontend_cases.py --span "$cases" > "$build/cases.log" 2>&1 \
@@ -437,18 +659,44 @@
  if [ "${1:-}" = "all" ]; then
      run one_lane stall 11 1
      run one_lane valid 1 1
-@@ -55,6 +62,9 @@
+@@ -55,6 +62,11 @@
      run three_lanes valid 1 3
      run three_scatter stall 17 3
      run three_wide valid 1 3
 +    run three_wide pause 5 3
 +    run span_one steady 1 1 "$cases"
 +    run span_three steady 1 3 "$cases"
++    run span_three_370 steady 1 3 "$cases"
++    run span_three_630 steady 1 3 "$cases"
  fi
  
  echo "run_frontend: $passed passed, $failed failed"
 --- a/tests/unit/tb_frontend.sv
 +++ b/tests/unit/tb_frontend.sv
+@@ -16,10 +16,10 @@
+     reg raw_rst_n = 1'b0;
+ 
+     // Case files
+-    reg [63:0]             ref_beats [0:16383];
+-    reg [63:0]             mov_beats [0:16383];
+-    reg [GROUP_BITS-1:0]   groups [0:8191];
+-    reg [RESULT_BITS-1:0]  expected [0:8191];
++    reg [63:0]             ref_beats [0:32767];
++    reg [63:0]             mov_beats [0:32767];
++    reg [GROUP_BITS-1:0]   groups [0:32767];
++    reg [RESULT_BITS-1:0]  expected [0:32767];
+     reg [31:0]             config_words [0:5];
+ 
+     string case_name;
+@@ -199,7 +199,7 @@
+     integer next_group;
+     integer mov_row;
+     integer resets = 0;
+-    integer push_cycle [0:8191];
++    integer push_cycle [0:32767];
+     integer latency_min = 1000000;
+     integer latency_max = 0;
+     integer passes;
 @@ -215,9 +215,14 @@
      integer row_gap_sum = 0;
      integer row_gap_max = 0;
