@@ -66,6 +66,13 @@ eco3-unit: eco3-sources
 	BUILD_DIR=$(abspath $(ECO3_DIR))/unit/reg_csr $(ECO3_SRC)/tests/unit/run_reg_csr.sh
 	BUILD_DIR=$(abspath $(ECO3_DIR))/unit/frontend $(ECO3_SRC)/tests/unit/run_frontend.sh all
 
+# Row spacing of the patched front end at every width from 90 to 640 pixels, at one to three lanes
+# About five minutes on four cores, so it stays out of CI.
+.PHONY: eco3-unit-sweep
+eco3-unit-sweep: eco3-sources
+	@echo "eco3: front-end width sweep on $(ECO3_SRC)"
+	BUILD_DIR=$(abspath $(ECO3_DIR))/unit/sweep $(ECO3_SRC)/tests/unit/run_frontend.sh sweep
+
 # Top-level testbench on the patched sources: 1.1's list, 1.2's test and the resend after a fabric reset
 ECO3_BENCH_RTL ?= $(ECO3_SRC)/rtl
 ECO3_BENCH_DIR ?= $(ECO3_DIR)/bench

@@ -584,7 +584,7 @@
      rng = np.random.default_rng(seed)
      references = [rng.integers(0, 4096, (height, width)) for _ in range(passes)]
      movings = [rng.integers(0, 4096, (height, width)) for _ in range(passes)]
-@@ -104,16 +105,35 @@
+@@ -104,16 +105,46 @@
                      result += record
                  expected.append(pack(result))
  
@@ -615,11 +615,22 @@
 +    parser = argparse.ArgumentParser(description=__doc__)
 +    parser.add_argument("--span", metavar="FOLDER",
 +                        help="write only the row spacing cases, into FOLDER")
++    parser.add_argument("--sweep", metavar="FOLDER",
++                        help="write one row spacing case of --width pixels, into FOLDER")
++    parser.add_argument("--width", type=int, default=640)
++    parser.add_argument("--lanes", type=int, default=3)
++    parser.add_argument("--rows", type=int, default=64)
++    parser.add_argument("--passes", type=int, default=2)
 +    args = parser.parse_args()
 +
 +    # Make the row spacing cases at run time, since they are large
 +    if args.span:
 +        make_span_cases(args.span)
++        return
++    if args.sweep:
++        os.makedirs(args.sweep, exist_ok=True)
++        make_case(f"sweep_{args.width}", "identity", args.width, args.rows, 16, args.passes, 100 + args.width,
++                  lanes=args.lanes, output=args.sweep)
 +        return
 +
      os.makedirs(OUTPUT, exist_ok=True)
@@ -627,10 +638,52 @@
      make_case("shift", "shift", 40, 12, 4, 4, 2)
 --- a/tests/unit/run_frontend.sh
 +++ b/tests/unit/run_frontend.sh
-@@ -22,15 +22,21 @@
+@@ -6,9 +6,9 @@
+ build="${BUILD_DIR:-build/unit/frontend}"
+ mkdir -p "$build"
+ 
+-# Two lanes by default, and one and three lanes with the argument all
++# Two lanes by default, and one and three lanes with the argument all or sweep
+ lane_counts="2"
+-if [ "${1:-}" = "all" ]; then
++if [ "${1:-}" = "all" ] || [ "${1:-}" = "sweep" ]; then
+     lane_counts="1 2 3"
+ fi
+ 
+@@ -22,15 +22,51 @@
          > "$build/build$lanes.log" 2>&1 || { tail -20 "$build/build$lanes.log"; echo "run_frontend: build failed"; exit 1; }
  done
  
++# Sweep the widths from 90 to 640 pixels instead, at each lane count and at 480 rows for three lanes
++# Every row from the second on must take ceil(W / LANES) cycles, with feeders that never stall.
++if [ "${1:-}" = "sweep" ]; then
++    failed=0
++    for set in "1 64 2" "2 64 2" "3 64 2" "3 480 1"; do
++        read -r lanes rows passes <<< "$set"
++        cases="$build/sweep_${lanes}_${rows}_${passes}"
++        echo "run_frontend: sweep at $lanes lanes, $rows rows, $passes passes: writing the cases to $cases"
++        seq 90 10 640 | xargs -P "${SWEEP_JOBS:-4}" -I{} python3 tests/unit/gen_frontend_cases.py --sweep "$cases" \
++            --width {} --lanes "$lanes" --rows "$rows" --passes "$passes" > "$cases.log" 2>&1 \
++            || { tail -5 "$cases.log"; echo "run_frontend: sweep case generation failed"; exit 1; }
++        slow=""
++        for width in $(seq 90 10 640); do
++            log="$cases/sweep_$width.log"
++            if ! "$build/lanes$lanes/tb_frontend" "+case=sweep_$width" +mode=steady +seed=1 "+cases=$cases" > "$log" 2>&1 \
++                || ! grep -q "tb_frontend: PASS" "$log"; then
++                slow="$slow $width"
++            fi
++        done
++        if [ -n "$slow" ]; then
++            failed=$((failed + 1))
++            echo "run_frontend: FAIL at $lanes lanes, $rows rows:$slow"
++        else
++            echo "run_frontend: pass at $lanes lanes, $rows rows: all 56 widths at ceil(W / $lanes) cycles a row"
++        fi
++    done
++    [ "$failed" -eq 0 ]
++    exit
++fi
++
 +# Make the row spacing cases
 +cases="$build/cases"
 +echo "run_frontend: writing the row spacing cases to $cases"
@@ -651,7 +704,7 @@
      else
          failed=$((failed + 1))
          echo "run_frontend: FAIL $1 $2"
-@@ -48,6 +54,7 @@
+@@ -48,6 +84,7 @@
  run narrow early 3
  run scatter early 4
  run fixed trail 6
@@ -659,7 +712,7 @@
  if [ "${1:-}" = "all" ]; then
      run one_lane stall 11 1
      run one_lane valid 1 1
-@@ -55,6 +62,11 @@
+@@ -55,6 +92,11 @@
      run three_lanes valid 1 3
      run three_scatter stall 17 3
      run three_wide valid 1 3
@@ -681,10 +734,10 @@
 -    reg [63:0]             mov_beats [0:16383];
 -    reg [GROUP_BITS-1:0]   groups [0:8191];
 -    reg [RESULT_BITS-1:0]  expected [0:8191];
-+    reg [63:0]             ref_beats [0:32767];
-+    reg [63:0]             mov_beats [0:32767];
-+    reg [GROUP_BITS-1:0]   groups [0:32767];
-+    reg [RESULT_BITS-1:0]  expected [0:32767];
++    reg [63:0]             ref_beats [0:131071];
++    reg [63:0]             mov_beats [0:131071];
++    reg [GROUP_BITS-1:0]   groups [0:131071];
++    reg [RESULT_BITS-1:0]  expected [0:131071];
      reg [31:0]             config_words [0:5];
  
      string case_name;
@@ -693,7 +746,7 @@
      integer mov_row;
      integer resets = 0;
 -    integer push_cycle [0:8191];
-+    integer push_cycle [0:32767];
++    integer push_cycle [0:131071];
      integer latency_min = 1000000;
      integer latency_max = 0;
      integer passes;
