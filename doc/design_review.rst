@@ -506,14 +506,18 @@ top-level testbench, and layout runs by the names in the run table
        the fill's reads and writes lie on neighbouring macros, the store
        queue holds eight entries and row R's reads no longer wait for row
        R - 1's writes in rows of 64 pixels or more, and the lanes may read
-       the row being completed word by word. The port budget covers one to
-       three lanes. The RTL at one and two lanes was proved unchanged.
-       Rows narrower than 640 pixels can still take longer than
-       ``ceil(W / 3)`` cycles.
+       the row being completed word by word, taking the last eight
+       completed words from a buffer instead of the macros. The port
+       budget covers one to three lanes. The RTL at one and two lanes was
+       proved unchanged.
      - Front-end unit bench, cases ``span_one``, ``span_two`` and
        ``span_three`` in mode ``steady`` (640, 320 and 214 cycles a row
-       required; ``span_three`` fails on release 1.3's RTL at 276.4) and
-       ``three_wide pause`` (``make eco3-unit``)
+       required; ``span_three`` fails on release 1.3's RTL at 276.4),
+       ``span_three_370`` and ``span_three_630`` (124 and 210 required;
+       they fail on 1.4's strip without the buffer at 152 and 252) and
+       ``three_wide pause`` (``make eco3-unit``); every width from 90 to
+       640 pixels at one to three lanes (``make eco3-unit-sweep``); the
+       strip's proof at one and two lanes (``make eco3-strip-equiv``)
    * - F3
      - The constraints cut hold between ``clk`` and ``hclk`` in every mode,
        though one test clock drives both in shift and capture, so the 616

@@ -11,9 +11,10 @@ database. It mends two faults of the RTL and one of the constraints:
   again (interface, Resets).
 * At three lanes the reference strip's fill could not keep up with the
   lanes. At three lanes the strip now rotates rows by ``r mod 5``, has an
-  eight-entry store queue and releases the row being completed word by
-  word (specification, Reference strip and Port budget). The planned block
-  has two lanes, and the RTL at one and two lanes is unchanged.
+  eight-entry store queue, releases the row being completed word by word
+  and serves the lanes the last eight completed words from a buffer
+  (specification, Reference strip and Port budget). The planned block has
+  two lanes, and the RTL at one and two lanes is unchanged.
 * The constraints cut hold between ``clk`` and ``hclk`` in every mode, though
   one test clock drives both domains in shift and capture. The cut and
   the crossing bound now apply in ``func`` only, and the test modes time
@@ -44,11 +45,15 @@ Patch                        Change
                              over the seven ``clk`` edges from the take.
 ``ref_strip.patch``          ``reg_ref_strip`` at three lanes: rotation by
                              ``r mod 5``, an eight-entry store queue, row starts
-                             that do not wait for the previous row's writes, and
-                             release word by word. The front-end unit bench
-                             measures the row rate at one, two and three lanes
-                             with feeders that never stall, on cases that its
-                             generator writes at run time.
+                             that do not wait for the previous row's writes,
+                             release word by word, and a buffer of the last
+                             eight completed words that serves lane reads. The
+                             front-end unit bench measures the row rate at one,
+                             two and three lanes (370, 630 and 640 pixels at
+                             three) with feeders that never stall, on cases
+                             that its generator writes at run time.
+                             ``make eco3-strip-equiv`` proves the strip at one
+                             and two lanes equal to the strip as laid out.
 ``tb_resend.patch``          The testbench's run ``+test=reset_resend``: a
                              fabric reset 0 to 6 ``clk`` edges after the take,
                              at 740 ps and 2,590 ps, from both phases of the

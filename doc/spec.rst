@@ -381,7 +381,10 @@ arrived and row 0's gy is written, because the lanes would otherwise read
 a record whose gy is not yet there. At three lanes the release is made
 word by word instead. A group may read the row being completed once the
 completion writes of its start word and of the word after it have left
-the store queue, so the lanes follow the fill inside the row.
+the store queue, so the lanes follow the fill inside the row. The strip
+keeps the last eight words that the store queue completed, with their
+places, and a lane read of one of them is served from there without a
+macro access. An entry is dropped when its place is written again.
 
 The reads of row R wait until every write of row R - 1 has left the store
 queue, so a word is never read back before it is written. At three lanes,
@@ -426,15 +429,27 @@ lanes (128 lane reads of two rows and 64 row writes), under a tenth.
 
 At three lanes the strip has only a quarter of its macro cycles to spare,
 and a fill word needs its two reads in one cycle on two neighbouring
-macros. The fill keeps up only with the three measures above: the
-rotation by ``r mod 5``, the eight-entry store queue with the row start
-that does not wait for row R - 1, and the release word by word. With all
-three, the front end's unit testbench measures exactly the row times in
-the table from the second row on, with both feeders and the group source
-always valid (cases ``span_one``, ``span_two`` and ``span_three`` in mode
-``steady``, 640 pixels wide). Rows narrower than 640 pixels can take
-longer than ``ceil(W / LANES)`` cycles at three lanes: a 320-pixel row took
-129.9 cycles in the same testbench, on a case outside its list.
+macros. The lanes' paired reads, the fill's reads and the store queue's
+writes all step through the five macros in the same order, so while the
+lanes read the macros none of them can pass another, and the fill cannot
+run ahead of the lanes. Inside the row being completed the lanes follow
+the fill a few words behind, and at most widths their macro reads there
+would fall on the macros of the fill's next reads. The buffer of
+completed words serves those reads instead. While the lanes follow
+closely, the fill therefore meets only the store queue's writes and gains
+on them, and once the lanes are more than eight words behind they read the
+macros and the fill keeps their pace. At three lanes a row of W pixels
+costs the accesses of the table's three-lane column with ``ceil(W / 4)``
+words in place of 160, less the lane reads that the buffer serves.
+
+A row of 30 groups or more takes ``ceil(W / LANES)`` cycles from the
+second row on at one, two and three lanes, with both feeders and the
+group source always valid. The front end's unit
+testbench requires this for every row of cases ``span_one``, ``span_two``
+and ``span_three`` (640 pixels), and of ``span_three_370`` and
+``span_three_630`` (370 and 630 pixels, 64 rows, two passes), in mode
+``steady``, and ``make eco3-unit-sweep`` for every width from 90 to 640
+pixels.
 
 A group from the row-warp unit enters the strip and the band at once, and
 ``pix_valid`` follows the handshake by at least 9 cycles. The strip stays

@@ -413,6 +413,15 @@ command on the routed design of the run named.
      -
      - 0
      - cell area 18,831.7
+   * - ``strip3-a`` to ``strip3-h``
+     - copies of 1.4's patched sources outside the build
+     - the reference strip at three lanes: ``strip3-a``, 1.4's strip, 152 and 252 cycles a row at 370 and 630 pixels (want 124 and 210); six trials of the write order, the rotation and the lanes' start; ``strip3-h``, the completion buffer of eight words, at ``ceil(W / 3)`` for every width from 90 to 640 pixels, and ``ROW_SPAN`` at the ports as ``(H - 1) x ceil(W / 3)`` (``three_lanes.rst``)
+     -
+     -
+     -
+     -
+     -
+     -
    * - ``ci-21``, ``ci-22``
      - clean clones at ``a6430df`` and ``8ba946c``
      - CI with 1.4's steps and the earlier ECOs' stages alone: both passed every step, in 49.1 and 48.2 minutes beside a sign-off run; in ``ci-22`` the DEFs of 1.3 and 1.4 equal the working build's
@@ -520,6 +529,9 @@ Records
 - ``eco3.rst``: ``slack-13-new``, ``eco3-a1`` to ``eco3-a4`` and ``eco3-b``, ECO3 on release 1.3: the
   tests of the two RTL faults, the crossings padded for the test modes, ``signoff-20`` and ``signoff-21``,
   ``ci-21`` and ``ci-22`` (``make eco3-pictures`` writes ``hsinchu_reg_eco3_added.png``).
+- ``three_lanes.rst``: ``strip3-a`` to ``strip3-h``, the reference strip's fill at three lanes at every
+  width: the cause, the trials, the completion buffer, the width sweep, ``ROW_SPAN`` at the ports and
+  the proof that one and two lanes are unchanged.
 - ``eco2.rst``: ``eco2-t2`` to ``eco2-t14``, ``eco2-a`` and ``eco2-b``, the layout ECO2 on release 1.2:
   the trials of the stage and what each showed, the first candidate's sign-off, release 1.3's checks,
   leakage by corner and flavour, cells by class, the stage's run time and the picture of the spares
