@@ -148,9 +148,9 @@ CI_OWN_CHECKS := check-floorplan check-pins vt-mix rf-report m7-reserve scan-shi
 # stage, and ECO2's stage. Their own checks, proofs and cases stay in the tree and ran in CI at 7b5684f.
 CI_ECO1_STEPS := eco1-sources eco1-synth functional-eco
 CI_ECO2_STEPS := eco2
-CI_ECO3_STEPS := eco3-sources eco3-model eco3-unit eco3-strip-equiv eco3-strip-equiv-cases eco3-bench eco3-flag \
-    signoff-function-eco3 eco3-synth eco3 signoff-slack-eco3 signoff-routing-eco3 eco3-equiv eco3-check-floorplan \
-    spare-cases scan-spare-cases eco3-scan-shift eco3-vt-mix eco3-reset-x
+CI_ECO3_STEPS := eco3-sources eco3-model eco3-unit eco3-strip-equiv eco3-strip-equiv-cases eco3-ports-three-lanes \
+    eco3-bench eco3-flag signoff-function-eco3 eco3-synth eco3 signoff-slack-eco3 signoff-routing-eco3 eco3-equiv \
+    eco3-check-floorplan spare-cases scan-spare-cases eco3-scan-shift eco3-vt-mix eco3-reset-x
 CI_STEPS := model unit bench signoff-function synth floorplan pdn place cts route eco signoff-early \
     equiv $(CI_OWN_CHECKS) $(CI_ECO1_STEPS) $(CI_ECO2_STEPS) $(CI_ECO3_STEPS)
 
@@ -212,6 +212,7 @@ ci-step-eco3-model: ci-step-eco3-sources
 ci-step-eco3-unit: ci-step-unit ci-step-eco3-model
 ci-step-eco3-strip-equiv: ci-step-eco3-unit
 ci-step-eco3-strip-equiv-cases: ci-step-eco3-strip-equiv
+ci-step-eco3-ports-three-lanes: ci-step-eco3-strip-equiv-cases
 ci-step-eco3-bench: ci-step-bench ci-step-eco3-unit
 ci-step-eco3-flag: ci-step-eco3-bench
 ci-step-signoff-function-eco3: ci-step-signoff-function ci-step-eco3-flag

@@ -73,6 +73,13 @@ eco3-unit-sweep: eco3-sources
 	@echo "eco3: front-end width sweep on $(ECO3_SRC)"
 	BUILD_DIR=$(abspath $(ECO3_DIR))/unit/sweep $(ECO3_SRC)/tests/unit/run_frontend.sh sweep
 
+# ROW_SPAN at the ports at three lanes, on a copy of the patched sources with the bench widened
+.PHONY: eco3-ports-three-lanes
+ECO3_PORT_FRAMES := 370x64 630x64 630x480
+
+eco3-ports-three-lanes: eco3-sources
+	tests/run_ports_three_lanes.sh $(ECO3_SRC) $(ECO3_DIR)/ports3 $(ECO3_PORT_FRAMES)
+
 # Top-level testbench on the patched sources: 1.1's list, 1.2's test and the resend after a fabric reset
 ECO3_BENCH_RTL ?= $(ECO3_SRC)/rtl
 ECO3_BENCH_DIR ?= $(ECO3_DIR)/bench
