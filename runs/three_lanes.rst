@@ -84,10 +84,10 @@ of 20 pixels and the nine from 140 to 620 pixels in steps of 60. The same
 cycles a row and pass at 124 and 210, and the bench's other 30 runs pass
 as before.
 
-At the block's ports, with ``LANES`` set to 3 in a scratch copy of the
-sources, the testbench's workload run on textured frames with a zero
-pose, two iterations and K = 16 (the bench's arrays widened for the
-frames) read ``ROW_SPAN``:
+At the block's ports ``make eco3-ports-three-lanes`` builds the testbench
+on a copy of the patched sources with ``LANES`` set to 3 and room for a
+480-row frame, and runs the workload run on textured frames with a zero
+pose, two iterations and K = 16. ``ROW_SPAN`` read:
 
 ============ ============== ================ ==================
 Frame        1.4's strip    Mended strip     (H - 1) x ceil(W/3)

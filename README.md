@@ -189,7 +189,7 @@ here gives another value.
 | Target | Measured | Run |
 |---|---|---|
 | A result whose acknowledge had not reached the core when `hresetn` fell is sent again (interface, Resets) | sent again for a fabric reset 0 to 4 `clk` edges after the take and not from 5 on, from both phases of `clk` at 740 ps and `hclk` at 2,590 ps (`+test=reset_resend`); the control unit bench's sweep over the seven edges from the take passes in the plain build and eight seeds of the random-delay build; both fail on 1.3's RTL (results lost with the reset three or four edges after the take) | `make eco3-bench`, `make eco3-unit` |
-| A row in `ceil(W / LANES)` cycles at one to three lanes at every width | every row from the second on at `ceil(W / LANES)` cycles for every width from 90 to 640 pixels in steps of 10, at one, two and three lanes over 64 rows and two passes and at three lanes over 480 rows, feeders always valid (224 runs; 37 widths fail at three lanes on the strip without the completion buffer); in CI the cases `span_one`, `span_two` and `span_three` at 640 pixels (640.00, 320.00, 214.00; 276.41 on 1.3's RTL) and `span_three_370` and `span_three_630` (124.00 and 210.00; 152 and 252 without the buffer); `ROW_SPAN` 7,812 at the ports for a 370 x 64 frame at three lanes (8,685 without the buffer) | `make eco3-unit`, `make eco3-unit-sweep` |
+| A row in `ceil(W / LANES)` cycles at one to three lanes at every width | every row from the second on at `ceil(W / LANES)` cycles for every width from 90 to 640 pixels in steps of 10, at one, two and three lanes over 64 rows and two passes and at three lanes over 480 rows, feeders always valid (224 runs; 37 widths fail at three lanes on the strip without the completion buffer); in CI the cases `span_one`, `span_two` and `span_three` at 640 pixels (640.00, 320.00, 214.00; 276.41 on 1.3's RTL) and `span_three_370` and `span_three_630` (124.00 and 210.00; 152 and 252 without the buffer); `ROW_SPAN` at the ports at three lanes 7,812, 13,230 and 100,590 for 370 x 64, 630 x 64 and 630 x 480 frames, each `(H - 1) x ceil(W / 3)` (8,685, 14,600 and 119,432 without the buffer) | `make eco3-unit`, `make eco3-unit-sweep`, `make eco3-ports-three-lanes` |
 | Setup and hold in every mode, hold across `clk` and `hclk` in shift and capture with the top's balance | setup +12.7 ps at SS (worst end `u_coef_out.out_data[99]` from `coef_ready`; 1.3: +13.1); hold at FF +2.8 ps in `func` and +2.1 ps in `shift` and `capture` (worst crossing `u_csr.u_core.hold_clamped[0]` into `u_csr.result_word[16]`), at TT +13.9 ps and at SS +22.7 ps in the test modes; power 144.6 mW on `workload` (estimate) | `signoff-21` |
 | Cells moved 0; added, removed and rerouted within the ECO's bounds (200, 10, 1,000) | 0 moved, 93 added, 4 removed, 187 nets rerouted; pins, pin order, outline, placement, clock tree, M8, V8 and M9 with 0 changes | `signoff-21` |
 | SIGNOFF PASS for `hsinchu_reg_eco3` | SIGNOFF PASS with `--record`, 29 checks passed (DRC on 126 of the 630 windows, LVS with the RVT cells, `crossings`, `frozen` and `goals` among them); no run under the release bars | `signoff-21` |
@@ -264,7 +264,7 @@ Other targets:
 | `make eco2-pictures`, `make eco2-drc-draws` | The die of 1.3 with its spares marked, in `runs/`; draws of the sign-off DRC check on 1.3's GDS kept when they add windows |
 | `make eco2-vt-lefs`, `vt-lef-cases`, `leakage-cases`, `spare-cases`, `scan-spare-cases`, `eco2-equiv-cases`, `eco2-script-cases` | The flavour LEF comparison and the cases of ECO2's checks and scripts, good and bad |
 | `make eco3-sources`, `eco3-model`, `eco3-unit`, `eco3-bench` | 1.4's sources under `build/hsinchu_reg_eco3/src/` (1.1's with the patches of `eco/eco1/` and `eco/eco3/`), and the model, unit benches (control unit, and front end at one to three lanes) and testbench on them; `ECO3_BENCH_RTL` runs the testbench on other RTL |
-| `make eco3-unit-sweep`, `eco3-strip-equiv`, `eco3-strip-equiv-cases` | The front end's row spacing at every width from 90 to 640 pixels at one to three lanes (about five minutes, outside CI); the patched strip proved equal to the strip as laid out at one and two lanes, and the proof seen to find a strip with the completion buffer at two lanes unequal |
+| `make eco3-unit-sweep`, `eco3-ports-three-lanes`, `eco3-strip-equiv`, `eco3-strip-equiv-cases` | The front end's row spacing at every width from 90 to 640 pixels at one to three lanes (about five minutes, outside CI); `ROW_SPAN` at the ports at three lanes for 370 x 64, 630 x 64 and 630 x 480 frames; the patched strip proved equal to the strip as laid out at one and two lanes, and the proof seen to find a strip with the completion buffer at two lanes unequal |
 | `make eco3-synth`, `make eco3` | The patched RTL synthesized by 1.1's script; ECO3's layout stage on 1.3's routed database, writing `build/hsinchu_reg_eco3/layout/7_eco3.odb`, `final.def`, `final.v`, the chain list and the changed cells |
 | `make eco3-views`, `eco3-checks`, `eco3-equiv`, `eco3-pictures` | Release 1.4's GDS, hand-off views and reports; its own checks by 1.3's rules; its netlist against the patched RTL; the die with ECO3's cells marked, in `runs/` |
 | `make signoff-function-eco3`, `signoff-slack-eco3`, `signoff-routing-eco3`, `signoff-eco3`, `signoff-eco3-record` | Sign-off's function checks of 1.4, its routed-layout checks in two halves, and the complete run under the release bars or writing its figures to `runs/signoff.csv` |
