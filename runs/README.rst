@@ -422,6 +422,24 @@ command on the routed design of the run named.
      -
      -
      -
+   * - ``signoff-22``, ``signoff-23``
+     - working build at ``727e2a5`` and ``634a289``
+     - ``make signoff-eco3``, the complete sign-off of release 1.4 under the release bars, before and after the strip's completion buffer: SIGNOFF PASS with 30 checks passed in both, ``record`` 18 of 18, the same figures as ``signoff-21`` (``three_lanes.rst``)
+     - - / +12.7 (sign-off)
+     -
+     - +2.8 func, +2.1 shift and capture (sign-off)
+     -
+     - 0
+     - cell area 18,831.7
+   * - ``ci-23``
+     - clean clone at ``634a289``
+     - CI with the strip's proofs and cases: every step passed in 40.2 minutes beside ``signoff-23``; the DEFs of 1.3 and 1.4 equal the working build's
+     -
+     -
+     -
+     -
+     -
+     -
    * - ``ci-21``, ``ci-22``
      - clean clones at ``a6430df`` and ``8ba946c``
      - CI with 1.4's steps and the earlier ECOs' stages alone: both passed every step, in 49.1 and 48.2 minutes beside a sign-off run; in ``ci-22`` the DEFs of 1.3 and 1.4 equal the working build's
@@ -531,7 +549,8 @@ Records
   ``ci-21`` and ``ci-22`` (``make eco3-pictures`` writes ``hsinchu_reg_eco3_added.png``).
 - ``three_lanes.rst``: ``strip3-a`` to ``strip3-h``, the reference strip's fill at three lanes at every
   width: the cause, the trials, the completion buffer, the width sweep, ``ROW_SPAN`` at the ports and
-  the proof that one and two lanes are unchanged.
+  the proof that one and two lanes are unchanged; ``signoff-22`` and ``signoff-23``, release 1.4 under
+  the release bars before and after the mend, and ``ci-23``.
 - ``eco2.rst``: ``eco2-t2`` to ``eco2-t14``, ``eco2-a`` and ``eco2-b``, the layout ECO2 on release 1.2:
   the trials of the stage and what each showed, the first candidate's sign-off, release 1.3's checks,
   leakage by corner and flavour, cells by class, the stage's run time and the picture of the spares

@@ -116,3 +116,39 @@ The worst paths start at ``rows_in`` and at the lane decode's address
 registers, the latter through the buffer's place compare into the lane
 reads. No layout at three lanes was run, so timing at three lanes is not
 shown.
+
+Sign-off
+--------
+
+``signoff-22`` ran ``make signoff-eco3``, the complete sign-off under the
+release bars, in the working build at ``727e2a5``, with 1.4's strip
+before the completion buffer. It was the first complete run of release
+1.4 under the release bars and gave SIGNOFF PASS with 30 checks passed in
+78.6 minutes, the recorded figures among them (``record``, 18 of 18).
+
+``signoff-23`` ran the same target at ``634a289``, on the mended sources.
+Make synthesized the patched RTL again (the same netlist), left the
+layout stage and the views as they were, and the equivalence checker
+proved 1.4's routed netlist equal to the mended RTL (exit 0). Then, in
+73.7 minutes in all::
+
+    PASS  bench        16 of 16 items passed, 190 s
+    PASS  frozen       9 of 9 items passed, 484 s
+    PASS  equiv        6 of 6 items passed, 697 s
+    PASS  lvs          7 of 7 items passed, 877 s
+    PASS  slack        63 of 63 items passed, 2005 s
+    PASS  drc          3 of 3 items passed, 3983 s
+    PASS  mutants      2 of 2 items passed, 4151 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS hsinchu_reg_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The figures equal ``signoff-21``'s (setup +12.7 ps at SS, hold +2.1 ps in
+the test modes, 144.64 mW), and the mutant check kept the same six
+survivors in units that neither ECO touched (90% and 85% killed). DRC ran
+on 126 of the 630 windows, as in ``signoff-21``.
+
+CI (``bash .ci/run`` in clean clones) passed at ``634a289`` in 40.2
+minutes beside ``signoff-23`` (``ci-23``), with the strip's proofs and
+cases among its steps, and rebuilt 1.3's and 1.4's DEFs byte for byte
+(sha256 beginning ``4e78aa81`` and ``264868c1``).

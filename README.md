@@ -23,7 +23,7 @@ in the test modes.
 | 1.0 | `8399e5b` | `route-10` | `signoff-5`, SIGNOFF PASS under `--release` | First release (`runs/release_signoff.rst`) |
 | 1.1 | `9aede56` | `run-r` | `signoff-10`, SIGNOFF PASS under `--release` (record run `signoff-9`); again in `signoff-13` and `signoff-19` | Same RTL, function, outline, floorplan and pin-out; fewer repair and hold cells, capture mode, clock trees inside the regions |
 | 1.2 | `e90936c` | `eco1-g`, ECO1 on `run-r` | `signoff-12`, SIGNOFF PASS under `--release` (record run `signoff-11`); `signoff-13` and `signoff-19` from a clean checkout | ECO1: `irq` also for a cancelled run, the run's saturation flag in coefficient bit 127; 41 cells added, 2 removed, no cell moved (`runs/eco1.rst`) |
-| 1.4 | `8ba946c` | `eco3-b`, ECO3 on `eco2-b` | `signoff-21`, SIGNOFF PASS with `--record`, 29 checks passed | ECO3: result resend after a fabric reset, three lanes at 214 cycles a row, hold between `clk` and `hclk` timed in shift and capture; 93 cells added, 4 removed, no cell moved (`runs/eco3.rst`) |
+| 1.4 | `8ba946c`; three-lane strip `a86589b` | `eco3-b`, ECO3 on `eco2-b` | `signoff-23`, SIGNOFF PASS under `--release`, 30 checks passed (record run `signoff-21`; `signoff-22` under `--release` before the strip's mend) | ECO3: result resend after a fabric reset, three lanes at `ceil(W / 3)` cycles a row at every width, hold between `clk` and `hclk` timed in shift and capture; 93 cells added, 4 removed, no cell moved (`runs/eco3.rst`, `runs/three_lanes.rst`) |
 | 1.3 | `d87e252`; views `c59fed9` | `eco2-b`, ECO2 on `eco1-g` | `signoff-18`, SIGNOFF PASS under `--release`, 30 checks passed (record runs `signoff-15` and `signoff-17`); `signoff-19` from a clean checkout | ECO2: 1,118 spare cells in 86 groups, threshold swaps (74,361 RVT, 2,426 SLVT), 1,986 cells downsized, 1,958 hold buffers removed; leakage 125.2 uW at TT (1.2: 321.7) and 1.13 mW at SS (2.61); no cell moved, no function changed; timing views on the stage's OpenROAD extraction from `c59fed9` (`runs/eco2.rst`) |
 
 Release 1.4 is release 1.3 with ECO3, made on 1.3's routed database (`doc/eco3.rst`). Its RTL and
@@ -39,8 +39,12 @@ gets the difference of the two trees' mean latencies as source latency, and the 
 balance within 10 ps (`doc/integration.rst`, Clocks). `make eco3` copies the four changed registers'
 cones into 1.3's database with every 1.3 cell locked, puts an `HB1xp67` delay cell ahead of each of the 66
 crossing ends that missed 2 ps of hold in a test mode, routes the 174 changed nets and extracts, in
-about four minutes. Sign-off: `signoff-21`, the complete run with `--record` on `eco3-b`, gave SIGNOFF PASS with 29 checks passed in 84.6 minutes: setup +12.7 ps at SS, hold +2.8 ps at FF in `func` and +2.1 ps in shift and capture, and `frozen` and `goals` passed (93 cells added, 4 removed, none moved, 187 nets rerouted). The complete run under the release bars was not made. The equivalence checker proved 1.4's routed netlist equal to the patched
-RTL. The layout stages of 1.1 to 1.3 still read the test modes with the crossings cut, as those releases
+about four minutes. Sign-off: `signoff-21`, the complete run with `--record` on `eco3-b`, gave SIGNOFF PASS with 29 checks passed in 84.6 minutes: setup +12.7 ps at SS, hold +2.8 ps at FF in `func` and +2.1 ps in shift and capture, and `frozen` and `goals` passed (93 cells added, 4 removed, none moved, 187 nets rerouted). The strip's
+completion buffer came after that run, at `a86589b`; it is built at three lanes only, synthesis of the
+patched RTL at two lanes writes the same netlist, and the layout is unchanged. `signoff-23`, the complete
+run under the release bars on the mended sources, gave SIGNOFF PASS with 30 checks passed and the
+recorded figures in 73.7 minutes (`signoff-22`, the same run before the mend, passed too). The equivalence
+checker proved 1.4's routed netlist equal to the patched RTL. The layout stages of 1.1 to 1.3 still read the test modes with the crossings cut, as those releases
 were laid out, so 1.3's database, on which 1.4 stands, rebuilds byte for byte. Their sign-off
 configurations read the corrected constraints, under which 1.3 misses hold at FF by 8.4 ps on 35 ends in
 shift and capture (`slack-13-new`); 1.1 to 1.3 were signed off at their own commits, and `make signoff`
@@ -192,8 +196,8 @@ here gives another value.
 | A row in `ceil(W / LANES)` cycles at one to three lanes at every width | every row from the second on at `ceil(W / LANES)` cycles for every width from 90 to 640 pixels in steps of 10, at one, two and three lanes over 64 rows and two passes and at three lanes over 480 rows, feeders always valid (224 runs; 37 widths fail at three lanes on the strip without the completion buffer); in CI the cases `span_one`, `span_two` and `span_three` at 640 pixels (640.00, 320.00, 214.00; 276.41 on 1.3's RTL) and `span_three_370` and `span_three_630` (124.00 and 210.00; 152 and 252 without the buffer); `ROW_SPAN` at the ports at three lanes 7,812, 13,230 and 100,590 for 370 x 64, 630 x 64 and 630 x 480 frames, each `(H - 1) x ceil(W / 3)` (8,685, 14,600 and 119,432 without the buffer) | `make eco3-unit`, `make eco3-unit-sweep`, `make eco3-ports-three-lanes` |
 | Setup and hold in every mode, hold across `clk` and `hclk` in shift and capture with the top's balance | setup +12.7 ps at SS (worst end `u_coef_out.out_data[99]` from `coef_ready`; 1.3: +13.1); hold at FF +2.8 ps in `func` and +2.1 ps in `shift` and `capture` (worst crossing `u_csr.u_core.hold_clamped[0]` into `u_csr.result_word[16]`), at TT +13.9 ps and at SS +22.7 ps in the test modes; power 144.6 mW on `workload` (estimate) | `signoff-21` |
 | Cells moved 0; added, removed and rerouted within the ECO's bounds (200, 10, 1,000) | 0 moved, 93 added, 4 removed, 187 nets rerouted; pins, pin order, outline, placement, clock tree, M8, V8 and M9 with 0 changes | `signoff-21` |
-| SIGNOFF PASS for `hsinchu_reg_eco3` | SIGNOFF PASS with `--record`, 29 checks passed (DRC on 126 of the 630 windows, LVS with the RVT cells, `crossings`, `frozen` and `goals` among them); no run under the release bars | `signoff-21` |
-| CI with release 1.4's checks | every step passed in 48.2 minutes beside a sign-off run, and 1.3's and 1.4's DEFs equal the working build's (`ci-22` at `8ba946c`; `ci-21` at `a6430df`, before the names' fix, passed in 49.1 minutes) | `ci-22` |
+| SIGNOFF PASS for `hsinchu_reg_eco3` | SIGNOFF PASS under the release bars, 30 checks passed (DRC on 126 of the 630 windows, LVS with the RVT cells, `crossings`, `frozen`, `goals` and `record` among them), on the mended strip (`signoff-23`) and before it (`signoff-22`); the record run `signoff-21` passed 29 | `signoff-23` |
+| CI with release 1.4's checks | every step passed in 40.2 minutes beside a sign-off run, the strip's proofs and cases included, and 1.3's and 1.4's DEFs equal the working build's (`ci-23` at `634a289`; `ci-22` at `8ba946c` passed in 48.2 minutes) | `ci-23` |
 
 The block is one level, so flat timing across a hierarchy does not apply to it.
 
@@ -291,7 +295,8 @@ acknowledge reached the core, with a unit-bench sweep and a testbench run that f
 `ceil(W / 3)` cycles a row at three lanes at every width from 90 to 640 pixels (`runs/three_lanes.rst`),
 with one and two lanes unchanged, and the port budget for one to three lanes; hold between `clk` and `hclk` in shift and capture timed with the top's balance and met
 after 66 delay cells; the stage with no cell moved, 1.4's own checks, views and equivalence proof;
-SIGNOFF PASS for `hsinchu_reg_eco3` with `--record` (`signoff-21`, 29 checks passed); CI with 1.4's steps in 48.2 minutes (`ci-22`).
+SIGNOFF PASS for `hsinchu_reg_eco3` under the release bars (`signoff-23`, 30 checks passed; record run
+`signoff-21`); CI with 1.4's steps in 40.2 minutes (`ci-23`).
 
 Open for 1.4:
 
@@ -377,10 +382,10 @@ Open:
   than OpenROAD's timer on the same DEF, parasitics and constraints, and agreed without it
   (`make eco2-timer-compare`, `runs/eco2.rst`); the flow and the views time with the flow constraints,
   which leave `scan_en` and `test_mode` free.
-- `make signoff` now builds 1.1 to 1.3 on the way and signs off 1.4 alone. It was not run as a whole in
-  this session: the sign-off command ran on the working build (`signoff-21`, 84.6 minutes), and CI rebuilt
-  the same DEFs (`ci-22`). The run under the release bars on 1.4 was not made.
-- Mutant survivors of `signoff-21`: three of the thirty drawn over all modules (a solver accumulator bit,
+- `make signoff` now builds 1.1 to 1.3 on the way and signs off 1.4 alone. It was not run as a whole from
+  a clean checkout: `make signoff-eco3` ran on the working build (`signoff-23`, 73.7 minutes), and CI
+  rebuilt the same DEFs (`ci-23`).
+- Mutant survivors of `signoff-21`, the same in `signoff-22` and `signoff-23`: three of the thirty drawn over all modules (a solver accumulator bit,
   the reduction's `running`, a lane clock gate's test enable) and three of the twenty in control logic
   (the reciprocal unit's `leading_store`, `lane_drained`, a register-file write enable), all in units
   that ECO3 left as they were; the bars passed (90% and 85%), and no better test was written for them.
