@@ -431,9 +431,9 @@ command on the routed design of the run named.
      -
      - 0
      - cell area 18,831.7
-   * - ``ci-23``
-     - clean clone at ``634a289``
-     - CI with the strip's proofs and cases: every step passed in 40.2 minutes beside ``signoff-23``; the DEFs of 1.3 and 1.4 equal the working build's
+   * - ``ci-23``, ``ci-24``
+     - clean clones at ``634a289`` and ``2157b20``
+     - CI with the strip's proofs and cases, and in ``ci-24`` the run at the ports at three lanes: every step passed, in 40.2 and 38.1 minutes; the DEFs of 1.3 and 1.4 equal the working build's
      -
      -
      -
@@ -550,7 +550,7 @@ Records
 - ``three_lanes.rst``: ``strip3-a`` to ``strip3-h``, the reference strip's fill at three lanes at every
   width: the cause, the trials, the completion buffer, the width sweep, ``ROW_SPAN`` at the ports and
   the proof that one and two lanes are unchanged; ``signoff-22`` and ``signoff-23``, release 1.4 under
-  the release bars before and after the mend, and ``ci-23``.
+  the release bars before and after the mend, and ``ci-23`` and ``ci-24``.
 - ``eco2.rst``: ``eco2-t2`` to ``eco2-t14``, ``eco2-a`` and ``eco2-b``, the layout ECO2 on release 1.2:
   the trials of the stage and what each showed, the first candidate's sign-off, release 1.3's checks,
   leakage by corner and flavour, cells by class, the stage's run time and the picture of the spares

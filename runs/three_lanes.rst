@@ -150,5 +150,8 @@ on 126 of the 630 windows, as in ``signoff-21``.
 
 CI (``bash .ci/run`` in clean clones) passed at ``634a289`` in 40.2
 minutes beside ``signoff-23`` (``ci-23``), with the strip's proofs and
-cases among its steps, and rebuilt 1.3's and 1.4's DEFs byte for byte
-(sha256 beginning ``4e78aa81`` and ``264868c1``).
+cases among its steps, and at ``2157b20``, which adds the run at the
+ports, in 38.1 minutes, beside the last 20 minutes of ``signoff-23``
+(``ci-24``; ``eco3-ports-three-lanes`` passed in 62 s). Both rebuilt 1.3's
+and 1.4's DEFs byte for byte (sha256 beginning ``4e78aa81`` and
+``264868c1``).

@@ -197,7 +197,7 @@ here gives another value.
 | Setup and hold in every mode, hold across `clk` and `hclk` in shift and capture with the top's balance | setup +12.7 ps at SS (worst end `u_coef_out.out_data[99]` from `coef_ready`; 1.3: +13.1); hold at FF +2.8 ps in `func` and +2.1 ps in `shift` and `capture` (worst crossing `u_csr.u_core.hold_clamped[0]` into `u_csr.result_word[16]`), at TT +13.9 ps and at SS +22.7 ps in the test modes; power 144.6 mW on `workload` (estimate) | `signoff-21` |
 | Cells moved 0; added, removed and rerouted within the ECO's bounds (200, 10, 1,000) | 0 moved, 93 added, 4 removed, 187 nets rerouted; pins, pin order, outline, placement, clock tree, M8, V8 and M9 with 0 changes | `signoff-21` |
 | SIGNOFF PASS for `hsinchu_reg_eco3` | SIGNOFF PASS under the release bars, 30 checks passed (DRC on 126 of the 630 windows, LVS with the RVT cells, `crossings`, `frozen`, `goals` and `record` among them), on the mended strip (`signoff-23`) and before it (`signoff-22`); the record run `signoff-21` passed 29 | `signoff-23` |
-| CI with release 1.4's checks | every step passed in 40.2 minutes beside a sign-off run, the strip's proofs and cases included, and 1.3's and 1.4's DEFs equal the working build's (`ci-23` at `634a289`; `ci-22` at `8ba946c` passed in 48.2 minutes) | `ci-23` |
+| CI with release 1.4's checks | every step passed in 38.1 minutes, the strip's proofs and cases and the run at the ports at three lanes included, and 1.3's and 1.4's DEFs equal the working build's (`ci-24` at `2157b20`; `ci-23` at `634a289` passed in 40.2 minutes beside a sign-off run) | `ci-24` |
 
 The block is one level, so flat timing across a hierarchy does not apply to it.
 
@@ -296,7 +296,7 @@ acknowledge reached the core, with a unit-bench sweep and a testbench run that f
 with one and two lanes unchanged, and the port budget for one to three lanes; hold between `clk` and `hclk` in shift and capture timed with the top's balance and met
 after 66 delay cells; the stage with no cell moved, 1.4's own checks, views and equivalence proof;
 SIGNOFF PASS for `hsinchu_reg_eco3` under the release bars (`signoff-23`, 30 checks passed; record run
-`signoff-21`); CI with 1.4's steps in 40.2 minutes (`ci-23`).
+`signoff-21`); CI with 1.4's steps in 38.1 minutes (`ci-24`).
 
 Open for 1.4:
 
