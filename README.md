@@ -11,7 +11,7 @@ in the coefficient beat by a functional ECO on release 1.1's routed design. Rele
 for later metal-only fixes and takes back more than half of the standard cells' leakage, by a layout ECO
 on 1.2's routed design that changes no function. Release 1.4, an ECO on 1.3's routed design, sends a
 result again after a fabric reset that fell before its acknowledge reached the core, lets three lanes
-keep `ceil(W / 3)` cycles a row at every width, and times the paths between the two clock domains for hold
+keep `ceil(W / 3)` cycles a row at every width of 30 groups or more, and times the paths between the two clock domains for hold
 in the test modes.
 
 ![Release 1.4 (eco3-b) with the 93 cells and nets that ECO3 added marked](runs/hsinchu_reg_eco3_added.png)
@@ -23,7 +23,7 @@ in the test modes.
 | 1.0 | `8399e5b` | `route-10` | `signoff-5`, SIGNOFF PASS under `--release` | First release (`runs/release_signoff.rst`) |
 | 1.1 | `9aede56` | `run-r` | `signoff-10`, SIGNOFF PASS under `--release` (record run `signoff-9`); again in `signoff-13` and `signoff-19` | Same RTL, function, outline, floorplan and pin-out; fewer repair and hold cells, capture mode, clock trees inside the regions |
 | 1.2 | `e90936c` | `eco1-g`, ECO1 on `run-r` | `signoff-12`, SIGNOFF PASS under `--release` (record run `signoff-11`); `signoff-13` and `signoff-19` from a clean checkout | ECO1: `irq` also for a cancelled run, the run's saturation flag in coefficient bit 127; 41 cells added, 2 removed, no cell moved (`runs/eco1.rst`) |
-| 1.4 | `8ba946c`; three-lane strip `a86589b` | `eco3-b`, ECO3 on `eco2-b` | `signoff-23`, SIGNOFF PASS under `--release`, 30 checks passed (record run `signoff-21`; `signoff-22` under `--release` before the strip's mend) | ECO3: result resend after a fabric reset, three lanes at `ceil(W / 3)` cycles a row at every width, hold between `clk` and `hclk` timed in shift and capture; 93 cells added, 4 removed, no cell moved (`runs/eco3.rst`, `runs/three_lanes.rst`) |
+| 1.4 | `8ba946c`; three-lane strip `a86589b` | `eco3-b`, ECO3 on `eco2-b` | `signoff-23`, SIGNOFF PASS under `--release`, 30 checks passed (record run `signoff-21`; `signoff-22` under `--release` before the strip's mend) | ECO3: result resend after a fabric reset, three lanes at `ceil(W / 3)` cycles a row at every width of 30 groups or more, hold between `clk` and `hclk` timed in shift and capture; 93 cells added, 4 removed, no cell moved (`runs/eco3.rst`, `runs/three_lanes.rst`) |
 | 1.3 | `d87e252`; views `c59fed9` | `eco2-b`, ECO2 on `eco1-g` | `signoff-18`, SIGNOFF PASS under `--release`, 30 checks passed (record runs `signoff-15` and `signoff-17`); `signoff-19` from a clean checkout | ECO2: 1,118 spare cells in 86 groups, threshold swaps (74,361 RVT, 2,426 SLVT), 1,986 cells downsized, 1,958 hold buffers removed; leakage 125.2 uW at TT (1.2: 321.7) and 1.13 mW at SS (2.61); no cell moved, no function changed; timing views on the stage's OpenROAD extraction from `c59fed9` (`runs/eco2.rst`) |
 
 Release 1.4 is release 1.3 with ECO3, made on 1.3's routed database (`doc/eco3.rst`). Its RTL and
@@ -193,7 +193,7 @@ here gives another value.
 | Target | Measured | Run |
 |---|---|---|
 | A result whose acknowledge had not reached the core when `hresetn` fell is sent again (interface, Resets) | sent again for a fabric reset 0 to 4 `clk` edges after the take and not from 5 on, from both phases of `clk` at 740 ps and `hclk` at 2,590 ps (`+test=reset_resend`); the control unit bench's sweep over the seven edges from the take passes in the plain build and eight seeds of the random-delay build; both fail on 1.3's RTL (results lost with the reset three or four edges after the take) | `make eco3-bench`, `make eco3-unit` |
-| A row in `ceil(W / LANES)` cycles at one to three lanes at every width | every row from the second on at `ceil(W / LANES)` cycles for every width from 90 to 640 pixels in steps of 10, at one, two and three lanes over 64 rows and two passes and at three lanes over 480 rows, feeders always valid (224 runs; 37 widths fail at three lanes on the strip without the completion buffer); in CI the cases `span_one`, `span_two` and `span_three` at 640 pixels (640.00, 320.00, 214.00; 276.41 on 1.3's RTL) and `span_three_370` and `span_three_630` (124.00 and 210.00; 152 and 252 without the buffer); `ROW_SPAN` at the ports at three lanes 7,812, 13,230 and 100,590 for 370 x 64, 630 x 64 and 630 x 480 frames, each `(H - 1) x ceil(W / 3)` (8,685, 14,600 and 119,432 without the buffer) | `make eco3-unit`, `make eco3-unit-sweep`, `make eco3-ports-three-lanes` |
+| A row in `ceil(W / LANES)` cycles at one to three lanes at every width of 30 groups or more | every row from the second on at `ceil(W / LANES)` cycles for every width from 90 to 640 pixels in steps of 10, at one, two and three lanes over 64 rows and two passes and at three lanes over 480 rows, feeders always valid (224 runs; 37 widths fail at three lanes on the strip without the completion buffer); in CI the cases `span_one`, `span_two` and `span_three` at 640 pixels (640.00, 320.00, 214.00; 276.41 on 1.3's RTL) and `span_three_370` and `span_three_630` (124.00 and 210.00; 152 and 252 without the buffer); `ROW_SPAN` at the ports at three lanes 7,812, 13,230 and 100,590 for 370 x 64, 630 x 64 and 630 x 480 frames, each `(H - 1) x ceil(W / 3)` (8,685, 14,600 and 119,432 without the buffer) | `make eco3-unit`, `make eco3-unit-sweep`, `make eco3-ports-three-lanes` |
 | Setup and hold in every mode, hold across `clk` and `hclk` in shift and capture with the top's balance | setup +12.7 ps at SS (worst end `u_coef_out.out_data[99]` from `coef_ready`; 1.3: +13.1); hold at FF +2.8 ps in `func` and +2.1 ps in `shift` and `capture` (worst crossing `u_csr.u_core.hold_clamped[0]` into `u_csr.result_word[16]`), at TT +13.9 ps and at SS +22.7 ps in the test modes; power 144.6 mW on `workload` (estimate) | `signoff-21` |
 | Cells moved 0; added, removed and rerouted within the ECO's bounds (200, 10, 1,000) | 0 moved, 93 added, 4 removed, 187 nets rerouted; pins, pin order, outline, placement, clock tree, M8, V8 and M9 with 0 changes | `signoff-21` |
 | SIGNOFF PASS for `hsinchu_reg_eco3` | SIGNOFF PASS under the release bars, 30 checks passed (DRC on 126 of the 630 windows, LVS with the RVT cells, `crossings`, `frozen`, `goals` and `record` among them), on the mended strip (`signoff-23`) and before it (`signoff-22`); the record run `signoff-21` passed 29 | `signoff-23` |
