@@ -277,11 +277,12 @@ signoff-function-eco3: eco3-sources
 	signoff run $(ECO3_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
 	    --out build/signoff/function-eco3
 
-signoff-eco3: eco3-views eco3-checks eco3-equiv
+# The frozen check compares 1.4 with its start, 1.3's routed DEF, which no other prerequisite writes.
+signoff-eco3: eco3-views eco3-checks eco3-equiv $(ECO2_DIR)/final.def
 	@echo "signoff: every check on release 1.4, with the release bars"
 	signoff run $(ECO3_SIGNOFF_CONFIG) --release -j $(SIGNOFF_FULL_JOBS) --out build/signoff/full-eco3
 
-signoff-eco3-record: eco3-views eco3-checks eco3-equiv
+signoff-eco3-record: eco3-views eco3-checks eco3-equiv $(ECO2_DIR)/final.def
 	@echo "signoff: every check on release 1.4, recording its figures"
 	signoff run $(ECO3_SIGNOFF_CONFIG) --record -j $(SIGNOFF_FULL_JOBS) --out build/signoff/record-eco3
 
