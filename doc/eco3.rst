@@ -95,5 +95,5 @@ function checks, ``make eco3-equiv`` proves the routed netlist equal to the
 patched RTL, and ``make eco3-checks`` runs the own checks by 1.3's rules.
 ``make signoff-eco3`` runs the complete sign-off under the release bars
 with ``signoff/hsinchu_reg_eco3.toml``, whose ``[frozen]`` table starts
-from 1.3's final DEF. ``make signoff`` now builds 1.1, 1.2 and 1.3 on the
-way and signs off 1.4 alone. The results are in ``runs/eco3.rst``.
+from 1.3's final DEF. ``make signoff`` builds 1.1, 1.2 and 1.3 on the
+way, 1.3's final DEF among them, and signs off 1.4 alone. The results are in ``runs/eco3.rst``.

@@ -431,6 +431,15 @@ command on the routed design of the run named.
      -
      - 0
      - cell area 18,831.7
+   * - ``signoff-24``
+     - clean clone at ``709eeca``
+     - ``make signoff`` from a clean checkout: 1.1 to 1.4 rebuilt from the RTL, the DEFs of 1.3 and 1.4 those of ``ci-25``, 1.4's views, own checks and proof, then the complete sign-off of release 1.4 under the release bars: SIGNOFF PASS with 29 checks passed, ``frozen`` and ``goals`` among them, ``lock`` not applicable in the clone and passed apart; 126.0 minutes (``eco3.rst``)
+     - - / +12.7 (sign-off)
+     -
+     - +2.8 func, +2.1 shift and capture (sign-off)
+     -
+     - 0
+     - cell area 18,831.7
    * - ``ci-23``, ``ci-24``
      - clean clones at ``634a289`` and ``2157b20``
      - CI with the strip's proofs and cases, and in ``ci-24`` the run at the ports at three lanes: every step passed, in 40.2 and 38.1 minutes; the DEFs of 1.3 and 1.4 equal the working build's
@@ -488,6 +497,9 @@ ci-17 ``4479fc6`` passed, every step, DRC window scripts added, alone          1
 ci-20 ``08c81ac`` passed, every step, ECO2's steps, beside five DRC draws      37.6 min
 ci-21 ``a6430df`` passed, every step, ECO3's steps, beside a sign-off run       49.1 min
 ci-22 ``8ba946c`` passed, every step, release 1.4, beside a sign-off run        48.2 min
+ci-23 ``634a289`` passed, every step, the strip's proofs, beside sign-off     40.2 min
+ci-24 ``2157b20`` passed, every step, the ports at three lanes                38.1 min
+ci-25 ``a9cf552`` passed, every step, alone                                   38.3 min
 ===== =========== =========================================================== ========
 
 ``ci-4`` to ``ci-6`` ran beside a complete sign-off run (``signoff-4`` or

@@ -214,7 +214,39 @@ outline, placement, clock tree, M8, V8 or M9 beyond the six names of its
 moved and 187 nets rerouted. The DRC deck ran on 126 of the 630 windows
 with no judged violation. The mutant check caught 27 of 30 and 17 of 20;
 the six survivors lie in units that ECO3 left as they were, and no test was
-written for them. The complete run under the release bars was not made.
+written for them. The complete runs under the release bars are
+``signoff-22`` and ``signoff-23`` (``three_lanes.rst``) and ``signoff-24``
+below.
+
+From a clean checkout
+---------------------
+
+``signoff-24`` ran ``make signoff`` in a clean clone at ``709eeca`` with
+an empty ``HOME``, nothing else running, in 126.0 minutes: 34.8 minutes of
+synthesis, the layout of 1.1 with its ECO stage, ECO1, ECO2 and ECO3, 1.4's
+GDS, views, own checks and equivalence proof, then 91.2 minutes of the
+sign-off command under the release bars. The DEFs of 1.3 and 1.4 are
+byte for byte those that CI rebuilt in ``ci-25`` (sha256 beginning
+``4e78aa81`` and ``264868c1``). Make copied 1.3's routed DEF to
+``build/hsinchu_reg_eco2/final.def`` just before the sign-off command, so
+``frozen`` had its start::
+
+    PASS  frozen       9 of 9 items passed, 717 s
+    PASS  lvs          7 of 7 items passed, 1638 s
+    PASS  slack        63 of 63 items passed, 2606 s
+    PASS  drc          3 of 3 items passed, 5205 s
+    PASS  mutants      2 of 2 items passed, 5467 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... power_mw=144.64 period_ns=0.741 setup_slack_ns=0.01275 hold_slack_ns=0.002128 ...
+    SIGNOFF PASS hsinchu_reg_eco3: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+``goals`` read 93 cells added, 4 removed, none moved and 187 nets
+rerouted, as in ``signoff-21``. The clone stood where the sign-off
+command finds no lock to compare with, so ``lock`` was not applicable in
+this run; ``signoff run --only lock`` on the same commit in the working
+tree passed it (2 of 2 items). The 29 checks that ran passed with the
+figures of ``signoff-23``.
 
 CI
 --

@@ -23,7 +23,7 @@ in the test modes.
 | 1.0 | `8399e5b` | `route-10` | `signoff-5`, SIGNOFF PASS under `--release` | First release (`runs/release_signoff.rst`) |
 | 1.1 | `9aede56` | `run-r` | `signoff-10`, SIGNOFF PASS under `--release` (record run `signoff-9`); again in `signoff-13` and `signoff-19` | Same RTL, function, outline, floorplan and pin-out; fewer repair and hold cells, capture mode, clock trees inside the regions |
 | 1.2 | `e90936c` | `eco1-g`, ECO1 on `run-r` | `signoff-12`, SIGNOFF PASS under `--release` (record run `signoff-11`); `signoff-13` and `signoff-19` from a clean checkout | ECO1: `irq` also for a cancelled run, the run's saturation flag in coefficient bit 127; 41 cells added, 2 removed, no cell moved (`runs/eco1.rst`) |
-| 1.4 | `8ba946c`; three-lane strip `a86589b` | `eco3-b`, ECO3 on `eco2-b` | `signoff-23`, SIGNOFF PASS under `--release`, 30 checks passed (record run `signoff-21`; `signoff-22` under `--release` before the strip's mend) | ECO3: result resend after a fabric reset, three lanes at `ceil(W / 3)` cycles a row at every width of 30 groups or more, hold between `clk` and `hclk` timed in shift and capture; 93 cells added, 4 removed, no cell moved (`runs/eco3.rst`, `runs/three_lanes.rst`) |
+| 1.4 | `8ba946c`; three-lane strip `a86589b` | `eco3-b`, ECO3 on `eco2-b` | `signoff-23`, SIGNOFF PASS under `--release`, 30 checks passed (record run `signoff-21`; `signoff-22` under `--release` before the strip's mend); `signoff-24` from a clean checkout | ECO3: result resend after a fabric reset, three lanes at `ceil(W / 3)` cycles a row at every width of 30 groups or more, hold between `clk` and `hclk` timed in shift and capture; 93 cells added, 4 removed, no cell moved (`runs/eco3.rst`, `runs/three_lanes.rst`) |
 | 1.3 | `d87e252`; views `c59fed9` | `eco2-b`, ECO2 on `eco1-g` | `signoff-18`, SIGNOFF PASS under `--release`, 30 checks passed (record runs `signoff-15` and `signoff-17`); `signoff-19` from a clean checkout | ECO2: 1,118 spare cells in 86 groups, threshold swaps (74,361 RVT, 2,426 SLVT), 1,986 cells downsized, 1,958 hold buffers removed; leakage 125.2 uW at TT (1.2: 321.7) and 1.13 mW at SS (2.61); no cell moved, no function changed; timing views on the stage's OpenROAD extraction from `c59fed9` (`runs/eco2.rst`) |
 
 Release 1.4 is release 1.3 with ECO3, made on 1.3's routed database (`doc/eco3.rst`). Its RTL and
@@ -48,7 +48,8 @@ checker proved 1.4's routed netlist equal to the patched RTL. The layout stages 
 were laid out, so 1.3's database, on which 1.4 stands, rebuilds byte for byte. Their sign-off
 configurations read the corrected constraints, under which 1.3 misses hold at FF by 8.4 ps on 35 ends in
 shift and capture (`slack-13-new`); 1.1 to 1.3 were signed off at their own commits, and `make signoff`
-now signs off 1.4 alone. The earlier ECOs' own checks, proofs and cases stay in the tree, outside CI and
+now signs off 1.4 alone: from a clean checkout at `709eeca` it rebuilt 1.3's and 1.4's DEFs byte for byte and gave
+SIGNOFF PASS under the release bars in 126.0 minutes (`signoff-24`, `runs/eco3.rst`). The earlier ECOs' own checks, proofs and cases stay in the tree, outside CI and
 `make signoff`, and ran in CI at `7b5684f`.
 
 Release 1.3 is release 1.2 with ECO2, a layout ECO on 1.2's routed database (`doc/eco2.rst`). It changes
@@ -280,7 +281,8 @@ Build results go to `build/`, which you can make a link to a larger disk.
 From a clean checkout, `make signoff` rebuilds synthesis and the layout of 1.1 with its ECO stage, ECO1 and
 ECO2 on it, and release 1.4 with ECO3 on 1.3's routed database, then writes 1.4's GDS, hand-off views and
 reports, runs its own checks and equivalence proof, and runs the sign-off command under the release bars
-with `signoff/hsinchu_reg_eco3.toml`. Releases 1.1 to 1.3 were signed off at their commits
+with `signoff/hsinchu_reg_eco3.toml`, whose `[frozen]` table starts from 1.3's routed DEF, which make
+writes on the way (`signoff-24`, at `709eeca`, 126.0 minutes). Releases 1.1 to 1.3 were signed off at their commits
 (`signoff-19`, at `12276e3`, for all three); `make signoff-release-1.1`, `signoff-eco1` and
 `signoff-eco2` still run their configurations, which now read the corrected constraints. `make views` alone builds the hand-off views from the routed database: GDS, LEF, Liberty and SPEF
 at SS, TT and FF, SDC by mode, the scan-inserted netlist (the routed netlist that `make equiv` proves),
@@ -296,7 +298,10 @@ acknowledge reached the core, with a unit-bench sweep and a testbench run that f
 with one and two lanes unchanged, and the port budget for one to three lanes; hold between `clk` and `hclk` in shift and capture timed with the top's balance and met
 after 66 delay cells; the stage with no cell moved, 1.4's own checks, views and equivalence proof;
 SIGNOFF PASS for `hsinchu_reg_eco3` under the release bars (`signoff-23`, 30 checks passed; record run
-`signoff-21`); CI with 1.4's steps in 38.1 minutes (`ci-24`).
+`signoff-21`); `make signoff` from a clean checkout, which rebuilt 1.3's and 1.4's DEFs byte for byte
+and gave SIGNOFF PASS under the release bars with 29 checks passed and `lock` not applicable where the
+clone stood (`signoff-24`, 126.0 minutes; `lock` passed apart on the same commit); CI with 1.4's steps in
+38.1 minutes (`ci-24`).
 
 Open for 1.4:
 
@@ -382,10 +387,7 @@ Open:
   than OpenROAD's timer on the same DEF, parasitics and constraints, and agreed without it
   (`make eco2-timer-compare`, `runs/eco2.rst`); the flow and the views time with the flow constraints,
   which leave `scan_en` and `test_mode` free.
-- `make signoff` now builds 1.1 to 1.3 on the way and signs off 1.4 alone. It was not run as a whole from
-  a clean checkout: `make signoff-eco3` ran on the working build (`signoff-23`, 73.7 minutes), and CI
-  rebuilt the same DEFs (`ci-23`).
-- Mutant survivors of `signoff-21`, the same in `signoff-22` and `signoff-23`: three of the thirty drawn over all modules (a solver accumulator bit,
+- Mutant survivors of `signoff-21`, the same in `signoff-22`, `signoff-23` and `signoff-24`: three of the thirty drawn over all modules (a solver accumulator bit,
   the reduction's `running`, a lane clock gate's test enable) and three of the twenty in control logic
   (the reciprocal unit's `leading_store`, `lane_drained`, a register-file write enable), all in units
   that ECO3 left as they were; the bars passed (90% and 85%), and no better test was written for them.
