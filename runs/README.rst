@@ -500,6 +500,7 @@ ci-22 ``8ba946c`` passed, every step, release 1.4, beside a sign-off run        
 ci-23 ``634a289`` passed, every step, the strip's proofs, beside sign-off     40.2 min
 ci-24 ``2157b20`` passed, every step, the ports at three lanes                38.1 min
 ci-25 ``a9cf552`` passed, every step, alone                                   38.3 min
+ci-26 ``34f2b39`` passed, every step, alone, after ``signoff-24``             48.4 min
 ===== =========== =========================================================== ========
 
 ``ci-4`` to ``ci-6`` ran beside a complete sign-off run (``signoff-4`` or
